@@ -1,0 +1,320 @@
+Ironbridge-DBF specification
+============================
+
+Ironbridge-DBF downconverts and beamforms 32 antenna elements of a subarray
+beamformer chip in a phased-array radar panel. Eight copies of one hardened
+tile (``dbf_tile``) each serve four elements. The top (``dbf_top``) places the
+tiles around a central spine and holds the ring stations, the deskew FIFO, the
+egress register, the pulse-timing counters and an AHB-Lite register slave.
+The port and register tables are in the interface description. This document
+fixes the function, the number formats and the timing that the reference model
+and the RTL both follow.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``sample_clk``
+     - 1.0 ns
+     - sample path, ring, alignment memory, MAC, weight reads
+   * - ``fabric_clk``
+     - 2.5 ns
+     - AHB-Lite slave, configuration ports, weight writes
+
+The two clocks are asynchronous. There are no generated clocks. Low-rate
+registers sit behind clock gates, with the gate's test enable on ``scan_en``.
+Every register has a synchronous reset or none.
+
+``sample_rst_n`` and ``fabric_rst_n`` are active low. At the top each raw reset
+is synchronized once by a two-stage synchronizer on its own clock and reaches
+every tile through the same number of pipeline registers, so all tiles leave
+reset in the same cycle. The tile's reset ports are synchronous. A reset of one
+domain leaves the other domain running, and the ports of the domain in reset
+accept nothing.
+
+Cycle numbering
+---------------
+
+Unless stated otherwise, a cycle number is a ``sample_clk`` cycle as seen at
+the pins of the block in question. A signal "in cycle c" is the value sampled
+by the rising edge that ends cycle c.
+
+Frames and the frame tick
+-------------------------
+
+A frame is 32 cycles long in steady state. The top's pulse-timing counters
+produce the frame tick and send it to every tile as a one-cycle pulse on
+``sync_tick``, through equal pipelines, so that every tile sees the tick in the
+same cycle. The tick interval is 32 cycles, or longer in the single frame in
+which the tick phase moves. It is never shorter.
+
+A ring frame is eight valid beam words, beams 0 to 7 in order, one every four
+cycles. The word of beam 0 carries ``frame`` set and starts the frame. Only a
+valid word with ``frame`` set and beam 0 starts a frame.
+
+Bank markers ride in the frame bits of the same frame. In a frame that carries
+a marker, the beam 1 word has ``frame`` set, and the ``frame`` bit of the beam 2
+word gives the weight bank. Without a marker both bits are clear. A marker in
+frame ``j`` selects the weight bank for the frames from ``j + 3`` on. The chain
+head sends a marker in the first frame of every pulse.
+
+Number formats
+--------------
+
+All values are two's complement. ``>>>`` is an arithmetic shift right, which
+rounds toward minus infinity. Sums wrap unless saturation is stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Scale
+   * - IF sample ``x``
+     - 12
+     - element ``e`` at ``sample_data[12e+11:12e]``
+   * - NCO phase
+     - 32 unsigned
+     - one turn is 2^32
+   * - NCO cosine and sine
+     - 16
+     - full scale 32767
+   * - mixer output
+     - 16
+     - ``(x * c) >>> 11``
+   * - CIC integrators and combs
+     - 25
+     - wrap modulo 2^25, gain 512
+   * - half-band input
+     - 18
+     - CIC output ``>>> 7``
+   * - half-band coefficients
+     - 18
+     - unit gain is 2^17, centre tap exactly 2^16
+   * - baseband I and Q
+     - 16
+     - half-band sum ``+ 2^18``, then ``>>> 19``, saturated to 16 bits
+   * - weight I and Q
+     - 16
+     - unit gain is 2^15
+   * - contribution I and Q
+     - 24
+     - sum of four complex products ``>>> 15``
+   * - ring sum I and Q
+     - 24
+     - saturated to [-2^23, 2^23 - 1]
+
+The ring sum and the alignment word pack I in the low half:
+``ring_*_sum = {Q[23:0], I[23:0]}``, alignment word bits 32e+15:32e hold I and
+bits 32e+31:32e+16 hold Q of element ``e``. A weight word is
+``{Q[15:0], I[15:0]}``.
+
+Downconversion
+--------------
+
+Each tile has one NCO, shared by its four elements. Its 32-bit accumulator
+``P`` steps once for each valid sample word: the word uses ``P`` and then
+``P`` becomes ``P + step``. An apply loads the step and loads ``P`` with the programmed
+phase. The valid word in the cycle of the apply tick, or else the first valid
+word after it, uses that phase, and the words after it step by the new step.
+
+The cosine and sine come from a quarter-wave table ``S[a]`` of 256 entries,
+``S[a] = round(32767 * sin(pi/2 * (a + 0.5) / 256))``. With ``q = P[31:30]``
+and ``a = P[29:22]``, and ``a' = 255 - a``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``q``
+     - cosine
+     - sine
+   * - 0
+     - ``S[a']``
+     - ``S[a]``
+   * - 1
+     - ``-S[a]``
+     - ``S[a']``
+   * - 2
+     - ``-S[a']``
+     - ``-S[a]``
+   * - 3
+     - ``S[a]``
+     - ``-S[a']``
+
+The mixer forms ``i = (x * cos) >>> 11`` and ``q = (x * (-sin)) >>> 11`` for each
+element. The eight real channels are numbered ``2e`` (I) and ``2e + 1`` (Q).
+
+Each channel has a third-order CIC decimator. After reset every integrator,
+comb and delay register is zero. For each valid word the integrators update
+together from their old values::
+
+    i1 <= i1 + m
+    i2 <= i2 + i1
+    i3 <= i3 + i2
+
+A decimation counter counts valid words modulo 8 and is cleared by the tick:
+the counter value used for a word is 0 if ``sync_tick`` is set in that word's
+cycle, else the running count. The word with count 7 completes a CIC output,
+which is ``i3`` after that word's update. The combs take these outputs ``v``
+with a differential delay of one: ``c1 = v[m] - v[m-1]``,
+``c2 = c1[m] - c1[m-1]``, ``c3 = c2[m] - c2[m-1]``. The half-band input is
+``c3 >>> 7``.
+
+The valid words in cycles ``t`` to ``t' - 1`` between two ticks form one
+decimation window. In steady state a window has 16 valid words and gives two
+CIC outputs, the first (A) and the second (B). A third or later output in a
+longer window is dropped.
+
+The half-band filter has ``HB_TAPS = 4K - 1`` taps (15, 19, 23, 27 or 31; the
+package sets it). Its coefficients ``h[k]`` are fixed, generated by the
+reference model and kept in the generated package ``dbf_tables_pkg``, which
+also holds the NCO table. Only the centre tap
+``k = 2K - 1`` and the even taps are non-zero, and the filter is symmetric.
+For the window that ends at a tick, with ``b[j]`` the B outputs of this and
+earlier windows (``b[0]`` the newest) and ``a[j]`` the A outputs::
+
+    y = sum over j < K of h[2j] * (b[j] + b[2K - 1 - j])  +  2^16 * a[K - 1]
+
+The baseband sample is ``(y + 2^18) >>> 19`` saturated to 16 bits. Each window
+gives one complex baseband sample per element, 31.25 MS/s in steady state.
+
+Alignment memory
+----------------
+
+The alignment memory holds 256 words of 128 bits, each the baseband samples of
+all four elements for one window. The word of the window that starts at tick
+``n`` is written at cycle ``ALIGN_WRITE_CYCLE`` after tick ``n + 2`` (a package
+constant), at the write pointer, which then increments modulo 256. The write
+pointer and the count of written words reset with the sample domain.
+
+One read is made for each ring frame, in the cycle after the frame start word
+appears at ``ring_in`` (the cycle in which the in-port register holds it). The
+read returns the word written ``delay`` words before the newest word written
+before that cycle. When a read and a write fall in the same cycle, the read
+goes first and the write is made in the next cycle, so that write is not among
+those before the read.
+
+Each tile reads at a different cycle of the frame, because its ring frames
+arrive 5 cycles after those of the tile before it. Which word is newest at the
+read therefore depends on the tile position. The delay table in the
+interface description gives, for each tile position and for the tick phases
+that the top allows, the delay that aligns all eight tiles on one sample time.
+
+Beamforming
+-----------
+
+The word read at the start of ring frame ``m - 1`` weights the contributions
+added to frame ``m``. The MAC forms, for each beam ``b``, the contribution::
+
+    re = sum over e of (xi[e] * wi[b][e] - xq[e] * wq[b][e])
+    im = sum over e of (xi[e] * wq[b][e] + xq[e] * wi[b][e])
+    contribution = {im >>> 15, re >>> 15}
+
+from the full-precision sums. The weights come from the weight bank in use for
+frame ``m``. The weight memory holds two banks of eight beams by four elements,
+at word address ``{bank, beam[2:0], element[1:0]}``.
+
+Contributions sit in two banks of eight 48-bit words, zero after reset. The
+MAC fills the bank of frame ``m`` while frame ``m - 1`` passes, and the ring
+adder reads the bank of the frame at its in-port.
+
+Ring path
+---------
+
+The ring path has exactly four register stages: the in-port register, the
+contribution select by ``ring_in_beam``, the saturating add and the out-port
+register. A word at ``ring_in`` in cycle ``c`` leaves at ``ring_out`` in cycle
+``c + 4`` with the same beam, valid and frame bits. A valid word gets the
+contribution of its beam added to each of I and Q, saturated to 24 bits. An
+invalid word passes with its sum unchanged. While the sample domain is in
+reset the out-port shows zero.
+
+Start-up
+--------
+
+Frame ``m`` is live, and gets contributions, when all of these held at the
+read made at the start of frame ``m - 1``:
+
+* the tile was enabled,
+* at least ``delay + 1`` words had been written since the last sample reset or
+  the last rise of the enable,
+* a marker seen since the last sample reset selects a bank for frame ``m``.
+
+Frames that are not live pass unchanged. The start-up period, from the
+first tick after a sample reset to the first live frame, is given in frames
+for each tile position in the interface description.
+
+Staged settings and apply
+-------------------------
+
+Registers that the sample domain uses are staged. A host write changes the
+staged copy, in the fabric domain. A write to the global apply register copies
+every staged register of the top and of all tiles into a committed set, in one
+fabric cycle, and requests an apply. The top synchronizes the request once,
+waits one frame and sets ``sync_apply`` together with the next tick. Every tile
+then loads its shadow registers from the committed set, and the NCO loads its
+step and its phase. A second apply write while one is in progress is dropped
+and sets a sticky status bit.
+
+The top also sets ``sync_apply`` by itself with the tick that follows the
+tick of a marker frame by ``APPLY_MARKER_FRAMES`` frames, and after a sample
+reset with its first tick. So every chip in the panel reloads its NCO phase on
+the same frame at every pulse, and a chip whose sample domain was reset alone
+is back in step at the next pulse. A chip whose tick runs ``k`` frames behind
+the chain head's reloads its phase ``k`` frames later, so its programmed phase
+is the head's plus ``16 k`` times the step, modulo 2^32.
+
+The enable, NCO step and phase, delay, tick phase and chain-head mode change
+only through an apply. A fabric reset alone leaves the shadows and the
+committed set's effect as they are.
+
+Weight bank switching
+---------------------
+
+The tile keeps two bank numbers in the sample domain: the next bank, named by
+the latest marker, and the current bank, read by the MAC. A marker that names
+the other bank changes the next bank at once. The current bank follows when the
+MAC starts the first frame for which the marker applies. The configuration
+port sees both through their own synchronizers, and accepts a weight write only
+if the bank in use is known, the two banks are equal and the write addresses
+the other bank. Every other weight write is dropped and sets the sticky
+status bit. Because the two numbers change at least one frame apart, the port
+never sees a switch as complete before the MAC has left the old bank.
+
+Top
+---
+
+In chain-head mode the pulse-timing counters run the tick freely with the
+programmed phase and originate frames of zero sums at each tick, with a marker
+in the first frame of each pulse carrying the armed bank. Ring ingress is then
+ignored.
+
+Otherwise the ingress frames pass the deskew FIFO, 16 words deep. After a
+sample reset, a change of tick phase or of mode, or a FIFO error, the FIFO is
+emptied, words are dropped until the next ingress frame start, and the tick is
+placed ``tick_phase`` cycles after the arrival of that frame start. Each tick
+then releases the frame at the head of the FIFO. The tick interval stays 32
+cycles while ingress frames arrive every 32 cycles, and a move of the tick only
+ever lengthens one interval. A tick with no frame at the head of the FIFO
+releases nothing and sets the underflow bit. A word that arrives at a full FIFO
+is dropped and sets the overflow bit.
+
+Released frames pass the tiles in ring order 0 to 7: tiles 0 to 3 in the
+upper row from west to east, then tiles 4 to 7 in the lower row from east to
+west. One register station sits between each pair of tiles, and the egress
+register follows tile 7. A frame start reaches tile ``k`` ``5k`` cycles after
+it reaches tile 0.
+
+Sample words pass one register stage at the top, the same for every tile.
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit word accesses on ``fabric_clk``. Global registers sit
+at 0x0000 and tile ``t`` at 0x1000 + 0x200 t. Another size, an unaligned
+address or an unmapped address gets the two-cycle ERROR response.

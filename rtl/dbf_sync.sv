@@ -1,0 +1,24 @@
+module dbf_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] meta;
+
+  // two stages, each bit on its own; a bus must change one bit at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta <= RESET_VALUE;
+      sync_out <= RESET_VALUE;
+    end else begin
+      meta <= async_in;
+      sync_out <= meta;
+    end
+  end
+
+endmodule
