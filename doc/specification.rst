@@ -276,15 +276,27 @@ committed set's effect as they are.
 Weight bank switching
 ---------------------
 
-The tile keeps two bank numbers in the sample domain: the next bank, named by
-the latest marker, and the current bank, read by the MAC. A marker that names
-the other bank changes the next bank at once. The current bank follows when the
-MAC starts the first frame for which the marker applies. The configuration
-port sees both through their own synchronizers, and accepts a weight write only
-if the bank in use is known, the two banks are equal and the write addresses
-the other bank. Every other weight write is dropped and sets the sticky
-status bit. Because the two numbers change at least one frame apart, the port
-never sees a switch as complete before the MAC has left the old bank.
+The tile keeps the bank named by each marker until the frame for which it
+applies, and the current bank, which the MAC reads. The current bank changes
+when the MAC starts the first frame for which a marker names another bank.
+A switch is pending from a marker that names a bank other than the current
+one until one whole frame after the current bank last changed, and for as long
+as any marker still in flight names another bank. A pending switch and the
+current bank each cross to the fabric domain through their own synchronizer.
+
+The configuration port accepts a weight write when the sample domain is out
+of reset and either no marker has been seen since that reset, or no switch is
+pending and the write addresses the bank not in use. For the first four
+fabric cycles after a fabric reset the port's view is not settled and every
+weight write is dropped. Every other weight write is dropped and sets the
+sticky ``write_dropped`` bit.
+
+The order of changes makes this safe. A marker reaches the port as a pending
+switch within about 10 ns, while the MAC reads the bank it names at least two
+frames (64 ns) later, and an accepted write reaches the weight memory within
+one fabric cycle. The current bank changes while the switch is still pending,
+and the pending switch ends a frame later, so the port never pairs an old
+current bank with an ended switch.
 
 Top
 ---
