@@ -38,17 +38,29 @@ package dbf_pkg;
 
   // tile timing, in sample cycles
   // alignment write of a window: cycle after the tick two ticks later
-  localparam int ALIGN_WRITE_CYCLE = 24;
+  localparam int ALIGN_WRITE_CYCLE = 19;
 
   // top timing, in sample cycles, counted at the tile and top pins
-  // tick at the tiles' sync_tick to a released frame start at tile 0's ring_in
-  localparam int FRAME_AT_TILE0 = 6;
-  // ingress frame start at the top's ring_in to the tiles' tick, tick phase 0
-  localparam int INGRESS_TO_TICK = 8;
-  // tile 7's ring_out to the top's ring_out
-  localparam int EGRESS_PIPE = 2;
-  // frames from a marker frame's tick to its automatic apply
+  // sync_tick at the tiles in cycle t: the frame of that tick starts at tile 0's ring_in in cycle t + FRAME_AT_TILE0
+  localparam int FRAME_AT_TILE0 = 0;
+  // a frame start taken at the top's ring_in in cycle a: sync_tick at the tiles in cycle a + INGRESS_TO_TICK + tick_phase
+  localparam int INGRESS_TO_TICK = 5;
+  // a word at tile 7's ring_out in cycle c is at the top's ring_out in cycle c + EGRESS_PIPE
+  localparam int EGRESS_PIPE = 1;
+  // a marker frame's tick is the n-th sync_tick: its automatic sync_apply comes with the (n + APPLY_MARKER_FRAMES)-th
   localparam int APPLY_MARKER_FRAMES = 2;
+  // a raw reset pin high in cycle c of its own clock: the tiles' reset ports and the top's logic are released in cycle c + RESET_RELEASE
+  localparam int RESET_RELEASE = 4;
+  // a sample word at the top's pins in cycle c is at the tile's sample pins in cycle c + SAMPLE_PIPE
+  localparam int SAMPLE_PIPE = 1;
+  // chain-head mode, tiles released from sample reset in cycle r: the first sync_tick is in cycle r + HEAD_FIRST_TICK + tick_phase
+  localparam int HEAD_FIRST_TICK = 5;
+  // the frame of the tiles' tick t takes beam b from the FIFO in cycle t - TICK_LEAD + 4b, and a relock at that tick empties it in cycle t - TICK_LEAD
+  localparam int TICK_LEAD = 2;
+  // a word at the top's ring_in in cycle a is written into the FIFO in cycle a + 1 and can leave it from cycle a + FIFO_ENTRY
+  localparam int FIFO_ENTRY = 3;
+  // words held by the deskew FIFO
+  localparam int FIFO_DEPTH = 16;
 
   // scan
   localparam int TILE_CHAINS = 3;

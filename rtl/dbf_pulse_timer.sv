@@ -1,0 +1,120 @@
+module dbf_pulse_timer (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       chain_head,
+  input  logic [4:0] tick_phase,
+  input  logic       load_head,
+  input  logic       load_head_entry,
+  input  logic       load_relock,
+  input  logic [5:0] load_interval,
+  input  logic       serve_at_tick,
+  input  logic       request_ready,
+  input  logic       ingress_start,
+  input  logic       error,
+  output logic       tick_fire,
+  output logic       tick,
+  output logic       write_allow,
+  output logic       release_start,
+  output logic       originate_start,
+  output logic       pulse_restart,
+  output logic       flush,
+  output logic       locked
+);
+
+  typedef enum logic [1:0] {
+    SEEK,
+    RUN,
+    HEAD
+  } timer_state_t;
+
+  timer_state_t state;
+  logic [5:0] countdown;
+  logic [5:0] since_tick;
+  logic accept;
+  logic seek_fire;
+  logic run_fire;
+  logic load;
+  logic next_head;
+  logic head_entry;
+  logic relock;
+  logic [5:0] accept_floor;
+
+  // an ingress frame start is taken only if its tick comes at least 32 cycles after the last one
+  always_ff @(posedge clk) begin
+    accept_floor <= (tick_phase > 5'd30) ? 6'd0 : (6'd30 - {1'b0, tick_phase});
+  end
+
+  assign accept = (state == SEEK) && ingress_start && !flush && (since_tick >= accept_floor);
+
+  // while no ingress is taken, a ready apply request brings a tick of its own
+  assign seek_fire = (state == SEEK) && request_ready && (since_tick >= 6'd31) && !accept;
+  assign run_fire = (state != SEEK) && (countdown == 6'd0);
+  assign tick_fire = run_fire || seek_fire;
+
+  // settings that an apply at this tick brings
+  assign load = tick_fire && serve_at_tick;
+  assign next_head = load ? load_head : chain_head;
+  assign head_entry = load && load_head_entry;
+  assign relock = load && load_relock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= chain_head ? HEAD : SEEK;
+    end else if (tick_fire && next_head) begin
+      state <= HEAD;
+    end else if ((state == RUN) && error) begin
+      state <= SEEK;
+    end else if (tick_fire && relock) begin
+      state <= SEEK;
+    end else if (accept) begin
+      state <= RUN;
+    end
+  end
+
+  // the count is free while seeking, so it needs no state here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      countdown <= {1'b0, tick_phase} + 6'd2;
+    end else if (accept) begin
+      countdown <= {1'b0, tick_phase};
+    end else if (tick_fire) begin
+      countdown <= (load && load_head) ? load_interval : 6'd31;
+    end else begin
+      countdown <= countdown - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_tick <= 6'd63;
+    end else if (tick_fire) begin
+      since_tick <= '0;
+    end else if (since_tick != 6'd63) begin
+      since_tick <= since_tick + 1'b1;
+    end
+  end
+
+  // actions at the tick
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick <= 1'b0;
+      release_start <= 1'b0;
+      originate_start <= 1'b0;
+      pulse_restart <= 1'b0;
+      flush <= 1'b0;
+    end else begin
+      tick <= tick_fire;
+      release_start <= tick_fire && (state == RUN) && !next_head && !relock && !error;
+      originate_start <= tick_fire && next_head;
+      pulse_restart <= tick_fire && head_entry;
+      flush <= tick_fire && (head_entry || relock);
+    end
+  end
+
+  assign write_allow = (state == RUN) || accept;
+  assign locked = (state == RUN);
+
+  // no tick interval is shorter than a frame
+  tick_interval : assert property (@(posedge clk) disable iff (!rst_n) tick_fire |-> (since_tick >= 6'd31));
+
+endmodule
