@@ -261,25 +261,45 @@ Staged settings and apply
 -------------------------
 
 Registers that the sample domain uses are staged. A host write changes the
-staged copy, in the fabric domain. A write to the global apply register copies
-every staged register of the top and of all tiles into a committed set, in one
-fabric cycle, and requests an apply. The top synchronizes the request once,
-waits one frame and sets ``sync_apply`` together with the next tick. Every tile
-then loads its shadow registers from the committed set, and the NCO loads its
-step and its phase. A second apply write while one is in progress is dropped
-and sets a sticky status bit.
+staged copy, in the fabric domain. A write of 1 to the global ``APPLY``
+register starts an apply, which runs as a handshake so that the committed set
+never changes while the sample domain may load it:
 
-The top also sets ``sync_apply`` by itself with the tick that follows the
-tick of a marker frame by ``APPLY_MARKER_FRAMES`` frames, and after a sample
-reset with its first tick. So every chip in the panel reloads its NCO phase on
-the same frame at every pulse, and a chip whose sample domain was reset alone
-is back in step at the next pulse. A chip whose tick runs ``k`` frames behind
-the chain head's reloads its phase ``k`` frames later, so its programmed phase
-is the head's plus ``16 k`` times the step, modulo 2^32.
+1. The fabric side sets ``busy`` and raises its request.
+2. The sample side sees the request through its synchronizer, stops every
+   automatic apply and raises its hold acknowledge.
+3. The fabric side sees the hold and copies every staged register of the top
+   and of all tiles into the committed set in one fabric cycle (the tiles'
+   ``COMMIT`` word, written in all eight tiles at once), then raises its
+   commit flag.
+4. The sample side sees the commit flag, waits one frame and sets
+   ``sync_apply`` together with the next tick. Every tile then loads its
+   shadow registers from the committed set, and the NCO loads its step and
+   its phase. The sample side then drops its hold and acknowledges.
+5. The fabric side sees the acknowledge, lowers its request and clears
+   ``busy``.
+
+A second apply write while ``busy`` is set is dropped and sets the sticky
+``apply_dropped`` bit. An apply requested while the sample domain is in reset
+completes after that reset ends.
+
+The top also sets ``sync_apply`` by itself, when no host apply holds it off,
+with the tick that follows the tick of a marker frame by
+``APPLY_MARKER_FRAMES`` frames, and with the first tick after a sample reset.
+So every chip in the panel reloads its NCO phase on the same frame at every
+pulse, and a chip whose sample domain was reset alone is back in step at the
+next pulse. A chip whose tick runs ``k`` frames behind the chain head's
+reloads its phase ``k`` frames later, so its programmed phase is the head's
+plus ``16 k`` times the step, modulo 2^32.
+
+Automatic applies need a committed set that a host apply has written since
+the last fabric reset. A fabric reset clears the staged and committed
+registers and the flag that records such an apply, so after a fabric reset
+alone the tiles keep their shadows, and automatic applies resume only after
+the host's next apply.
 
 The enable, NCO step and phase, delay, tick phase and chain-head mode change
-only through an apply. A fabric reset alone leaves the shadows and the
-committed set's effect as they are.
+only through an apply.
 
 Weight bank switching
 ---------------------
@@ -323,6 +343,12 @@ cycles while ingress frames arrive every 32 cycles, and a move of the tick only
 ever lengthens one interval. A tick with no frame at the head of the FIFO
 releases nothing and sets the underflow bit. A word that arrives at a full FIFO
 is dropped and sets the overflow bit.
+
+The frame of each tick reaches tile 0 ``FRAME_AT_TILE0`` cycles after the
+tick reaches the tiles. The constant is chosen so that tile 3 reads its
+alignment word in the cycle in which every tile orders its write, so the
+read-first rule is exercised in every frame and its cost is visible in the
+delay table.
 
 Released frames pass the tiles in ring order 0 to 7: tiles 0 to 3 in the
 upper row from west to east, then tiles 4 to 7 in the lower row from east to
