@@ -54,10 +54,10 @@ module dbf_tile (
 
   logic         frame_begin;
   logic         frame_live;
-  logic         next_bank;
   logic         next_known;
   logic         staged_known;
   logic         current_bank;
+  logic         switch_pending;
 
   logic         weight_read;
   logic [5:0]   weight_read_address;
@@ -143,17 +143,17 @@ module dbf_tile (
 
   // weight banks in use
   dbf_bank_control u_bank_control (
-    .clk          (sample_clk),
-    .rst_n        (sample_rst_n),
-    .port_valid   (port_valid),
-    .port_frame   (port_frame),
-    .port_beam    (port_beam),
-    .frame_start  (frame_start),
-    .frame_begin  (frame_begin),
-    .next_bank    (next_bank),
-    .next_known   (next_known),
-    .staged_known (staged_known),
-    .current_bank (current_bank)
+    .clk            (sample_clk),
+    .rst_n          (sample_rst_n),
+    .port_valid     (port_valid),
+    .port_frame     (port_frame),
+    .port_beam      (port_beam),
+    .frame_start    (frame_start),
+    .frame_begin    (frame_begin),
+    .next_known     (next_known),
+    .staged_known   (staged_known),
+    .current_bank   (current_bank),
+    .switch_pending (switch_pending)
   );
 
   // alignment memory
@@ -231,9 +231,9 @@ module dbf_tile (
     .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata),
     .sample_reset   (sample_reset_state),
-    .next_bank      (next_bank),
     .current_bank   (current_bank),
     .bank_known     (next_known),
+    .switch_pending (switch_pending),
     .live           (frame_live),
     .commit_enable  (commit_enable),
     .commit_step    (commit_step),

@@ -8,9 +8,9 @@ module dbf_tile_config (
   input  logic [31:0] cfg_wdata,
   output logic [31:0] cfg_rdata,
   input  logic        sample_reset,
-  input  logic        next_bank,
   input  logic        current_bank,
   input  logic        bank_known,
+  input  logic        switch_pending,
   input  logic        live,
   output logic        commit_enable,
   output logic [31:0] commit_step,
@@ -29,10 +29,12 @@ module dbf_tile_config (
   localparam logic [6:0] COMMIT = 7'h3f;
 
   logic        sync_sample_reset;
-  logic        sync_next_bank;
   logic        sync_current_bank;
   logic        sync_bank_known;
+  logic        sync_switch_pending;
   logic        sync_live;
+  logic [2:0]  view_count;
+  logic        view_settled;
 
   logic        read_access;
   logic        write_access;
@@ -68,13 +70,13 @@ module dbf_tile_config (
     .sync_out (sync_sample_reset)
   );
 
-  dbf_sync u_next_bank_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .async_in (next_bank),
-    .sync_out (sync_next_bank)
-  );
-
+  // The bank flags cross on separate synchronizers and may arrive a cycle
+  // apart. This is safe because of the order in which they change. A marker
+  // frame starts at least 64 ns before the mac first reads the bank it names,
+  // its pending switch reaches the port within about 10 ns, and an accepted
+  // write lands one cycle after it is accepted. The current bank changes only
+  // while a switch is pending, and the switch stays pending for 32 ns more, so
+  // the port never pairs an old current bank with an ended switch.
   dbf_sync u_current_bank_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -87,6 +89,13 @@ module dbf_tile_config (
     .rst_n    (rst_n),
     .async_in (bank_known),
     .sync_out (sync_bank_known)
+  );
+
+  dbf_sync u_switch_pending_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (switch_pending),
+    .sync_out (sync_switch_pending)
   );
 
   dbf_sync u_live_sync (
@@ -107,10 +116,23 @@ module dbf_tile_config (
   assign commit_write = write_access && cfg_addr == COMMIT;
   assign weight_access = write_access && cfg_addr[6];
 
-  // weights go only to the bank that the mac is not reading, with no switch on the way
-  assign weight_accept = weight_access && sync_bank_known
-                         && sync_next_bank == sync_current_bank
-                         && cfg_addr[5] != sync_current_bank;
+  // The synchronizers show their reset value for two cycles after a fabric
+  // reset, which would read as a sample domain out of reset with no marker
+  // seen, so weight writes wait for four cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      view_count <= '0;
+    end else if (!view_settled) begin
+      view_count <= view_count + 3'd1;
+    end
+  end
+
+  assign view_settled = view_count[2];
+
+  // weight write accept
+  assign weight_accept = weight_access && view_settled && !sync_sample_reset
+                         && (!sync_bank_known
+                             || (!sync_switch_pending && cfg_addr[5] != sync_current_bank));
 
   // staged registers
   dbf_clock_gate u_control_gate (
@@ -233,7 +255,7 @@ module dbf_tile_config (
       NCO_STEP: read_data = staged_step;
       NCO_PHASE: read_data = staged_phase;
       DELAY: read_data = {24'd0, staged_delay};
-      STATUS: read_data = {26'd0, sync_live, sync_next_bank != sync_current_bank,
+      STATUS: read_data = {26'd0, sync_live, sync_switch_pending,
                            sync_bank_known, sync_current_bank, write_dropped, sync_sample_reset};
       default: read_data = '0;
     endcase
