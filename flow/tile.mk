@@ -1,0 +1,58 @@
+TILE_BUILD = $(BUILD)/tile
+TILE_SDC = constraints/dbf_tile.sdc
+TILE_PACKAGES = rtl/dbf_pkg.sv rtl/dbf_tables_pkg.sv
+TILE_TOP_UNITS = dbf_top dbf_ahb_slave dbf_apply_control dbf_deskew_fifo dbf_egress dbf_frame_release \
+  dbf_global_regs dbf_mirror dbf_pulse_timer dbf_station
+TILE_RTL_EXCLUDE = $(TILE_PACKAGES) $(patsubst %,rtl/%.sv,$(TILE_TOP_UNITS))
+TILE_RTL ?= $(TILE_PACKAGES) $(filter-out $(TILE_RTL_EXCLUDE),$(wildcard rtl/*.sv))
+# synthesis and the equivalence reference read one copy of the RTL, taken when synthesis starts
+TILE_SOURCES = $(addprefix $(TILE_BUILD)/rtl/,$(notdir $(TILE_RTL)))
+TILE_CLOCKS = sample_clk fabric_clk
+TILE_VTS = $(shell sed -n 's/^set tile_vts {\(.*\)}$$/\1/p' flow/tile/settings.tcl)
+TILE_COMMON = flow/common/kit.tcl flow/common/load.tcl flow/tile/settings.tcl
+TILE_FLOORPLAN_TCL = $(addprefix flow/tile/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+TILE_PLACE_TCL = $(addprefix flow/tile/,place.tcl report.tcl)
+TILE_LAYOUT_ENV = TILE_BUILD=$(TILE_BUILD) TILE_SDC=$(TILE_SDC)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-equiv tile-check
+
+tile-synth: $(TILE_BUILD)/1_synth.v
+tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
+
+tile-place: $(TILE_BUILD)/3_place.odb
+	$(TILE_LAYOUT_ENV) $(call place_and_route,flow/tile/checks.tcl,$(TILE_BUILD)/logs/3_place_checks.log) \
+	  || { tail -n 20 $(TILE_BUILD)/reports/3_place.checks.txt; exit 1; }
+	cat $(TILE_BUILD)/reports/3_place.summary.txt
+
+$(TILE_BUILD)/1_synth.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl flow/common/kit.tcl
+	rm -rf $(TILE_BUILD)/synth_stages $(TILE_BUILD)/rtl
+	mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/synth_stages $(TILE_BUILD)/rtl
+	cp $(TILE_RTL) $(TILE_BUILD)/rtl/
+	SYNTH_TOP=dbf_tile SYNTH_SOURCES="$(TILE_SOURCES)" SYNTH_VTS="$(TILE_VTS)" SYNTH_KIT=flow/common/kit.tcl \
+	SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(TILE_BUILD)/synth_stages \
+	SYNTH_REPORTS=$(TILE_BUILD)/reports SYNTH_NETLIST=$@ \
+	  $(call synthesize,$(TILE_BUILD)/logs/1_synth.log)
+
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/1_synth.v $(TILE_SDC) $(TILE_COMMON) $(TILE_FLOORPLAN_TCL)
+	$(TILE_LAYOUT_ENV) $(call place_and_route,flow/tile/floorplan.tcl,$(TILE_BUILD)/logs/2_floorplan.log)
+
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_floorplan.odb $(TILE_SDC) $(TILE_COMMON) $(TILE_PLACE_TCL)
+	$(TILE_LAYOUT_ENV) $(call place_and_route,flow/tile/place.tcl,$(TILE_BUILD)/logs/3_place.log)
+
+# equivalence of the placed netlist, scan flops included, against the RTL with scan_en held at 0
+tile-equiv: $(TILE_BUILD)/3_place.odb
+	rm -rf $(TILE_BUILD)/equiv
+	mkdir -p $(TILE_BUILD)/equiv/in
+	$(TILE_LAYOUT_ENV) TILE_EQUIV_NETLIST=$(TILE_BUILD)/equiv/in/netlist.v \
+	  $(call place_and_route,flow/tile/equiv_netlist.tcl,$(TILE_BUILD)/logs/4_equiv_netlist.log)
+	SYNTH_TOP=dbf_tile SYNTH_SOURCES="$(TILE_SOURCES)" SYNTH_VTS="$(TILE_VTS)" SYNTH_KIT=flow/common/kit.tcl \
+	SYNTH_REFERENCE=$(TILE_BUILD)/equiv/in/reference.v SYNTH_REMOVED_PORTS=scan_out \
+	SYNTH_JOB_TEMPLATE=tools/equiv_tile.yaml SYNTH_JOB=$(TILE_BUILD)/equiv/job.yaml SYNTH_CLOCKS="$(TILE_CLOCKS)" \
+	  $(call equivalence_reference,$(TILE_BUILD)/logs/4_equiv_reference.log)
+	cp -r $(TILE_BUILD)/synth_stages $(TILE_BUILD)/equiv/in/stages
+	$(call equivalence_check,$(TILE_BUILD)/equiv,$(abspath $(TILE_BUILD))/logs/4_equiv.log) \
+	  || { tail -n 20 $(TILE_BUILD)/logs/4_equiv.log; exit 1; }
+	tail -n 3 $(TILE_BUILD)/logs/4_equiv.log
+
+tile-check: $(TILE_BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/3_place.def --settings flow/tile/settings.tcl

@@ -1,0 +1,56 @@
+# dbf_tile, scan shift mode; times in ps, loads in fF
+
+source /opt/signoff/sdc.tcl
+
+# clocks: both shift at 100 MHz, each with its own chains
+create_clock -name sample_clk -period 10000 [get_ports sample_clk]
+create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# ideal clocks stand for the tree with its assumed insertion delay until the tree is built
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency 250 [get_clocks sample_clk]
+  set_clock_latency 250 [get_clocks fabric_clk]
+  set_clock_transition 30 [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the memories have a typical view only, so their own arcs carry twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+
+# every flop takes its scan input, and the clock gates stay open
+set_case_analysis 1 [get_ports scan_en]
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# sample domain ports, chains 0 and 1
+set sample_outside [at_mean_arrival sample_clk]
+set sample_inputs [get_ports {sample_data* sample_valid ring_in_* sync_tick sync_apply sample_rst_n scan_in[0] scan_in[1]}]
+set_input_delay {*}$sample_outside -max 4000 $sample_inputs
+set_input_delay {*}$sample_outside -min 20 $sample_inputs
+set sample_outputs [get_ports {ring_out_* scan_out[0] scan_out[1]}]
+set_output_delay {*}$sample_outside -max 4000 $sample_outputs
+set_output_delay {*}$sample_outside -min 0 $sample_outputs
+
+# fabric domain ports, chain 2
+set fabric_outside [at_mean_arrival fabric_clk]
+set fabric_inputs [get_ports {cfg_sel cfg_write cfg_addr* cfg_wdata* fabric_rst_n scan_in[2]}]
+set_input_delay {*}$fabric_outside -max 4000 $fabric_inputs
+set_input_delay {*}$fabric_outside -min 20 $fabric_inputs
+set fabric_outputs [get_ports {cfg_rdata* scan_out[2]}]
+set_output_delay {*}$fabric_outside -max 4000 $fabric_outputs
+set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# crossings
+# no chain mixes the clocks, and functional crossings carry nothing while shifting; they keep
+# the functional bound of one sample period and no hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks fabric_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks sample_clk]
+set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks sample_clk]

@@ -1,0 +1,264 @@
+Tile constraints and floorplan
+==============================
+
+``dbf_tile`` is hardened once and placed eight times at the top, four tiles in
+R0 above the spine and four mirrored (MX) below it. One constraint set serves
+all eight places: ``constraints/dbf_tile.sdc`` in functional mode and
+``constraints/dbf_tile_shift.sdc`` in scan shift. Both give times in ps and
+loads in fF, the units of the kit's Liberty files.
+
+Outline
+-------
+
+The tile is a rectangle with its long edge on the spine, which is the south
+edge in the tile's own frame. Its height is set by the alignment SRAM
+(``fakeram_256x128``, 16.72 x 84.00 um), which stands against the west edge.
+The die is 97.20 um high, 360 rows of 0.27 um. The core keeps 2.16 um from
+every die edge, so that macro corners, rows, sites and the M4 and M5 tracks
+share one grid of 2.16 um. The core is therefore 92.88 um high.
+
+The width follows from the utilization target of 52% (standard cells, taps
+and macros over the core) at routing. Synthesis gives the cell area. Scan
+flops, the clock tree, hold buffers at the SRAM and on the scan paths, and
+timing repair add 20 to 40% to it by routing, as the design review's finding
+on the tile outline shows. The flow takes 30%. The width is rounded to the
+2.16 um grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cell area at synthesis, :math:`A_s`
+     - 3,885 um\ :sup:`2` (24,261 cells, 7,548 of them registers)
+   * - macro area, :math:`A_m` (``fakeram_256x128`` and ``fakeregfile_64x64``)
+     - 1,639 um\ :sup:`2`
+   * - growth to routing, :math:`g`
+     - 1.30
+   * - core height, :math:`H`
+     - 92.88 um
+   * - core width, :math:`(g A_s + A_m) / (0.52 H)`
+     - 138.5 um, rounded to 138.24 um
+   * - core
+     - 138.24 x 92.88 um
+   * - die
+     - 142.56 x 97.20 um
+   * - utilization at routing, planned
+     - 52.1%
+
+The floorplan script recomputes the width from each synthesized netlist, and
+writes the same arithmetic to ``reports/2_floorplan_outline.txt``. At RTL
+freeze the width is fixed from the routed tile of the first full pass
+(``tile_core_width`` in the flow settings), and the top is sized from it.
+
+Of the growth, the scan swap alone gives about 14%, since 31% of the cells
+are registers and each scan flop is 0.073 um\ :sup:`2` larger. Port buffers,
+taps, design repair and setup repair at placement add about 6% more, so the
+placed tile carries 1.20 times the synthesized area. The rest, about 10% of
+the placed cell area, comes after placement: clock tree, hold buffers and
+timing repair. The floorplan check therefore projects the placed cell area by
+1.10 (``tile_growth_after_place``) and holds the result to 52% within 2
+points. Two points are about 250 um\ :sup:`2` of cells, the area of the 1,700
+scan hold buffers that the plan counts, which are the least certain part of
+the growth. Rounding the width moves utilization by at most 0.5 points. The
+placed tile reads 49.2%, projected to 52.8%.
+
+Macros
+------
+
+The alignment SRAM is placed unrotated against the west edge of the core and
+flush with its north edge, mirrored (MY) so that its pins, all on one edge,
+face east into the tile. The weight register file (``fakeregfile_64x64``)
+stands at the north edge, 40 um east of the SRAM, in R0 so that its pins face
+west. The MAC and the contribution banks sit between the two pin faces, the
+ring adder behind the ring pins, and the downconverter in the east half behind
+the sample pins. The scripts find both macros by their master names.
+
+Each macro has a keep-out of 4 um to the east and west and 2 um to the north
+and south: no rows and a placement blockage. The 4 um in front of the pins is
+a channel for the routes that leave them. Taps stand at most 25 um apart in
+every row, and the rows that the macros cut stay long enough to hold them.
+
+Routing uses M2 to M6. The power grid has rails on M1 and M2, straps on M5
+(0.12 um, 5.4 um pitch) and M6 (0.288 um, 5.4 um pitch), and M5 straps at
+2.7 um pitch over the macros, whose supply pins are M4 bars. The M6 straps
+are the tile's supply pins. The top joins them from M7.
+
+Pins
+----
+
+All 241 pins sit on the south edge, alternately on M3 and M5, evenly spaced
+from 2 um inside each corner (0.577 um apart at this width). The order from
+west to east is the following, with the two clocks in the middle of the field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, west to east
+     - Count
+   * - ring in
+     - ``ring_in_sum[0]`` to ``[47]``, ``ring_in_beam[0]`` to ``[2]``,
+       ``ring_in_valid``, ``ring_in_frame``
+     - 53
+   * - ring out
+     - ``ring_out_sum[0]`` to ``[47]``, ``ring_out_beam[0]`` to ``[2]``,
+       ``ring_out_valid``, ``ring_out_frame``
+     - 53
+   * - configuration
+     - ``cfg_sel``, ``cfg_write``, ``cfg_addr[0]`` to ``[6]``,
+       ``cfg_wdata[0]`` to ``[31]``, ``cfg_rdata[0]`` to ``[31]``, with
+       ``sample_clk`` and ``fabric_clk`` between ``cfg_wdata[3]`` and
+       ``cfg_wdata[4]``
+     - 73 + 2
+   * - resets, tick and scan
+     - ``sample_rst_n``, ``fabric_rst_n``, ``sync_tick``, ``sync_apply``,
+       ``scan_en``, ``scan_in[0]`` to ``[2]``, ``scan_out[0]`` to ``[2]``
+     - 11
+   * - samples
+     - ``sample_data[0]`` to ``[47]``, then ``sample_valid``
+     - 49
+
+The samples follow the converter-interface block's bit order, element 0
+first: element ``e`` holds ``sample_data[12e+11:12e]``. Mirroring about the x
+axis keeps this order from west to east in the lower row too.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (functional)
+     - Period (shift)
+     - Latency assumed before the tree
+   * - ``sample_clk``
+     - 1000 ps
+     - 10000 ps
+     - 250 ps
+   * - ``fabric_clk``
+     - 2500 ps
+     - 10000 ps
+     - 250 ps
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps on both clocks, and
+every cell and net carries derates of 0.95 (early) and 1.05 (late). The two
+memories have a typical view only, so their own arcs carry 0.90 and 1.10.
+
+Until the clock tree is built, both clocks are ideal with a network latency
+of 250 ps and a transition of 30 ps. The 250 ps is the tile's assumed
+insertion delay at SS, from its clock pin to the mean of its registers, and
+the top places each tile's clock pin early by this amount until the tile's
+own timing view replaces it. The estimate rests on the 7,500 registers of the
+tile in a 138 x 93 um core with a BUFx12 tree on M5, and on the closing notes
+for ASAP7, which give about 300 ps at twice this size. The tree must also
+keep the port registers near the mean, within the sign-off's limit for ASAP7
+(5% of the period or 30 ps).
+
+The clocks are asynchronous. Every crossing passes a synchronizer or a staged
+register that is stable when it is read, so each direction keeps a bound of
+one sample period (``set_max_delay 1000 -ignore_clock_latency``) and has no
+hold check. In functional mode ``scan_en`` is held at 0, in shift mode at 1.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the tile's registers
+(``at_mean_arrival``), which is where the top's tree puts the hop stations'
+clock too. An input delay is the time that the outside takes from that edge,
+an output delay the time that the outside needs before the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max / min
+     - Output max / min
+   * - ``ring_in_*``, ``sample_data``, ``sample_valid``, ``sync_tick``,
+       ``sync_apply``, ``scan_in[1:0]``
+     - ``sample_clk``
+     - 600 / 20
+     -
+   * - ``sample_rst_n``
+     - ``sample_clk``
+     - 500 / 20
+     -
+   * - ``ring_out_*``, ``scan_out[1:0]``
+     - ``sample_clk``
+     -
+     - 600 / 0
+   * - ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
+       ``fabric_rst_n``, ``scan_in[2]``
+     - ``fabric_clk``
+     - 1500 / 20
+     -
+   * - ``cfg_rdata``, ``scan_out[2]``
+     - ``fabric_clk``
+     -
+     - 1500 / 0
+
+In shift mode every budget is 4000 ps (max) with the same minimums. Inputs
+are driven by a BUFx4 and every output has a load of 4 fF, which is a spine
+repeater within about 20 um of the pin.
+
+**Ring hop.** Each hop is one cycle from a tile's out-port register to the
+station and one more from the station to the next tile's in-port register.
+The ring pins lie in the west 63 um of the tile, and each station stands in
+the spine below or above the 4.32 um channel between the two tiles that it
+joins. In the upper row the ring runs west to east, so the out pins are 82 to
+112 um from the station and the station is 4 to 34 um from the next tile's in
+pins. In the lower row it runs east to west, which gives 35 to 65 um and 113
+to 143 um. Across the spine a route adds at most half its 48.6 um height, so
+no hop wire is longer than about 170 um. At SS such a wire with one repeater
+takes about 110 ps, the station's clock-to-output and setup about 80 ps, and
+the spread of clock arrival between a tile and a station about 50 ps. That is
+about 240 ps of the 600 ps outside budget in either direction. The tile keeps
+400 ps less 30 ps of uncertainty for a pin-to-register or register-to-pin
+path, where the placed tile uses about 115 ps (``ring_in``) and 160 ps
+(``ring_out``).
+
+**Samples and tick.** The top registers each sample word once, and the tick
+and apply leave equal pipelines, at the spine beside the tile. Their wire to
+the tile's pins is shorter than a ring hop, so the same 600 ps serves.
+
+**Sample reset.** It reaches every sample-domain register of the tile, so the
+tile keeps 470 ps for its buffer tree (500 ps outside). The placed tile uses
+about 310 ps.
+
+**Configuration.** The AHB slave at the west end of the spine drives every
+tile, up to about 600 um away. On the 2500 ps fabric clock the outside gets
+1500 ps, about three times what such a repeated wire and the slave's register
+need, and the tile keeps 970 ps for its decoding.
+
+**Minimum delays.** At FF a station's clock-to-output with the shortest spine
+wire is about 20 ps, so every input has a minimum of 20 ps and the tile pads
+its own hold paths against it. Outputs have a minimum of 0: the tile's own
+register and port buffer give the station its hold margin, and the spine has
+room for more hold buffers where flat timing asks for them.
+
+**The eight contexts.** The contexts differ in orientation, clock arrival and
+distance from the deskew FIFO and the egress register. Mirroring about the x
+axis keeps every pin on the spine edge and every path inside the tile as it
+is. The top's tree brings each tile's mean register arrival to that of the
+stations around it, which the budgets count from. Tile 0 takes its ring input
+from the FIFO's output register and tile 7 drives the egress register, both
+placed at the spine like a station. So every context sees the same budgets
+and the hop lengths above.
+
+Checks
+------
+
+The placement step ends with the flow's own checks (``flow/tile/checks.tcl``):
+no warning while the constraints are read, in particular none for a name that
+matches nothing; no unconstrained endpoint or other fault of the timing setup;
+macros placed, inside the core, on the manufacturing grid and apart; a legal
+placement; and every supply pin on its net, with both nets passing the power
+grid check. Any failure ends the step with exit 1.
+
+``scripts/check_floorplan.py`` holds the placed DEF to the targets above:
+utilization within 2 points of 52% after the growth allowance, each macro's
+orientation and edge, a keep-out over each macro, all 241 signal pins on the
+south edge on M3 or M5 and the supply pins on M6, no wire above M6, and three
+scan chains once the flow stitches them (``tile_scan_stitched``).

@@ -1,0 +1,47 @@
+Flow checks on bad inputs
+=========================
+
+Each check of the placement step and of the floorplan script was run once on
+an input broken on purpose, from the placed tile of ``tile-04``, and failed
+with exit 1. The good inputs pass with 0 failures (flow checks) and 16 of 16
+items (floorplan script).
+
+Flow checks
+-----------
+
+A copy of the functional constraints whose output delays name
+``ring_out_sums*`` in place of ``ring_out_*`` failed on the name that matches
+nothing and on the endpoints left open by it::
+
+   FAIL constraints: [WARNING STA-0366] port 'ring_out_sums*' not found.
+   FAIL timing setup: Warning: There are 53 unconstrained endpoints.
+   FAIL timing setup:   ring_out_beam[0]
+   21 failures
+
+A copy of the placed database with the weight register file moved onto the
+alignment SRAM, and the VDD pin of one flop disconnected, failed on both::
+
+   FAIL macros u_align.u_ram.u_ram and u_weight_ram.u_regfile overlap
+   FAIL placement: DPL-0033
+   FAIL supply pin capture_apply$_SDFF_PP0_/VDD is unconnected
+   FAIL grid VDD: PSM-0069
+   4 failures
+
+The shift-mode constraints pass the same checks with 0 failures.
+
+Floorplan script
+----------------
+
+``tests/cases/floorplan_bad_def.py`` writes a copy of the placed DEF in which
+the alignment SRAM is not mirrored, ``ring_in_sum[0]`` stands on the north
+edge on M4, and the placement blockages are gone. The script found all three::
+
+   FAIL u_align.u_ram.u_ram orientation N, FN expected
+   FAIL u_align.u_ram.u_ram keep-out of 4.0 x 2.0 um
+   FAIL u_weight_ram.u_regfile keep-out of 4.0 x 2.0 um
+   FAIL pins off the south edge: 1 ring_in_sum[0]
+   FAIL pins on other layers than M3/M5 (signals) and M6 (supplies): 1 ring_in_sum[0]
+   11 checks passed, 5 failed
+
+Not yet tried on a bad input: the scan chain count, which needs stitched
+chains, and a wire above M6, which needs a routed DEF.
