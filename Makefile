@@ -2,11 +2,38 @@
 
 BUILD ?= build
 THREADS ?= 8
+SIGNOFF_CHECKS ?= lock,design,bench
 
-.PHONY: all
+.PHONY: all ci ci-steps ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top
 all: tile-place top-place
 
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
 include tb/sim.mk
+
+# continuous integration: each step below runs alone and the summary counts them
+CI_STEPS = ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top
+
+ci:
+	bash scripts/ci_checks.sh
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-model:
+	python3 -m pytest -q model/test_model.py
+
+ci-signoff-tile:
+	signoff run signoff/dbf_tile.toml --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_tile
+
+ci-signoff-top:
+	signoff run signoff/dbf_top.toml --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_top
+
+ci-tile-flow: tile-place tile-check tile-equiv
+
+ci-early-tile: tile-place
+	signoff run signoff/dbf_tile.toml --early $(BUILD)/tile/3_place.def -j 4 --out $(BUILD)/ci/early_tile
+
+ci-early-top: top-synth
+	signoff run signoff/dbf_top.toml --early $(BUILD)/top/1_synth.v -j 4 --out $(BUILD)/ci/early_top
