@@ -1,0 +1,321 @@
+Ironbridge-DBF top floorplan
+============================
+
+The top places eight copies of the hardened tile in two rows of four around a
+central spine. Tiles 0 to 3 stand above the spine in R0, from west to east.
+Tiles 7 to 4 stand below it, mirrored about the x axis (MX), also from west to
+east, so tile 4 is below tile 3 and the ring turns at the east end. Every
+tile's pin field lies on its spine edge, so all signals between the tiles and
+the top's own logic cross the spine and none enter the channels. The spine
+holds the top's logic: one register station for each hop, the deskew FIFO,
+the egress register, the pulse-timing counters, the AHB-Lite slave with its
+crossings, and the pipelines that feed the tiles.
+
+The floorplan script derives the die from the tile's LEF, so every figure
+below follows the tile outline. The figures are for the tile as the tile flow
+now places it, 142.56 x 97.2 um. The tile outline is fixed from its routed
+layout at RTL freeze, and the die width moves by four times any change of the
+tile width. The planned outline of 130.032 x 97.2 um gives a die of
+533.088 x 243.0 um.
+
+Die and tile placement
+----------------------
+
+Each tile origin lies on a multiple of 0.432 um in x, the least common
+multiple of the site width (0.054 um) and the M3 and M5 track pitches (0.036
+and 0.048 um). The tile and the top share the kit's track offsets, so every
+tile pin lies on a top-level track, in R0 and in MX alike, and the tile stands
+on the placement grid. In y the tiles sit on row boundaries (0.27 um).
+
+The channels carry no signals, because every pin faces the spine. They only
+keep the tiles' edges apart, so they are kept narrow: the column pitch is the
+tile width plus at least 4.32 um, rounded up to the 0.432 um step. The
+requirements allow at most 10 um, and the script stops on a wider channel.
+No rows are left in the channels, since rows that narrow beside a macro would
+get no tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - column pitch
+     - 142.56 + 4.32, on the 0.432 um step
+     - 146.88 um
+   * - channel
+     - 146.88 - 142.56
+     - 4.32 um
+   * - die width
+     - 3 x 146.88 + 142.56
+     - 583.2 um
+   * - spine height
+     - see below
+     - 48.6 um (180 rows)
+   * - die height
+     - 2 x 97.2 + 48.6
+     - 243.0 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Orientation
+     - Lower left (um)
+   * - ``u_tile_0``
+     - R0
+     - (0.000, 145.800)
+   * - ``u_tile_1``
+     - R0
+     - (146.880, 145.800)
+   * - ``u_tile_2``
+     - R0
+     - (293.760, 145.800)
+   * - ``u_tile_3``
+     - R0
+     - (440.640, 145.800)
+   * - ``u_tile_4``
+     - MX
+     - (440.640, 0.000)
+   * - ``u_tile_5``
+     - MX
+     - (293.760, 0.000)
+   * - ``u_tile_6``
+     - MX
+     - (146.880, 0.000)
+   * - ``u_tile_7``
+     - MX
+     - (0.000, 0.000)
+
+The script finds the tiles by their master and reads the ring position from
+the instance name, so it places whatever tile LEF it is given.
+
+Spine height
+------------
+
+Three needs set the spine height, and the pins at its west end bind.
+
+* Pins. The west end of the spine carries 440 signal pins (ring ingress and
+  egress, AHB-Lite, clocks, resets, scan, and the sample words of tiles 0, 1,
+  6 and 7). The pin placer puts them on M4 at two tracks (0.096 um), which
+  takes 440 x 0.096 = 42.2 um, plus 0.5 um clear of each tile corner. The
+  spine is 48.6 um high, so every pin group keeps about 12% of spare edge.
+* Routing. About 850 nets cross the spine where the west-end logic ends
+  (x = 146.9 um): the sample words of tiles 1 and 6, the read data of six
+  tiles back to the AHB slave, the configuration broadcast, the ring hops and
+  the reset, tick and scan lines. M4 and M6 give 36.4 horizontal tracks per
+  um, or 1,770 tracks over 48.6 um, so that cut uses 48% of them, and M2 is
+  left for local wiring. A global route of the placed design finishes with
+  no gcell edge over its full capacity. About 800 to 1,100 edges exceed the
+  capacity left after the usual 25% reserve, all in the west end over the
+  FIFO.
+* Cells. The FIFO, egress, AHB slave, counters and their crossings are about
+  1,790 cells and 610 um2 of the top's 1,410 um2 after placement. With 40%
+  more for the clock tree, hold buffers and repair they need 850 um2, which
+  is 17% of the 4,850 um2 of spine given to them.
+
+Spine contents
+--------------
+
+The placement script keeps registers of the named modules inside boxes
+(inclusive regions, so other cells may use the boxes too). Combinational cells
+follow their registers by connectivity. The boxes must not overlap, or
+legalization fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Box
+     - Reason
+   * - ``u_fifo``, ``u_feed``, ``u_frame_release``, ``u_pulse_timer``,
+       ``u_egress``, ``u_ahb_slave``, ``u_global_regs``, ``u_mirror``,
+       ``u_apply_control``, ``u_bank_arm_sync``, reset synchronizers
+     - the whole spine from the west edge to stations 1 and 7 (x = 76.2 um),
+       and the middle third of the spine on to the second column
+       (x = 146.9 um)
+     - next to the ring and AHB pins; without a box the placer drew the AHB
+       slave and counters toward the tiles they fan out to, up to 186 um east
+   * - ``u_station_k`` (k = 1 to 3)
+     - middle third between tile k-1's ring outputs and tile k's ring inputs,
+       upper third of the spine
+     - balances the two halves of each hop
+   * - ``u_station_4``
+     - 16 um wide at the ring pins of tiles 3 and 4, whole spine
+     - the hop from the upper to the lower row
+   * - ``u_station_k`` (k = 5 to 7)
+     - as for stations 1 to 3, lower third of the spine
+     - as for stations 1 to 3
+
+A hop is one cycle from a tile's out-port register to its station and one
+more from the station to the next tile's in-port register. The ring pins of
+neighbouring tiles are about 117 um apart, so each half of a hop carries about
+60 um of wire along the spine. The per-tile feed pipelines (sample words,
+resets, tick and apply) have no box and settle between their pins.
+
+Global placement aims at a density of 0.40. At 0.55 the west-end logic piled
+up against the edges of its box, and the global route left 1,550 gcell edges
+over the reserved capacity on one seed and two edges over the full capacity on
+another, against 800 to 1,100 edges and none at 0.40.
+
+Pins
+----
+
+Every signal pin lies on the spine's west or east edge, on M4, in stretches of
+the edge in proportion to the number of pins of each group. Within a group
+the bits rise with y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group, north to south
+     - Pins
+     - y (um)
+   * - west
+     - sample word of tile 0 (``sample_data[47:0]``, ``sample_valid[0]``)
+     - 49
+     - 140.0 to 145.3
+   * - west
+     - sample word of tile 1
+     - 49
+     - 134.7 to 140.0
+   * - west
+     - ring ingress (``ring_in_*``)
+     - 53
+     - 129.0 to 134.7
+   * - west
+     - AHB-Lite inputs
+     - 63
+     - 122.2 to 129.0
+   * - west
+     - ``sample_rst_n``, ``sample_clk``, ``fabric_clk``, ``fabric_rst_n``
+     - 4
+     - 121.7 to 122.2
+   * - west
+     - AHB-Lite outputs
+     - 34
+     - 118.0 to 121.7
+   * - west
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 37
+     - 114.0 to 118.0
+   * - west
+     - ring egress (``ring_out_*``)
+     - 53
+     - 108.3 to 114.0
+   * - west
+     - sample word of tile 6
+     - 49
+     - 103.0 to 108.3
+   * - west
+     - sample word of tile 7
+     - 49
+     - 97.7 to 103.0
+   * - east
+     - sample words of tiles 3, 2, 5 and 4
+     - 4 x 49
+     - 133.4 to 145.3, 121.5 to 133.4, 109.6 to 121.5, 97.7 to 109.6
+
+The nearer tile of each pair takes the outer stretch, so the sample words of
+the two tiles do not cross on their way to the pin fields. The clocks enter in
+the middle of the west edge, where the clock trunk starts.
+
+Power grid
+----------
+
+The top's share of the static drop limit is 2.5% of the supply, with 0.5% in
+each tile, because the specification's limit of 3% per rail is shared between
+the levels. The mesh carries about 170 mW (20 mW for each tile and 10 mW for
+the top's own logic), which at 0.7 V is 243 mA over 0.142 mm2, or 1.71 A/mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - rails along the spine's rows
+     - 0.018
+     - 0.54
+   * - M5
+     - spine straps
+     - 0.12
+     - 10.8
+   * - M6
+     - spine straps
+     - 0.288
+     - 10.8
+   * - M7
+     - straps over the whole die; they meet the tiles' M6 supply pins
+     - 0.544
+     - 10.8
+   * - M8
+     - mesh
+     - 1.6
+     - 5.4
+   * - M9
+     - mesh, and the supply pins under the bumps
+     - 1.6
+     - 5.4
+
+Signals route on M2 to M7. M8 and M9 carry power only, so they are dense (59%
+of each layer). M7 gives up 10% of its tracks to the straps that join the
+tiles. Each tile's M6 supply pins meet every M7 strap that crosses them, in
+about 460 vias for each tile. The vias from M6 to M7 and from M8 to M9 take
+cut pitches of 0.078 and 0.114 um, because the grid generator's default cut
+arrays break the spacing rules of V6 and V8.
+
+The bumps are assumed on a checkerboard, each rail's bumps 50 um apart, with
+16 um pads. A bump then serves 2,500 um2, or 4.3 mA. Each rail is fed on every
+one of its M9 straps under each pad, at three points along the strap, which
+gives 540 feed points for VDD and 480 for VSS. The kit's LEF gives M8 and M9 no
+resistance, so both take 0.01 kohm/um in the analysis, as in sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Static drop, placement estimate
+     - Share of 0.7 V
+   * - VDD
+     - 6.6 mV
+     - 0.95%
+   * - VSS
+     - 4.3 mV
+     - 0.61%
+
+The estimate takes each tile as 20 mW at its M6 pins and the top's cells at
+the powers that timing analysis gives them (4 mW in all, 164 mW with the
+tiles). The worst VDD point lies in the spine's top row at x = 78 um, beside
+the FIFO's registers. The estimate rests on the tile's abstract, so the drop
+inside the tile is not in it.
+
+Clock plan
+----------
+
+``sample_clk`` enters in the middle of the spine's west edge (y = 121.9 um)
+and runs on a trunk along the spine to its centre (x = 291.6 um). From there a
+balanced tree with two levels reaches one tap for each column of two tiles, in
+the middle of the spine below the tiles' clock pins, at x = 70.7, 217.6, 364.5
+and 511.3 um. Every tap lies 220.9 um of wire from the centre. A tap drives the
+sample clock pins of its two tiles, 24.3 um above and below it, and the spine
+registers of its column.
+
+The tile's timing view gives its clock insertion delay (about 250 ps by the
+tile's own assumption until the tile is routed). The top's tree places each
+tile clock pin early by that delay, so that hop stations and tile port
+registers see the same mean arrival, which the tile's port budgets assume.
+``fabric_clk`` also enters in the middle of the west edge and has its own
+tree, with no balancing against ``sample_clk``, since the two clocks are
+asynchronous.
+
+Estimates
+---------
+
+The tile outline and the tile's timing views come from the tile's placed
+database, before its clock tree and routing, so the die, the drop estimate and
+the timing of the paths through tile ports are estimates until the tile is
+routed and its outline frozen.
