@@ -37,3 +37,9 @@ ci-early-tile: tile-place
 
 ci-early-top: top-synth
 	signoff run signoff/dbf_top.toml --early $(BUILD)/top/1_synth.v -j 4 --out $(BUILD)/ci/early_top
+
+# layout pictures for the documents
+.PHONY: pictures
+pictures: $(BUILD)/tile/3_place.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/tile/3_place.def LAYOUT_PNG=doc/images/dbf_tile_placed.png \
+	  LAYOUT_LEFS= LAYOUT_RESOLUTION=0.25 openroad -exit scripts/layout_picture.tcl
