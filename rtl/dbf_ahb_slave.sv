@@ -16,6 +16,7 @@ module dbf_ahb_slave (
   output logic [2:0]  register_index,
   output logic [31:0] register_wdata,
   input  logic [31:0] register_rdata,
+  output logic        tile_access,
   input  logic        commit,
   output logic [7:0]  cfg_sel,
   output logic        cfg_write,
@@ -129,7 +130,8 @@ module dbf_ahb_slave (
   assign register_wdata = ahb_hwdata;
 
   // configuration bus to the tiles, where an apply writes the commit word in all of them
-  assign cfg_load = (state == WRITE_TILE) || (state == READ_TILE_ISSUE) || commit;
+  assign tile_access = (state == WRITE_TILE) || (state == READ_TILE_ISSUE);
+  assign cfg_load = tile_access || commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,7 +153,7 @@ module dbf_ahb_slave (
   );
 
   always_ff @(posedge cfg_clk) begin
-    cfg_write <= (state != READ_TILE_ISSUE);
+    cfg_write <= commit || (state == WRITE_TILE);
     cfg_addr <= commit ? COMMIT_WORD : word;
     cfg_wdata <= ahb_hwdata;
   end

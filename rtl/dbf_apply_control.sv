@@ -5,12 +5,15 @@ module dbf_apply_control
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        request,
+  input  logic        commit_flag,
+  input  logic        commit_valid,
   input  logic        fabric_rst_n,
   input  logic        committed_chain_head,
   input  logic [4:0]  committed_tick_phase,
   input  logic [15:0] committed_pulse_frames,
   input  logic        tick_fire,
   input  logic        marker_event,
+  output logic        hold,
   output logic        acknowledge,
   output logic        apply,
   output logic        request_ready,
@@ -24,27 +27,40 @@ module dbf_apply_control
   output logic [15:0] pulse_frames
 );
 
+  typedef enum logic [1:0] {
+    IDLE,
+    HOLD,
+    WAIT,
+    DONE
+  } apply_state_t;
+
+  apply_state_t state;
   logic request_seen;
+  logic commit_seen;
+  logic commit_valid_seen;
   logic fabric_rst_seen;
-  logic armed;
-  logic arm;
+  logic take_request;
+  logic take_commit;
+  logic withdrawn;
   logic [5:0] wait_count;
   logic waited;
+  logic held_off;
+  logic automatic_allowed;
   logic first_tick;
   logic [APPLY_MARKER_FRAMES-1:0] marker_frames;
   logic marker_due;
-  logic apply_reason;
   logic apply_fire;
   logic serve;
   logic clear_settings;
   logic pending_chain_head;
   logic [4:0] pending_tick_phase;
   logic [15:0] pending_pulse_frames;
-  logic settled;
   logic pending_clk;
   logic settings_clk;
 
-  // neither synchronizer has a reset, so a request made during a sample reset is seen as soon as it ends
+  // None of these synchronizers has a reset, so a request made during a
+  // sample reset is seen in the first cycle after it.
+  // request from the fabric side, a level that needs no qualifier
   dbf_sync u_request_sync (
     .clk      (clk),
     .rst_n    (1'b1),
@@ -52,6 +68,23 @@ module dbf_apply_control
     .sync_out (request_seen)
   );
 
+  // commit flag, a level raised after the committed sets were written, and the qualifier of the settings taken below
+  dbf_sync u_commit_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (commit_flag),
+    .sync_out (commit_seen)
+  );
+
+  // commit valid, a level that needs no qualifier and falls ahead of a fabric reset of the committed sets
+  dbf_sync u_commit_valid_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (commit_valid),
+    .sync_out (commit_valid_seen)
+  );
+
+  // fabric reset state, a level that needs no qualifier
   dbf_sync u_fabric_reset_sync (
     .clk      (clk),
     .rst_n    (1'b1),
@@ -59,44 +92,50 @@ module dbf_apply_control
     .sync_out (fabric_rst_seen)
   );
 
-  // request handshake
-  assign arm = request_seen && !armed && !acknowledge;
+  // host apply handshake
+  // A request that arrives with its commit flag already up was committed
+  // before a sample reset, so it is served without a new hold.
+  assign take_request = (state == IDLE) && request_seen;
+  assign take_commit = commit_seen && (take_request || ((state == HOLD) && request_seen));
+  assign withdrawn = ((state == HOLD) || (state == WAIT)) && !request_seen;
   assign waited = wait_count[5];
-  assign request_ready = settled && request_seen && waited;
+  assign request_ready = (state == WAIT) && waited && request_seen && commit_valid_seen;
+  assign serve_at_tick = request_ready;
+  assign serve = tick_fire && serve_at_tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed <= 1'b0;
-      wait_count <= '0;
-    end else if (arm) begin
-      armed <= 1'b1;
-      wait_count <= '0;
-    end else begin
-      if (serve || !request_seen) begin
-        armed <= 1'b0;
-      end
-      if (armed && !waited) begin
-        wait_count <= wait_count + 1'b1;
-      end
-    end
-  end
-
-  // the settings that an apply brings are worked out in the cycle after arming
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settled <= 1'b0;
-    end else begin
-      settled <= armed && !arm && !serve && request_seen;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
+      state <= IDLE;
+    end else if (take_commit) begin
+      state <= WAIT;
+    end else if (take_request) begin
+      state <= HOLD;
+    end else if (withdrawn) begin
+      state <= IDLE;
     end else if (serve) begin
-      acknowledge <= 1'b1;
-    end else if (!request_seen) begin
+      state <= DONE;
+    end else if ((state == DONE) && !request_seen && !commit_seen) begin
+      state <= IDLE;
+    end
+  end
+
+  // one frame from the commit flag to the first tick that may serve it
+  always_ff @(posedge clk) begin
+    if (!rst_n || take_commit) begin
+      wait_count <= '0;
+    end else if ((state == WAIT) && !waited) begin
+      wait_count <= wait_count + 1'b1;
+    end
+  end
+
+  // hold and acknowledge cross from registers of their own
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
       acknowledge <= 1'b0;
+    end else begin
+      hold <= (take_request && !commit_seen) || (hold && !withdrawn && !serve);
+      acknowledge <= serve || (acknowledge && (request_seen || commit_seen));
     end
   end
 
@@ -122,11 +161,12 @@ module dbf_apply_control
     end
   end
 
+  // The request itself holds automatic applies off in the cycle before the
+  // hold rises, so none is on its way when the fabric side sees the hold.
+  assign held_off = hold || (take_request && !commit_seen);
+  assign automatic_allowed = commit_valid_seen && !held_off;
   assign marker_due = marker_frames[APPLY_MARKER_FRAMES-1];
-  assign apply_reason = first_tick || marker_due || waited;
-  assign serve_at_tick = settled && request_seen && apply_reason;
-  assign apply_fire = tick_fire && (first_tick || marker_due || request_ready);
-  assign serve = tick_fire && serve_at_tick;
+  assign apply_fire = serve || (tick_fire && (first_tick || marker_due) && automatic_allowed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,10 +176,10 @@ module dbf_apply_control
     end
   end
 
-  // committed settings are stable from the commit until the acknowledge returns
+  // committed settings of the top, qualified by the commit flag and stable until the next hold
   dbf_clock_gate u_pending_gate (
     .clk       (clk),
-    .enable    (arm),
+    .enable    (take_commit),
     .scan_en   (scan_en),
     .gated_clk (pending_clk)
   );
@@ -157,7 +197,8 @@ module dbf_apply_control
     load_interval <= 6'd31 + {1'b0, pending_tick_phase - tick_phase};
   end
 
-  // a sample reset alone keeps the settings, which clear only while both domains are in reset
+  // Only a host apply changes the settings, and a sample reset alone keeps
+  // them. They clear only while both domains are in reset.
   assign clear_settings = !rst_n && !fabric_rst_seen;
 
   dbf_clock_gate u_settings_gate (

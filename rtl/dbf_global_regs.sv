@@ -1,14 +1,19 @@
 module dbf_global_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
   input  logic        scan_en,
   input  logic        write,
   input  logic [2:0]  write_index,
   input  logic [31:0] write_data,
   input  logic [2:0]  read_index,
   output logic [31:0] read_data,
+  input  logic        tile_access,
   output logic        commit,
   output logic        request,
+  output logic        commit_flag,
+  output logic        commit_valid,
+  input  logic        hold,
   input  logic        acknowledge,
   output logic        committed_chain_head,
   output logic [4:0]  committed_tick_phase,
@@ -33,6 +38,17 @@ module dbf_global_regs (
   localparam logic [2:0] INDEX_FRAME_COUNT = 3'd6;
   localparam logic [2:0] INDEX_PULSE_COUNT = 3'd7;
 
+  typedef enum logic [2:0] {
+    APPLY_IDLE,
+    APPLY_CLEAR,
+    APPLY_REQUEST,
+    APPLY_COMMIT,
+    APPLY_WRITTEN,
+    APPLY_FLAG
+  } apply_state_t;
+
+  apply_state_t apply_state;
+  apply_state_t apply_next;
   logic chain_head;
   logic [4:0] tick_phase;
   logic [15:0] pulse_frames;
@@ -41,7 +57,7 @@ module dbf_global_regs (
   logic committed_clk;
   logic apply_write;
   logic status_write;
-  logic commit_done;
+  logic hold_seen;
   logic acknowledge_seen;
   logic busy;
   logic fifo_overflow;
@@ -80,7 +96,16 @@ module dbf_global_regs (
     end
   end
 
-  // apply: commit in the write cycle, then a level request to the sample domain
+  // apply handshake
+  // hold from the sample side, a level that needs no qualifier
+  dbf_sync u_hold_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (hold),
+    .sync_out (hold_seen)
+  );
+
+  // acknowledge from the sample side, a level that needs no qualifier
   dbf_sync u_acknowledge_sync (
     .clk      (clk),
     .rst_n    (1'b1),
@@ -89,9 +114,71 @@ module dbf_global_regs (
   );
 
   assign apply_write = write && (write_index == INDEX_APPLY) && write_data[0];
-  assign commit = apply_write && !busy;
-  assign busy = commit_done || request || acknowledge_seen;
+  assign busy = (apply_state != APPLY_IDLE);
 
+  // The commit waits for a cycle in which the slave makes no tile access,
+  // because it takes the configuration bus to write COMMIT in every tile.
+  assign commit = (apply_state == APPLY_COMMIT) && !tile_access;
+
+  always_comb begin
+    apply_next = apply_state;
+    case (apply_state)
+      APPLY_IDLE: begin
+        if (apply_write) begin
+          apply_next = APPLY_CLEAR;
+        end
+      end
+      APPLY_CLEAR: begin
+        if (!hold_seen && !acknowledge_seen) begin
+          apply_next = APPLY_REQUEST;
+        end
+      end
+      APPLY_REQUEST: begin
+        if (hold_seen) begin
+          apply_next = APPLY_COMMIT;
+        end
+      end
+      APPLY_COMMIT: begin
+        if (commit) begin
+          apply_next = APPLY_WRITTEN;
+        end
+      end
+      APPLY_WRITTEN: begin
+        apply_next = APPLY_FLAG;
+      end
+      default: begin
+        if (acknowledge_seen) begin
+          apply_next = APPLY_IDLE;
+        end
+      end
+    endcase
+  end
+
+  // the request and the commit flag cross from registers of their own
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_state <= APPLY_IDLE;
+      request <= 1'b0;
+      commit_flag <= 1'b0;
+    end else begin
+      apply_state <= apply_next;
+      request <= (apply_next != APPLY_IDLE) && (apply_next != APPLY_CLEAR);
+      commit_flag <= (apply_next == APPLY_FLAG);
+    end
+  end
+
+  // The flag clears with the first synchronized reset cycle, four cycles
+  // before the tiles' committed sets, so the sample side stops its automatic
+  // applies and lets those on their way land first.
+  always_ff @(posedge clk) begin
+    if (!early_rst_n) begin
+      commit_valid <= 1'b0;
+    end else if (commit) begin
+      commit_valid <= 1'b1;
+    end
+  end
+
+  // committed registers of the top, written with the tiles' COMMIT word
   dbf_clock_gate u_committed_gate (
     .clk       (clk),
     .enable    (commit || !rst_n),
@@ -108,21 +195,6 @@ module dbf_global_regs (
       committed_chain_head <= chain_head;
       committed_tick_phase <= tick_phase;
       committed_pulse_frames <= pulse_frames;
-    end
-  end
-
-  // the request rises after the tiles have taken their commit word
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_done <= 1'b0;
-      request <= 1'b0;
-    end else begin
-      commit_done <= commit;
-      if (commit_done) begin
-        request <= 1'b1;
-      end else if (acknowledge_seen) begin
-        request <= 1'b0;
-      end
     end
   end
 

@@ -34,7 +34,7 @@ module dbf_mirror (
   logic mirror_clk;
   logic sample_rst_seen;
 
-  // new snapshot once the last one was taken
+  // new snapshot once the last one was taken, the capture toggle a level that needs no qualifier
   dbf_sync u_acknowledge_sync (
     .clk      (sample_clk),
     .rst_n    (1'b1),
@@ -85,7 +85,7 @@ module dbf_mirror (
     end
   end
 
-  // take the snapshot when its toggle arrives
+  // take the snapshot when its toggle arrives, the toggle its qualifier
   dbf_sync u_toggle_sync (
     .clk      (fabric_clk),
     .rst_n    (1'b1),
@@ -126,7 +126,7 @@ module dbf_mirror (
     end
   end
 
-  // live reset state of the sample domain
+  // live reset state of the sample domain, a level that needs no qualifier
   dbf_sync u_sample_reset_sync (
     .clk      (fabric_clk),
     .rst_n    (1'b1),

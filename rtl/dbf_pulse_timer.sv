@@ -38,6 +38,9 @@ module dbf_pulse_timer (
   logic head_entry;
   logic relock;
   logic [5:0] accept_floor;
+  logic [3:0] release_due;
+  logic [3:0] originate_due;
+  logic [3:0] restart_due;
 
   // an ingress frame start is taken only if its tick comes at least 32 cycles after the last one
   always_ff @(posedge clk) begin
@@ -98,18 +101,31 @@ module dbf_pulse_timer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick <= 1'b0;
-      release_start <= 1'b0;
-      originate_start <= 1'b0;
-      pulse_restart <= 1'b0;
       flush <= 1'b0;
     end else begin
       tick <= tick_fire;
-      release_start <= tick_fire && (state == RUN) && !next_head && !relock && !error;
-      originate_start <= tick_fire && next_head;
-      pulse_restart <= tick_fire && head_entry;
       flush <= tick_fire && (head_entry || relock);
     end
   end
+
+  // The frame of a tick leaves four cycles after tick_fire, one cycle after
+  // the tiles see the tick, so that it reaches tile 0 three cycles after the
+  // tick. A FIFO error on the way cancels the release.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_due <= '0;
+      originate_due <= '0;
+      restart_due <= '0;
+    end else begin
+      release_due <= {release_due[2:0] & {3{!error}}, tick_fire && (state == RUN) && !next_head && !relock && !error};
+      originate_due <= {originate_due[2:0], tick_fire && next_head};
+      restart_due <= {restart_due[2:0], tick_fire && head_entry};
+    end
+  end
+
+  assign release_start = release_due[3];
+  assign originate_start = originate_due[3];
+  assign pulse_restart = restart_due[3];
 
   assign write_allow = (state == RUN) || accept;
   assign locked = (state == RUN);

@@ -33,7 +33,8 @@ module dbf_top
 );
 
   // pipeline registers between the west end of the spine and every tile
-  localparam int RESET_STAGES = 2;
+  localparam int SAMPLE_RESET_STAGES = RESET_RELEASE - 2;
+  localparam int FABRIC_RESET_STAGES = FABRIC_RESET_RELEASE - 2;
   localparam int SYNC_STAGES = 2;
 
   logic sample_rst_synced_n;
@@ -94,7 +95,11 @@ module dbf_top
   logic bank_arm_seen;
 
   logic request;
+  logic commit_flag;
+  logic commit_valid;
+  logic hold;
   logic acknowledge;
+  logic tile_access;
   logic request_ready;
   logic serve_at_tick;
   logic load_head;
@@ -134,13 +139,15 @@ module dbf_top
     .rst_n     (fabric_rst_synced_n)
   );
 
-  dbf_pipe #(.WIDTH(1), .STAGES(RESET_STAGES)) u_sample_reset_pipe (
+  dbf_pipe #(.WIDTH(1), .STAGES(SAMPLE_RESET_STAGES)) u_sample_reset_pipe (
     .clk      (sample_clk),
     .data_in  (sample_rst_synced_n),
     .data_out (top_sample_rst_n)
   );
 
-  dbf_pipe #(.WIDTH(1), .STAGES(RESET_STAGES)) u_fabric_reset_pipe (
+  // The fabric pipeline is two stages longer, so a fabric reset clears the
+  // commit-valid flag well before it clears the committed sets.
+  dbf_pipe #(.WIDTH(1), .STAGES(FABRIC_RESET_STAGES)) u_fabric_reset_pipe (
     .clk      (fabric_clk),
     .data_in  (fabric_rst_synced_n),
     .data_out (top_fabric_rst_n)
@@ -148,13 +155,13 @@ module dbf_top
 
   // per-tile pipelines for resets, sample words, tick and apply
   for (genvar t = 0; t < TILES; t++) begin : g_tile_feed
-    dbf_pipe #(.WIDTH(1), .STAGES(RESET_STAGES)) u_sample_reset_pipe (
+    dbf_pipe #(.WIDTH(1), .STAGES(SAMPLE_RESET_STAGES)) u_sample_reset_pipe (
       .clk      (sample_clk),
       .data_in  (sample_rst_synced_n),
       .data_out (tile_sample_rst_n[t])
     );
 
-    dbf_pipe #(.WIDTH(1), .STAGES(RESET_STAGES)) u_fabric_reset_pipe (
+    dbf_pipe #(.WIDTH(1), .STAGES(FABRIC_RESET_STAGES)) u_fabric_reset_pipe (
       .clk      (fabric_clk),
       .data_in  (fabric_rst_synced_n),
       .data_out (tile_fabric_rst_n[t])
@@ -166,6 +173,7 @@ module dbf_top
       .data_out ({tile_sample_valid[t], tile_sample_data[t]})
     );
 
+    // the tiles take their committed sets at sync_apply, qualified by the hold and by commit valid
     dbf_pipe #(.WIDTH(2), .STAGES(SYNC_STAGES)) u_sync_pipe (
       .clk      (sample_clk),
       .data_in  ({apply, tick}),
@@ -220,6 +228,7 @@ module dbf_top
     .locked             (locked)
   );
 
+  // armed bank, a level that needs no qualifier
   dbf_sync u_bank_arm_sync (
     .clk      (sample_clk),
     .rst_n    (top_sample_rst_n),
@@ -257,12 +266,15 @@ module dbf_top
     .rst_n                  (top_sample_rst_n),
     .scan_en                (scan_en),
     .request                (request),
+    .commit_flag            (commit_flag),
+    .commit_valid           (commit_valid),
     .fabric_rst_n           (top_fabric_rst_n),
     .committed_chain_head   (committed_chain_head),
     .committed_tick_phase   (committed_tick_phase),
     .committed_pulse_frames (committed_pulse_frames),
     .tick_fire              (tick_fire),
     .marker_event           (marker_event),
+    .hold                   (hold),
     .acknowledge            (acknowledge),
     .apply                  (apply),
     .request_ready          (request_ready),
@@ -609,6 +621,7 @@ module dbf_top
     .register_index (register_index),
     .register_wdata (register_wdata),
     .register_rdata (register_rdata),
+    .tile_access    (tile_access),
     .commit         (commit),
     .cfg_sel        (cfg_sel),
     .cfg_write      (cfg_write),
@@ -620,14 +633,19 @@ module dbf_top
   dbf_global_regs u_global_regs (
     .clk                    (fabric_clk),
     .rst_n                  (top_fabric_rst_n),
+    .early_rst_n            (fabric_rst_synced_n),
     .scan_en                (scan_en),
     .write                  (register_write),
     .write_index            (register_index),
     .write_data             (register_wdata),
     .read_index             (register_index),
     .read_data              (register_rdata),
+    .tile_access            (tile_access),
     .commit                 (commit),
     .request                (request),
+    .commit_flag            (commit_flag),
+    .commit_valid           (commit_valid),
+    .hold                   (hold),
     .acknowledge            (acknowledge),
     .committed_chain_head   (committed_chain_head),
     .committed_tick_phase   (committed_tick_phase),
