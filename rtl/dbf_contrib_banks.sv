@@ -56,7 +56,7 @@ module dbf_contrib_banks (
   end
 
   // no write into a word that the adder has already read in its current frame
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write && write_bank == read_bank && beams_read_in_frame[write_beam]));
 
 endmodule

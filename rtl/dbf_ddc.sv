@@ -21,7 +21,7 @@ module dbf_ddc
   localparam int WORD_PIPELINE = 6;
 
   // valid words are never in consecutive cycles
-  assert property (@(posedge clk) disable iff (!rst_n) sample_valid |=> !sample_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sample_valid |=> !sample_valid);
 
   // word control alongside the data
   logic word_valid [1:WORD_PIPELINE];

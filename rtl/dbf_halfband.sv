@@ -47,7 +47,7 @@ module dbf_halfband
     assign insert_second[c] = comb_valid & comb_second & (comb_channel == 3'(c));
 
     // a line never shifts while its own channel is read
-    assert property (@(posedge clk) disable iff (!rst_n) !(insert_second[c] && read_active && read_channel == 3'(c)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(insert_second[c] && read_active && read_channel == 3'(c)));
 
     dbf_hb_line u_line (
       .clk           (clk),

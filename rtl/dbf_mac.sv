@@ -137,7 +137,7 @@ module dbf_mac (
   assign weight_address = {weight_bank, read_index};
 
   // frames at the in-port are at least 32 cycles apart
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(frame_start && read_active && read_index < 5'd30));
 
   // operand fetch

@@ -131,6 +131,6 @@ module dbf_pulse_timer (
   assign locked = (state == RUN);
 
   // no tick interval is shorter than a frame
-  tick_interval : assert property (@(posedge clk) disable iff (!rst_n) tick_fire |-> (since_tick >= 6'd31));
+  tick_interval : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tick_fire |-> (since_tick >= 6'd31));
 
 endmodule
