@@ -70,6 +70,7 @@ settings by itself with the first tick after the reset. The tile contributes
 again after the start-up period of the interface description.
 
 A fabric reset alone clears the host-visible registers and the committed set,
-but the sample path keeps running on the settings it had. Weight writes are
-dropped until the bank in use is known again. The host must program the
-registers again before its next apply.
+but the sample path keeps running on the settings it had. Automatic applies
+stop until the host's next apply, and weight writes are dropped for the first
+four fabric cycles after the reset. The host must program the registers again
+before its next apply.

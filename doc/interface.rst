@@ -276,3 +276,132 @@ address ``(haddr - base) >> 2``.
      - read
      - 0
      - markers released since the sample reset, mirrored
+
+Addresses 0x020 to 0xFFF, and every address above the last tile, are
+unmapped and answer with ERROR.
+
+Alignment delay for each tile position
+--------------------------------------
+
+Both the alignment write and the ring frames are timed from the tick, so the
+delay that aligns the tiles does not depend on the tick phase. With the tick
+of frame ``m`` in cycle ``t``, tile ``k`` sees the frame start at its
+``ring_in`` in cycle ``t + FRAME_AT_TILE0 + 5k`` and reads one cycle later, in
+cycle ``t + FRAME_AT_TILE0 + 1 + 5k``. The word of the window that starts at
+tick ``n`` is written in cycle ``ALIGN_WRITE_CYCLE`` after tick ``n + 2``. With
+``FRAME_AT_TILE0`` = 3 and ``ALIGN_WRITE_CYCLE`` = 19, the reads of tiles 0 to 2
+come before that cycle of the frame, the read of tile 3 falls in it and goes
+first, and the reads of tiles 4 to 7 come after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ``k``
+     - Read, cycles after the tick
+     - Newest word at the read of frame ``m``
+     - Window added to frame ``m`` at delay ``d``
+     - Delay that aligns the tiles
+   * - 0, 1, 2, 3
+     - 4, 9, 14, 19
+     - window of tick ``m - 3``
+     - ``m - 4 - d``
+     - ``D``
+   * - 4, 5, 6, 7
+     - 24, 29, 34, 39
+     - window of tick ``m - 2``
+     - ``m - 3 - d``
+     - ``D + 1``
+
+The window added to frame ``m`` is the one read at the start of frame
+``m - 1``. Programming ``D`` in tiles 0 to 3 and ``D + 1`` in tiles 4 to 7
+gives every tile the window of tick ``m - 4 - D``, so the smallest aligned
+setting is 0 for tiles 0 to 3 and 1 for tiles 4 to 7, and ``D`` can be at most
+254. Tile 3's read meets the write in every frame, so its write is made in
+cycle 20, after the read.
+
+Start-up period
+---------------
+
+The start-up period counts frames from the first tick after a sample reset,
+whose frame is frame 0, to the first live frame. It assumes that a marker has
+already selected a bank. If the first marker after the reset comes in frame
+``j``, no frame before ``j + 3`` is live.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ``k``
+     - Delay ``d``
+     - First live frame after a sample reset
+     - First live frame after the enable rises
+   * - 0, 1, 2, 3
+     - ``d``
+     - ``d + 4``
+     - ``d + 2``
+   * - 4, 5, 6, 7
+     - ``d``
+     - ``d + 3``
+     - ``d + 1``
+
+With the aligned delays of the previous table every tile goes live in frame
+``D + 4`` after a sample reset. After a rise of the enable, the frames are
+counted from the apply tick that raised it, and the period is two frames
+shorter, because the words of the two windows before that tick are written
+after it.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Alignment read and write in one cycle
+     - The read goes first and the write is made in the next cycle, so the
+       read does not return that word. With the package's constants this
+       happens in tile 3 in every frame.
+   * - Weight write while a bank switch is pending
+     - Dropped, and ``STATUS.write_dropped`` is set. Within the status lag of
+       the marker's arrival at the tile and of the switch, the order is free:
+       a write may be taken or dropped. A write never changes the bank that
+       the MAC reads.
+   * - Weight write after a fabric reset
+     - Dropped with ``write_dropped`` until ``STATUS.bank_known`` is set.
+       Around that point the order is free, as above, and a write to the bank
+       in use is always dropped.
+   * - Access to a tile whose sample domain is in reset
+     - Register reads and writes complete as usual, and ``STATUS.sample_reset``
+       is set. Whether a weight write before the first marker after the reset
+       is taken is free, so the host writes weights after that marker.
+   * - Access in the first cycle after a reset ends
+     - The fabric logic leaves reset ``FABRIC_RESET_RELEASE`` fabric cycles
+       after ``fabric_rst_n`` rises. A transfer whose address phase comes earlier is
+       answered OKAY and has no effect, and a read returns zero. After a
+       sample reset, an ingress frame start is taken as the first frame only
+       from cycle ``RESET_RELEASE`` after ``sample_rst_n`` rises, and the
+       fabric side answers throughout.
+   * - Apply during traffic
+     - The committed set is copied at the write. A write to ``APPLY`` whose
+       address phase comes within 12 sample cycles after a tick lands with the
+       second tick after that tick. An automatic apply after a marker that
+       comes while a host apply is in flight loads either the old or the new
+       committed set, so the host applies between the automatic applies.
+   * - Second apply while one is in flight
+     - Dropped. The committed set keeps the values copied by the first write,
+       and ``apply_dropped`` is set. ``APPLY.busy`` is set from the first write
+       until its apply has landed.
+   * - FIFO full and FIFO empty
+     - A word that arrives at a full FIFO is dropped and sets
+       ``fifo_overflow``. A tick with no frame at the head sets
+       ``fifo_underflow``. Both empty the FIFO and relock the tick at the next
+       ingress frame start, and both bits stay set until written with 1.
+   * - Marker next to a frame start
+     - A marker is carried by the frame bits of the beam 1 and beam 2 words of
+       its own frame, so it cannot be separated from that frame. Its
+       automatic apply comes with the tick ``APPLY_MARKER_FRAMES`` frames after
+       the tick of its frame.
+   * - Clear of ``write_dropped`` and a dropped write in one cycle
+     - The order is free.
+   * - Read right after a write to the same register
+     - The read returns the written value.

@@ -190,6 +190,9 @@ earlier windows (``b[0]`` the newest) and ``a[j]`` the A outputs::
 
 The baseband sample is ``(y + 2^18) >>> 19`` saturated to 16 bits. Each window
 gives one complex baseband sample per element, 31.25 MS/s in steady state.
+The downconverter and the alignment writes run whether or not the tile is
+enabled. The enable gates only the contributions, and its rise restarts the
+count of written words.
 
 Alignment memory
 ----------------
@@ -331,8 +334,9 @@ Top
 
 In chain-head mode the pulse-timing counters run the tick freely with the
 programmed phase and originate frames of zero sums at each tick, with a marker
-in the first frame of each pulse carrying the armed bank. Ring ingress is then
-ignored.
+in the first frame of each pulse carrying the armed bank. The first frame
+after a sample reset and the first frame after entering chain-head mode also
+carry a marker. Ring ingress is then ignored.
 
 Otherwise the ingress frames pass the deskew FIFO, 16 words deep. After a
 sample reset, a change of tick phase or of mode, or a FIFO error, the FIFO is
@@ -341,8 +345,11 @@ placed ``tick_phase`` cycles after the arrival of that frame start. Each tick
 then releases the frame at the head of the FIFO. The tick interval stays 32
 cycles while ingress frames arrive every 32 cycles, and a move of the tick only
 ever lengthens one interval. A tick with no frame at the head of the FIFO
-releases nothing and sets the underflow bit. A word that arrives at a full FIFO
-is dropped and sets the overflow bit.
+releases nothing and sets the underflow bit. A release takes the frame's
+words from the FIFO in order, one every four cycles. A word that is missing or
+out of order ends the release there, sets the underflow bit and empties the
+FIFO, so a partial frame goes out. A word that arrives at a full FIFO is
+dropped, sets the overflow bit and empties the FIFO. Both bits are sticky.
 
 The frame of each tick reaches tile 0 ``FRAME_AT_TILE0`` cycles after the
 tick reaches the tiles. The constant is chosen so that tile 3 reads its
@@ -361,6 +368,10 @@ Sample words pass one register stage at the top, the same for every tile.
 AHB-Lite slave
 --------------
 
-The slave takes 32-bit word accesses on ``fabric_clk``. Global registers sit
+The slave takes 32-bit word accesses on ``fabric_clk``. It leaves reset
+``FABRIC_RESET_RELEASE`` fabric cycles after ``fabric_rst_n`` rises, and a
+transfer before that is answered OKAY with no effect and zero read data.
+Writes complete with no wait state. A global read takes one wait state and a
+tile read three. Global registers sit
 at 0x0000 and tile ``t`` at 0x1000 + 0x200 t. Another size, an unaligned
 address or an unmapped address gets the two-cycle ERROR response.

@@ -1,7 +1,7 @@
 package dbf_pkg;
 
   // sizing
-  localparam int HB_TAPS = 23;
+  localparam int HB_TAPS = 31;
   localparam int HB_PAIRS = (HB_TAPS + 1) / 4;
 
   // array shape

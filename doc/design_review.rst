@@ -1,0 +1,146 @@
+Ironbridge-DBF design review
+============================
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who worked concrete cases through it. A second reading of the plan
+later found five more cases, marked S. Every fix is in the specification.
+Runs named in the last column are testbench runs, described in the
+verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - The MAC finishes beam 7 about four cycles after the next frame start.
+       With one contribution bank toggled at the frame start, beams 6 and 7
+       are added from the wrong bank in every frame, and in a switch frame the
+       last products use the new weights.
+     - serious
+     - The alignment word is held at a fixed cycle, each product carries its
+       contribution bank and weight bank, and the adder reads the bank of the
+       frame at its in-port.
+     - ``workload``, ``bank_switch``, ``markers``
+   * - DR-2
+     - A single-port alignment memory meets a read and a write in one cycle
+       in some tiles, and the order moves the newest word by one sample.
+     - serious
+     - The write is made at a fixed cycle after the tick, a read goes first,
+       and the specification gives the delay for each tile position.
+     - ``align`` and every run (tile 3 reads in the write cycle)
+   * - DR-3
+     - The decimation phase follows the start of ``sample_valid``, so equal
+       delays split the tiles by a sample, differently at every restart.
+     - serious
+     - ``sync_tick`` clears the decimation counter and times the alignment
+       write in every tile.
+     - ``restart``
+   * - DR-4
+     - Separate synchronizers put a new NCO step in tile 7 up to 17.5 ns after
+       tile 0, a phase error that lasts until reset.
+     - serious
+     - Staged registers load in every tile at one tick through
+       ``sync_apply``.
+     - ``nco_phase``, ``reset_fabric``
+   * - DR-5
+     - With a toggle for each write, a sample reset alone leaves the shadows
+       right or wrong depending on the number of writes, a fabric reset
+       loads reset values into the sample side, and a status read during a
+       sample reset never completes.
+     - serious
+     - Apply-based staging, an apply by the top after a sample reset, shadows
+       kept through a fabric reset, and status mirrored into the fabric
+       domain.
+     - ``reset_sample``, ``reset_fabric``, ``errors``
+   * - DR-6
+     - The port's copy of the bank in use lags the switch, so a write to the
+       new bank just after it is taken while the MAC reads that bank, and a
+       legal write is dropped.
+     - serious
+     - The marker names the bank ahead, and weight writes are dropped with a
+       sticky bit from the marker to the switch and after a fabric reset until
+       the bank is known.
+     - ``bank_switch``, ``reset_fabric``
+   * - DR-7
+     - Programming a switch frame into 512 tiles takes longer than the switch
+       lead, and a chip reset alone counts frames differently from its
+       neighbours.
+     - serious
+     - The chain head sends a bank marker in the ring at every pulse, and a
+       reset chip follows the next marker.
+     - ``chain_head``, ``markers``
+   * - DR-8
+     - After a reset the tiles add unwritten alignment words and an unfilled
+       contribution bank, so the ring output is unknown.
+     - serious
+     - A tile adds nothing until it has written ``delay`` + 1 words, finished
+       a MAC frame and seen a marker, and the banks reset to zero.
+     - four-state runs, ``reset_sample``
+   * - DR-9
+     - The planned tile outline holds the cells at synthesis, but scan, hold
+       buffers and repair push it to 55 to 61% utilization.
+     - serious
+     - The outline is fixed from the routed tile of the first full pass, and
+       the die is planned at about 560 um.
+     - utilization check on the routed tile of the first full pass
+   * - DR-10
+     - One half-band multiplier cannot give an output every 4 cycles for
+       eight channels.
+     - serious
+     - Two multipliers.
+     - ``workload`` (``element_msps`` 31.25)
+   * - DR-11
+     - Hold on the hop from a station to the next tile fails at the fast
+       corner with a timing view that counts the driving cell.
+     - minor
+     - Views from the routed tile, one corner a session, without the driving
+       cell, and room for hold buffers in the spine.
+     - flat timing at the fast corner over the hop paths of all eight tiles
+   * - DR-12
+     - An even split of the IR-drop limit leaves the top over its share.
+     - minor
+     - 0.5% for the tile and 2.5% for the top, with feeds under each bump.
+     - sign-off IR check at both levels
+   * - DR-13
+     - Moving the tick phase in mid-traffic gives a short frame, in which a
+       beam 0 lands in another beam's slot.
+     - minor
+     - The tick phase and chain-head mode change only through an apply, and
+       only by lengthening one frame.
+     - ``nco_phase``, ``chain_head`` (no egress frame shorter than 32 cycles)
+   * - S1
+     - Nothing tied the frame tick, the decimation phase and the NCO phase of
+       one chip to those of the next.
+     - serious
+     - The tick locks to ingress frame starts outside chain-head mode, and the
+       NCO reloads its phase at the automatic apply after each marker.
+     - ``markers``, ``nco_phase``
+   * - S2
+     - Each change of tick phase added FIFO delay that stayed until the FIFO
+       overflowed.
+     - serious
+     - The FIFO is emptied and the tick relocked after a change.
+     - ``nco_phase``
+   * - S3
+     - An apply was not atomic, so registers written while it was in flight
+       could land with it.
+     - serious
+     - The committed set is copied at the apply write, and a second apply
+       while one is in flight is dropped.
+     - ``nco_phase``
+   * - S4
+     - The MAC read the new bank a frame before the write lockout assumed.
+     - serious
+     - The marker names the bank for the frames from three frames on.
+     - ``bank_switch``, ``markers``, ``workload``
+   * - S5
+     - A link layer that drops invalid words could drop markers sent with
+       ``valid`` low.
+     - serious
+     - Markers ride in the frame bits of valid words.
+     - ``markers``, ``chain_head``
