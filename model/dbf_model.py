@@ -1,0 +1,1316 @@
+"""Bit-exact, cycle-level reference model of dbf_top, written from the
+specification and the interface description."""
+
+import pathlib
+import re
+import sys
+from collections import deque
+
+MODEL_DIR = pathlib.Path(__file__).resolve().parent
+ROOT = MODEL_DIR.parent
+sys.path.insert(0, str(MODEL_DIR))
+
+import gen_tables  # noqa: E402
+
+
+def read_package(path):
+    text = re.sub(r"//[^\n]*", "", pathlib.Path(path).read_text())
+    values = {}
+    for name, expr in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+        values[name] = int(eval(expr.replace("/", "//"), {"__builtins__": {}}, dict(values)))
+    return values
+
+
+PKG = read_package(ROOT / "rtl" / "dbf_pkg.sv")
+
+TILES = PKG["TILES"]
+ELEMENTS = PKG["ELEMENTS"]
+BEAMS = PKG["BEAMS"]
+CHANNELS = PKG["CHANNELS"]
+FRAME = PKG["FRAME_CYCLES"]
+SLOT = PKG["SLOT_CYCLES"]
+ALIGN_WRITE_CYCLE = PKG["ALIGN_WRITE_CYCLE"]
+FRAME_AT_TILE0 = PKG["FRAME_AT_TILE0"]
+INGRESS_TO_TICK = PKG["INGRESS_TO_TICK"]
+EGRESS_PIPE = PKG["EGRESS_PIPE"]
+APPLY_MARKER_FRAMES = PKG["APPLY_MARKER_FRAMES"]
+ALIGN_DEPTH = PKG["ALIGN_DEPTH"]
+
+# the ring path's four stages and the station of each hop are the specification's
+TILE_PASS = 4
+HOP = TILE_PASS + 1
+SAMPLE_STAGE = PKG["SAMPLE_PIPE"]
+RESET_RELEASE = PKG["RESET_RELEASE"]
+FIFO_WORDS = PKG["FIFO_DEPTH"]
+FIFO_ENTRY = PKG["FIFO_ENTRY"]
+TICK_LEAD = PKG["TICK_LEAD"]
+# the package states the relock's emptying of the FIFO at t - 2 in words, not as a constant
+RELOCK_LEAD = 2
+assert TICK_LEAD <= RELOCK_LEAD
+FABRIC_RESET_RELEASE = PKG.get("FABRIC_RESET_RELEASE", PKG["RESET_RELEASE"])
+HEAD_FIRST_TICK = PKG["HEAD_FIRST_TICK"]
+
+HB_TAPS = PKG["HB_TAPS"]
+PAIRS = (HB_TAPS + 1) // 4
+COEFFICIENTS = gen_tables.pair_coefficients(HB_TAPS)
+CENTRE = gen_tables.COEF_ONE // 2
+QUARTER = gen_tables.nco_quarter()
+
+MASK32 = (1 << 32) - 1
+EGRESS_AFTER_TICK = FRAME_AT_TILE0 + HOP * (TILES - 1) + TILE_PASS + EGRESS_PIPE
+
+# irregular windows reach the baseband for the comb memory and the half-band history
+TAINT_WINDOWS = 2 * PAIRS + 3
+
+# margins for events that cross between the clock domains, in sample cycles
+CROSSING_BEFORE = 16
+CROSSING_AFTER = 12
+FABRIC_KNOWN_MARGIN = 40
+
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return low if value < low else high if value > high else value
+
+
+def nco(phase):
+    quadrant = (phase >> 30) & 3
+    address = (phase >> (30 - PKG["NCO_TABLE_BITS"])) & 255
+    direct = QUARTER[address]
+    mirror = QUARTER[255 - address]
+    if quadrant == 0:
+        return mirror, direct
+    if quadrant == 1:
+        return -direct, mirror
+    if quadrant == 2:
+        return -mirror, -direct
+    return direct, -mirror
+
+
+def mix(value):
+    value = (value ^ (value >> 16)) & MASK32
+    value = (value * 0x7FEB352D) & MASK32
+    value = (value ^ (value >> 15)) & MASK32
+    value = (value * 0x846CA68B) & MASK32
+    return (value ^ (value >> 16)) & MASK32
+
+
+# stimulus, mirrored by the testbench
+
+class Stimulus:
+    """Per-element tones, hashed noise and DC for the sample words, and hashed
+    partial sums for ring ingress, all functions of the cycle number."""
+
+    def __init__(self, seed=1, ingress_seed=7, ingress_shift=4, ingress_mode=0):
+        self.seed = seed
+        self.ingress_seed = ingress_seed
+        self.ingress_shift = ingress_shift
+        self.ingress_mode = ingress_mode
+        self.tone_step = [[0] * ELEMENTS for _ in range(TILES)]
+        self.tone_phase = [[0] * ELEMENTS for _ in range(TILES)]
+        self.amplitude = [[0] * ELEMENTS for _ in range(TILES)]
+        self.noise = [[0] * ELEMENTS for _ in range(TILES)]
+        self.dc = [[0] * ELEMENTS for _ in range(TILES)]
+
+    def sample(self, tile, element, cycle):
+        phase = (self.tone_step[tile][element] * cycle + self.tone_phase[tile][element]) & MASK32
+        tone = (nco(phase)[1] * self.amplitude[tile][element]) >> 15
+        hashed = mix((cycle * 32 + tile * 4 + element + self.seed) & MASK32)
+        noise = (wrap(hashed & 0xFFF, 12) * self.noise[tile][element]) >> 11
+        return saturate(tone + noise + self.dc[tile][element], 12)
+
+    def ingress_sum(self, frame_number, beam, extra=False):
+        key = (frame_number * 16 + beam * 2 + self.ingress_seed + (0x55555555 if extra else 0)) & MASK32
+        first = mix(key)
+        second = mix((key + 1) & MASK32)
+        if self.ingress_mode == 1:
+            real = (1 << 23) - 1 - (first & 0xFF) if first >> 31 else -(1 << 23) + (first & 0xFF)
+            imag = (1 << 23) - 1 - (second & 0xFF) if second >> 31 else -(1 << 23) + (second & 0xFF)
+        else:
+            real = wrap(first, 24) >> self.ingress_shift
+            imag = wrap(second, 24) >> self.ingress_shift
+        return real, imag
+
+    def words(self):
+        """Parameter words in the order that the testbench reads them."""
+        out = [self.seed, self.ingress_seed, self.ingress_shift, self.ingress_mode]
+        for tile in range(TILES):
+            for element in range(ELEMENTS):
+                out += [self.tone_step[tile][element], self.tone_phase[tile][element],
+                        self.amplitude[tile][element] & MASK32, self.noise[tile][element] & MASK32,
+                        self.dc[tile][element] & MASK32]
+        return out
+
+
+# downconversion
+
+class Downconverter:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.phase = 0
+        self.step = 0
+        self.count = 0
+        self.integrators = [[0, 0, 0] for _ in range(CHANNELS)]
+        self.combs = [[0, 0, 0] for _ in range(CHANNELS)]
+        self.outputs = []
+        self.history_a = [deque([0] * PAIRS, maxlen=PAIRS) for _ in range(CHANNELS)]
+        self.history_b = [deque([0] * (2 * PAIRS), maxlen=2 * PAIRS) for _ in range(CHANNELS)]
+        self.taint = 0
+
+    def load(self, step, phase):
+        self.step = step & MASK32
+        self.phase = phase & MASK32
+
+    def word(self, samples):
+        cosine, sine = nco(self.phase)
+        self.phase = (self.phase + self.step) & MASK32
+        bits = PKG["CIC_WIDTH"]
+        for element, sample in enumerate(samples):
+            for channel, mixed in ((2 * element, (sample * cosine) >> PKG["MIX_SHIFT"]),
+                                   (2 * element + 1, (sample * -sine) >> PKG["MIX_SHIFT"])):
+                assert -(1 << 15) <= mixed < (1 << 15)
+                first, second, third = self.integrators[channel]
+                self.integrators[channel] = [wrap(first + mixed, bits), wrap(second + first, bits),
+                                             wrap(third + second, bits)]
+        if self.count == PKG["CIC_DECIMATION"] - 1:
+            outputs = []
+            for channel in range(CHANNELS):
+                value = self.integrators[channel][2]
+                previous = self.combs[channel]
+                first = wrap(value - previous[0], bits)
+                second = wrap(first - previous[1], bits)
+                third = wrap(second - previous[2], bits)
+                self.combs[channel] = [value, first, second]
+                outputs.append(third >> PKG["HB_IN_SHIFT"])
+            self.outputs.append(outputs)
+        self.count = (self.count + 1) % PKG["CIC_DECIMATION"]
+
+    def quiet(self):
+        return (all(v == 0 for row in self.integrators for v in row)
+                and all(v == 0 for row in self.combs for v in row)
+                and all(v == 0 for row in self.history_b for v in row)
+                and all(v == 0 for row in self.history_a for v in row)
+                and all(v == 0 for row in self.outputs for v in row))
+
+    def close_window(self):
+        """Ends the window at a tick; returns the baseband word and whether it
+        depends on behaviour that the specification leaves open."""
+        irregular = len(self.outputs) != 2 and not self.quiet()
+        if irregular:
+            self.taint = max(self.taint, TAINT_WINDOWS + 1)
+        tainted = self.taint > 0
+        if self.taint:
+            self.taint -= 1
+        first = self.outputs[0] if self.outputs else [0] * CHANNELS
+        second = self.outputs[1] if len(self.outputs) > 1 else [0] * CHANNELS
+        word = []
+        for channel in range(CHANNELS):
+            self.history_a[channel].appendleft(first[channel])
+            self.history_b[channel].appendleft(second[channel])
+            b = self.history_b[channel]
+            total = sum(COEFFICIENTS[j] * (b[j] + b[2 * PAIRS - 1 - j]) for j in range(PAIRS))
+            total += CENTRE * self.history_a[channel][PAIRS - 1]
+            shift = PKG["HB_OUT_SHIFT"]
+            word.append(saturate((total + (1 << (shift - 1))) >> shift, PKG["BASEBAND_WIDTH"]))
+        self.outputs = []
+        self.count = 0
+        return [(word[2 * e], word[2 * e + 1]) for e in range(ELEMENTS)], tainted
+
+
+def contributions(word, weights):
+    """Eight complex contributions from an alignment word and one weight bank;
+    None where a weight is not known."""
+    out = []
+    for beam in range(BEAMS):
+        real = 0
+        imag = 0
+        for element in range(ELEMENTS):
+            weight = weights[beam * ELEMENTS + element]
+            if weight is None:
+                return None
+            xi, xq = word[element]
+            wi, wq = weight
+            real += xi * wi - xq * wq
+            imag += xi * wq + xq * wi
+        out.append((real >> PKG["MAC_SHIFT"], imag >> PKG["MAC_SHIFT"]))
+    return out
+
+
+# timing derived from the package
+
+def read_offset(tile):
+    return FRAME_AT_TILE0 + 1 + HOP * tile
+
+
+def newest_lag(tile):
+    """Frames between the frame whose start makes the read and the window of
+    the newest word written before it, with a regular 32-cycle tick."""
+    read = 10 * FRAME + read_offset(tile)
+    newest = None
+    for window in range(12):
+        write = (window + 2) * FRAME + ALIGN_WRITE_CYCLE
+        if write == read:
+            write += 1
+        if write < read:
+            newest = window
+    return 10 - newest
+
+
+def aligned_delays(base=0):
+    lags = [newest_lag(k) for k in range(TILES)]
+    return [base + max(lags) - lag for lag in lags]
+
+
+def startup_frames(tile, delay, after="reset"):
+    """Frames from the first tick after a sample reset, or from the apply
+    tick that raised the enable, to the tile's first live frame, when a
+    marker has already selected a bank."""
+    first_window = -2 if after == "enable" else 0
+    for frame in range(1, 300):
+        read = (frame - 1) * FRAME + read_offset(tile)
+        written = 0
+        for window in range(first_window, frame + 2):
+            write = (window + 2) * FRAME + ALIGN_WRITE_CYCLE
+            if write == read:
+                write += 1
+            if write < read:
+                written += 1
+        if written >= delay + 1:
+            return frame
+    return None
+
+
+def collision_tiles():
+    return [k for k in range(TILES) if (read_offset(k) - ALIGN_WRITE_CYCLE) % FRAME == 0]
+
+
+# the chip
+
+BUS_START = 3
+WRITE_CYCLES = 2.5
+SINGLE_CYCLES = 7.5
+READ_CYCLES = 12.5
+TIMED_SLACK = 8
+SLAVE_RESET_MARGIN = int(FABRIC_RESET_RELEASE * 2.5) + 6
+STATUS_LAG = 24
+
+
+class Frame:
+    def __init__(self, tick, index, uncertain=False):
+        self.tick = tick
+        self.index = index
+        self.words = []
+        self.out = []
+        self.uncertain = uncertain
+        self.live = 0
+        self.tainted = False
+        self.marker = None
+
+    def egress(self):
+        return self.tick + EGRESS_AFTER_TICK
+
+
+def ring_word(valid, frame, beam, real, imag, offset):
+    return {"valid": valid, "frame": frame, "beam": beam, "real": real, "imag": imag,
+            "offset": offset}
+
+
+class Tile:
+    def __init__(self, index):
+        self.index = index
+        self.ddc = Downconverter()
+        self.weights = [[None] * 32, [None] * 32]
+        self.staged = [0, 0, 0, 0]
+        self.dropped = False
+        self.dropped_unsure = False
+        self.bank_history = [(-1, 0, 0)]
+        self.live_history = []
+        self.reset(-1)
+
+    def reset(self, cycle):
+        self.ddc.reset()
+        self.shadow = {"enable": 0, "step": 0, "phase": 0, "delay": 0}
+        self.memory = []
+        self.rise_base = 0
+        self.placeholders = 0
+        self.writes = {}
+        self.windows = {}
+        self.read_due = None
+        self.read_in_apply = False
+        self.pending = None
+        self.adding = None
+        self.marker_seen = False
+        self.frames_seen = 0
+        self.markers = {}
+        self.next_bank = 0
+        self.current_bank = 0
+        self.tick_index = -1
+        self.sample_pipe = deque([None] * SAMPLE_STAGE)
+        self.bank_history.append((cycle, 0, 0))
+
+    def bank_change(self, cycle, current, following):
+        self.current_bank = current
+        self.next_bank = following
+        self.bank_history.append((cycle, current, following))
+
+
+class Chip:
+    """Steps the whole chip one sample cycle at a time, driven by the script
+    that the testbench executes."""
+
+    def __init__(self, stimulus, script, end, ingress_base=16):
+        self.stimulus = stimulus
+        self.script = sorted(script, key=lambda command: command["cycle"])
+        self.end = end
+        self.tiles = [Tile(k) for k in range(TILES)]
+        self.ingress_base = ingress_base
+
+        self.valid_on = [False] * TILES
+        self.valid_parity = [0] * TILES
+        self.gate = False
+        self.ingress_on = False
+        self.marker_period = 0
+        self.marker_offset = 0
+        self.marker_bank = 0
+        self.frame_marker = False
+        self.frame_marker_bank = 0
+        self.burst = 0
+
+        self.sample_reset = True
+        self.reset_spans = [[-1, None]]
+        self.fabric_reset = True
+        self.fabric_spans = [[-1, None]]
+
+        self.global_staged = {"control": 0, "pulse": 0}
+        self.bank_arm = 0
+        self.committed = None
+        self.apply_request = None
+        self.apply_dropped = False
+        self.busy_spans = []
+        self.sticky_events = {"overflow": [], "underflow": []}
+
+        self.bus_free = 0
+        self.last_release = 0
+        self.transfers = deque()
+        self.reads = []
+        self.errors = []
+
+        self.ticks = []
+        self.frames = []
+        self.arrivals = {}
+        self.events = []
+        self.lock_history = [(-1, False)]
+        self.release_history = []
+        self.pulse_history = []
+        self.marker_history = []
+        self.weight_log = []
+        self.tick_log = []
+        self.release_cycle = 0
+        self.top_reset(-1)
+
+    # records
+    def note(self, *event):
+        self.events.append(event)
+
+    def set_locked(self, cycle, value):
+        if self.lock_history[-1][1] != value:
+            self.lock_history.append((cycle, value))
+        self.locked = value
+
+    def top_reset(self, cycle):
+        self.shadow = {"tick_phase": 0, "chain_head": 0, "pulse": 0}
+        self.locked = False
+        self.set_locked(cycle, False)
+        self.lock_after = None
+        self.next_tick = None
+        self.last_tick = None
+        self.tick_index = -1
+        self.fifo = deque()
+        self.receiving = None
+        self.releasing = None
+        self.pending_applies = {}
+        self.coming = None
+        self.coming_take = None
+        self.taint_next = False
+        self.host_apply_tick = None
+        self.frame_count = 0
+        self.chain_frame = 0
+        self.uncertain_until = -1
+        self.first_tick_apply = True
+        self.tick_now = False
+        self.apply_now = None
+
+    def commit(self):
+        return {"tiles": [list(tile.staged) for tile in self.tiles],
+                "control": self.global_staged["control"], "pulse": self.global_staged["pulse"]}
+
+    # main loop
+    def run(self):
+        pointer = 0
+        for cycle in range(self.end):
+            self.cycle = cycle
+            while pointer < len(self.script) and self.script[pointer]["cycle"] <= cycle:
+                self.execute(self.script[pointer])
+                pointer += 1
+            self.process_transfers(cycle)
+            self.step_top(cycle)
+            self.step_tiles(cycle)
+        self.finish()
+        return self
+
+    def execute(self, command):
+        op = command["op"]
+        cycle = command["cycle"]
+        if op == "sample_reset":
+            if command["level"] == 0 and not self.sample_reset:
+                self.sample_reset = True
+                self.reset_spans.append([cycle, None])
+                for frame in self.in_flight():
+                    frame.uncertain = True
+                self.arrivals = {}
+                if self.releasing is not None:
+                    self.releasing[0].uncertain = True
+                for frame in self.frames:
+                    if frame.egress() + FRAME > cycle:
+                        frame.uncertain = True
+                self.top_reset(cycle)
+                for tile in self.tiles:
+                    tile.reset(cycle)
+            elif command["level"] == 1 and self.sample_reset:
+                self.sample_reset = False
+                self.reset_spans[-1][1] = cycle
+                self.release_cycle = cycle + RESET_RELEASE
+                self.lock_after = cycle + RESET_RELEASE
+                if self.committed is not None:
+                    control = self.committed["control"]
+                    self.shadow = {"tick_phase": (control >> 8) & 31, "chain_head": control & 1,
+                                   "pulse": self.committed["pulse"] & 0xFFFF}
+                    if self.shadow["chain_head"]:
+                        self.next_tick = self.release_cycle + HEAD_FIRST_TICK + self.shadow["tick_phase"]
+        elif op == "fabric_reset":
+            # the testbench issues fabric commands one after another, so a reset waits for the bus
+            cycle = max(cycle, self.bus_free) + BUS_START
+            command["start"] = cycle
+            self.transfers.append({"cycle": cycle, "kind": "fabric_reset", "level": command["level"],
+                                   "process": cycle + CROSSING_AFTER})
+            if command["level"] == 0:
+                self.fabric_spans.append([cycle, None])
+            else:
+                self.fabric_spans[-1][1] = cycle
+                self.last_release = cycle
+            self.bus_free = cycle
+        elif op == "valid":
+            for tile in range(TILES):
+                if command["mask"] >> tile & 1:
+                    self.valid_on[tile] = bool(command["on"])
+                    self.valid_parity[tile] = command["parity"]
+        elif op == "gate":
+            self.gate = bool(command["on"])
+        elif op == "ingress":
+            self.ingress_on = bool(command["on"])
+        elif op == "markers":
+            self.marker_period = command["period"]
+            self.marker_offset = command["offset"]
+        elif op == "marker_bank":
+            self.marker_bank = command["bank"]
+        elif op == "burst":
+            self.burst = command["count"]
+        elif op in ("write", "read", "block", "storm", "sequence"):
+            self.schedule_bus(command)
+        elif op in ("measure", "end", "chain"):
+            pass
+        else:
+            raise ValueError(op)
+
+    # bus timing, as the testbench issues transfers
+    def schedule_bus(self, command):
+        cycle = command["cycle"]
+        start = max(cycle, self.bus_free) + BUS_START
+        if command.get("first"):
+            start = self.last_release
+        if command.get("timed") and start > cycle + TIMED_SLACK:
+            raise ValueError(f"timed command at {cycle} starts at {start}: the bus is still busy")
+        command["start"] = start
+        op = command["op"]
+        items = []
+        if op == "write":
+            items.append(dict(write=True, addr=command["addr"], data=command["data"],
+                              size=command.get("size", 2), offset=0.0))
+            duration = SINGLE_CYCLES
+        elif op == "read":
+            items.append(dict(write=False, addr=command["addr"], size=command.get("size", 2), offset=0.0,
+                              command=command))
+            duration = READ_CYCLES
+        elif op == "block":
+            for position, (addr, data) in enumerate(command["writes"]):
+                items.append(dict(write=True, addr=addr, data=data, size=2, offset=WRITE_CYCLES * position))
+            duration = WRITE_CYCLES * (len(command["writes"]) + 1)
+        elif op == "sequence":
+            for position, item in enumerate(command["items"]):
+                entry = dict(item)
+                entry.setdefault("size", 2)
+                entry.setdefault("trans", 2)
+                entry.setdefault("data", 0)
+                entry["offset"] = WRITE_CYCLES * position
+                if not entry["write"]:
+                    entry["command"] = item
+                items.append(entry)
+            duration = WRITE_CYCLES * (len(items) + 3)
+        elif op == "storm":
+            for position in range(command["count"]):
+                address = position % 64
+                offset = WRITE_CYCLES * position
+                data = storm_value(command, address, start + offset)
+                items.append(dict(write=True, addr=command["base"] + 0x100 + 4 * address, data=data, size=2,
+                                  offset=offset))
+            duration = WRITE_CYCLES * (command["count"] + 1)
+        for item in items:
+            item["cycle"] = int(start + item["offset"])
+            item["kind"] = "bus"
+            item["process"] = item["cycle"] + CROSSING_AFTER
+            self.transfers.append(item)
+        self.bus_free = int(start + duration) + 1
+
+    def process_transfers(self, cycle):
+        while self.transfers and self.transfers[0]["process"] <= cycle:
+            transfer = self.transfers.popleft()
+            if transfer["kind"] == "fabric_reset":
+                self.fabric_reset_edge(transfer)
+            elif transfer.get("trans", 2) != 2:
+                continue
+            elif transfer["write"]:
+                self.bus_write(transfer)
+            else:
+                self.bus_read(transfer)
+
+    def fabric_reset_edge(self, transfer):
+        if transfer["level"] == 0:
+            self.fabric_reset = True
+            self.global_staged = {"control": 0, "pulse": 0}
+            self.bank_arm = 0
+            self.apply_dropped = False
+            if self.apply_request is not None:
+                raise ValueError("fabric reset with an apply in flight")
+            for tile in self.tiles:
+                tile.staged = [0, 0, 0, 0]
+                tile.dropped = False
+                tile.dropped_unsure = False
+        else:
+            self.fabric_reset = False
+
+    def slave_state(self, cycle):
+        """'reset', 'unsure' near the end of a fabric reset, or 'run'."""
+        for start, stop in self.fabric_spans:
+            if stop is None and cycle >= start:
+                return "reset"
+            if stop is not None and start <= cycle < stop:
+                return "reset"
+            if stop is not None and stop <= cycle < stop + SLAVE_RESET_MARGIN:
+                return "unsure"
+        return "run"
+
+    @staticmethod
+    def decode(addr, size=2):
+        if size != 2 or addr & 3 or addr >= 0x2000:
+            return ("error", None, None)
+        if addr < 0x1000:
+            return ("global", None, addr)
+        tile = (addr - 0x1000) >> 9
+        word = ((addr - 0x1000) & 0x1FF) >> 2
+        if word == 0x3F:
+            return ("error", None, None)
+        return ("tile", tile, word)
+
+    def bus_write(self, transfer):
+        cycle = transfer["cycle"]
+        state = self.slave_state(cycle)
+        if state == "reset":
+            return
+        if state == "unsure":
+            kind, tile_index, word = self.decode(transfer["addr"], transfer["size"])
+            harmless = kind == "tile" and word < 4 and self.tiles[tile_index].staged[word] == transfer["data"]
+            if kind == "tile" and word >= 0x40:
+                tile = self.tiles[tile_index]
+                before = [list(bank) for bank in tile.weights]
+                self.weight_write(tile, word - 0x40, transfer["data"], cycle)
+                harmless = tile.weights == before
+                tile.dropped_unsure = True
+            if not harmless:
+                raise ValueError(f"write at {cycle} may or may not be taken after a fabric reset, so it must "
+                                 "write a staged register with the value that it holds")
+            return
+        kind, tile_index, word = self.decode(transfer["addr"], transfer["size"])
+        data = transfer["data"]
+        if kind == "error":
+            return
+        if kind == "global":
+            if word == 0x004:
+                self.global_staged["control"] = data & 0x1F01
+            elif word == 0x008:
+                self.global_staged["pulse"] = data & 0xFFFF
+            elif word == 0x00C:
+                self.bank_arm = data & 1
+                self.note("bank_arm", cycle, data & 1)
+            elif word == 0x010 and data & 1:
+                self.host_apply(cycle)
+            elif word == 0x014:
+                if data & 4:
+                    self.apply_dropped = False
+                for bit, name in ((1, "overflow"), (2, "underflow")):
+                    if data & bit:
+                        self.sticky_events[name].append((cycle, "clear"))
+            return
+        tile = self.tiles[tile_index]
+        if word < 4:
+            tile.staged[word] = data & [1, MASK32, MASK32, 255][word]
+        elif word == 4:
+            if data & 2:
+                tile.dropped = False
+                tile.dropped_unsure = False
+        elif word >= 0x40:
+            self.weight_write(tile, word - 0x40, data, cycle)
+
+    def host_apply(self, cycle):
+        if self.apply_request is not None:
+            self.apply_dropped = True
+            self.note("apply_dropped", cycle)
+            return
+        self.committed = self.commit()
+        ticks = [(c, index) for c, index in self.tick_log if c <= cycle]
+        if self.sample_reset or not ticks:
+            raise ValueError(f"apply at {cycle} with no tick to land on")
+        last, index = ticks[-1]
+        if not 0 <= cycle - last <= 12:
+            raise ValueError(f"apply at {cycle} is {cycle - last} cycles after a tick, so its landing tick is open")
+        self.apply_request = cycle
+        self.host_apply_tick = index + 2
+        self.busy_spans.append([cycle, None])
+        self.note("apply_request", cycle, index + 2)
+
+    def bank_unsure(self, tile, cycle):
+        return any(cycle - CROSSING_BEFORE <= change <= cycle + CROSSING_AFTER
+                   for change, _, _ in tile.bank_history)
+
+    def bank_at(self, tile, cycle):
+        state = (0, 0)
+        for change, current, following in tile.bank_history:
+            if change <= cycle:
+                state = (current, following)
+        return state
+
+    def in_sample_reset(self, cycle, margin=0):
+        for start, stop in self.reset_spans:
+            if start - margin <= cycle and (stop is None or cycle <= stop + margin):
+                return True
+        return False
+
+    def marker_since_reset(self, tile, cycle):
+        start = max(s for s, _ in self.reset_spans if s <= cycle)
+        return any(start < c <= cycle - CROSSING_BEFORE for c, k, _ in self.marker_history if k == tile.index)
+
+    def known_states(self, tile, cycle):
+        """Whether the port may see the bank in use as known at this write."""
+        for _, stop in self.fabric_spans:
+            if stop is not None and stop <= cycle < stop + FABRIC_KNOWN_MARGIN:
+                return {True, False}
+        if self.in_sample_reset(cycle, CROSSING_BEFORE) or not self.marker_since_reset(tile, cycle):
+            return {True, False}
+        return {True}
+
+    def bank_states(self, tile, cycle):
+        states = {self.bank_at(tile, cycle - CROSSING_BEFORE)}
+        for change, current, following in tile.bank_history:
+            if cycle - CROSSING_BEFORE < change <= cycle + CROSSING_AFTER:
+                states.add((current, following))
+        return states
+
+    def weight_write(self, tile, address, data, cycle):
+        bank = address >> 5
+        value = (wrap(data & 0xFFFF, 16), wrap((data >> 16) & 0xFFFF, 16))
+        outcomes = {known and current == following and bank != current
+                    for known in self.known_states(tile, cycle)
+                    for current, following in self.bank_states(tile, cycle)}
+        slot = address & 31
+        if outcomes == {True}:
+            tile.weights[bank][slot] = value
+            outcome = "accepted"
+        elif outcomes == {False}:
+            tile.dropped = True
+            outcome = "dropped"
+        else:
+            if tile.weights[bank][slot] != value:
+                tile.weights[bank][slot] = None
+            tile.dropped_unsure = True
+            outcome = "unsure"
+        self.weight_log.append((cycle, tile.index, address, data, outcome))
+
+    def bus_read(self, transfer):
+        command = transfer.get("command")
+        if command is None:
+            return
+        cycle = transfer["cycle"]
+        record = {"cycle": cycle, "addr": transfer["addr"], "command": command,
+                  "slave": self.slave_state(cycle), "size": transfer["size"]}
+        if record["slave"] == "unsure":
+            command["zero_ok"] = True
+        kind, tile_index, word = self.decode(transfer["addr"], transfer["size"])
+        record["decoded"] = (kind, tile_index, word)
+        if kind == "global":
+            record["fabric"] = {"control": self.global_staged["control"], "pulse": self.global_staged["pulse"],
+                                "bank_arm": self.bank_arm, "apply_dropped": self.apply_dropped}
+        elif kind == "tile":
+            tile = self.tiles[tile_index]
+            record["fabric"] = {"staged": list(tile.staged), "dropped": tile.dropped,
+                                "dropped_unsure": tile.dropped_unsure}
+        self.reads.append(record)
+
+    # bench stimulus
+    def ingress_word(self, cycle):
+        if self.ingress_on and cycle >= self.ingress_base:
+            offset = (cycle - self.ingress_base) % FRAME
+            number = (cycle - self.ingress_base) // FRAME
+            if offset % SLOT == 0:
+                beam = offset // SLOT
+                real, imag = self.stimulus.ingress_sum(number, beam)
+                if beam == 0:
+                    self.frame_marker = bool(self.marker_period) and number % self.marker_period == self.marker_offset
+                    self.frame_marker_bank = self.marker_bank
+                marker = self.frame_marker
+                frame = beam == 0 or (marker and beam == 1) or (marker and beam == 2 and self.frame_marker_bank)
+                return ring_word(1, int(bool(frame)), beam, real, imag, 0)
+        if self.burst:
+            self.burst -= 1
+            real, imag = self.stimulus.ingress_sum(cycle, 3, extra=True)
+            return ring_word(1, 0, 3, real, imag, 0)
+        return None
+
+    def bench_samples(self, tile, cycle):
+        if not (self.valid_on[tile] and (cycle & 1) == self.valid_parity[tile]):
+            return None
+        if not self.gate:
+            return [0] * ELEMENTS
+        return [self.stimulus.sample(tile, element, cycle) for element in range(ELEMENTS)]
+
+    # top, sample domain
+    def step_top(self, cycle):
+        word = self.ingress_word(cycle)
+        self.tick_now = False
+        self.apply_now = None
+        if self.sample_reset or cycle < self.release_cycle:
+            return
+        if not self.shadow["chain_head"] and word is not None and word["valid"]:
+            self.ingress(cycle, word)
+        if self.next_tick is not None and cycle == self.next_tick - RELOCK_LEAD:
+            self.decide(cycle, self.next_tick)
+        if self.next_tick is not None and cycle == self.next_tick:
+            self.tick(cycle)
+        if self.coming_take is not None and cycle == self.coming_take["tick"] - TICK_LEAD:
+            self.take(cycle)
+        self.stream(cycle)
+
+    def ingress(self, cycle, word):
+        start = word["frame"] and word["beam"] == 0
+        if not self.locked:
+            if not start or self.lock_after is None or cycle < self.lock_after:
+                return
+            tick = cycle + INGRESS_TO_TICK + self.shadow["tick_phase"]
+            if self.last_tick is not None and tick < self.last_tick + FRAME:
+                self.note("relock_skipped", cycle)
+                self.uncertain_until = max(self.uncertain_until, tick + 2 * FRAME)
+                return
+            self.set_locked(cycle, True)
+            self.next_tick = tick
+            self.fifo = deque()
+            self.receiving = None
+        if start:
+            self.receiving = []
+            self.fifo.append(self.receiving)
+        if self.receiving is None:
+            return
+        if self.fifo_words() >= FIFO_WORDS:
+            self.sticky_events["overflow"].append((cycle, "set"))
+            self.note("overflow", cycle)
+            self.fifo_error(cycle)
+            return
+        entry = dict(word)
+        entry["arrival"] = cycle
+        self.receiving.append(entry)
+
+    def fifo_words(self):
+        waiting = sum(len(frame) for frame in self.fifo)
+        if self.releasing is not None:
+            frame, words, position = self.releasing
+            waiting += max(0, len(words) - position)
+        return waiting
+
+    def fifo_error(self, cycle):
+        self.set_locked(cycle, False)
+        self.lock_after = cycle + 1
+        self.fifo = deque()
+        self.receiving = None
+        if self.releasing is not None:
+            self.releasing[0].uncertain = True
+            self.releasing = None
+        if self.next_tick is not None and self.next_tick > cycle + TICK_LEAD:
+            self.next_tick = None
+
+    def applies_for(self, index):
+        kinds = []
+        if self.first_tick_apply:
+            kinds.append("reset")
+        if index in self.pending_applies:
+            kinds.append("marker")
+        if self.host_apply_tick == index:
+            kinds.append("host")
+        return kinds
+
+    def decide(self, cycle, tick):
+        """The top's decision for the coming tick, RELOCK_LEAD cycles ahead of
+        the tiles: which applies it carries, and whether it moves the tick,
+        which empties the FIFO now."""
+        index = self.tick_index + 1
+        kinds = self.applies_for(index)
+        committed = self.committed_or_zero()
+        moved = False
+        if kinds:
+            phase = (committed["control"] >> 8) & 31
+            chain = committed["control"] & 1
+            moved = phase != self.shadow["tick_phase"] or chain != self.shadow["chain_head"]
+        self.coming = {"tick": tick, "kinds": kinds, "committed": committed, "moved": moved}
+        self.coming_take = {"tick": tick, "index": index, "moved": moved, "chain": self.shadow["chain_head"]}
+        if moved and not self.shadow["chain_head"]:
+            self.note("tick_move", tick)
+            if self.releasing is not None:
+                self.releasing[0].uncertain = True
+                self.releasing = None
+            self.set_locked(cycle, False)
+            self.lock_after = cycle + 1
+            self.fifo = deque()
+            self.receiving = None
+            self.last_tick = tick
+            self.uncertain_until = max(self.uncertain_until, tick + FRAME)
+            self.taint_next = True
+
+    def take(self, cycle):
+        """Beam 0 of the tick's frame leaves the FIFO: release a frame or
+        report an underflow."""
+        coming = self.coming_take
+        self.coming_take = None
+        if coming is None or coming["moved"] and not coming["chain"]:
+            return
+        tick = coming["tick"]
+        if self.releasing is not None:
+            self.releasing[0].uncertain = True
+            self.releasing = None
+        if coming["chain"]:
+            self.originate(cycle, tick, coming["index"], uncertain=True)
+            return
+        if self.fifo:
+            words = self.fifo.popleft()
+            frame = Frame(tick, self.frame_count, uncertain=tick <= self.uncertain_until)
+            if self.taint_next:
+                frame.tainted = True
+                self.taint_next = False
+            self.releasing = (frame, words, 0)
+            self.release(tick, frame, coming["index"])
+        else:
+            self.sticky_events["underflow"].append((cycle, "set"))
+            self.note("underflow", tick)
+            self.set_locked(cycle, False)
+            self.lock_after = cycle + 1
+            self.fifo = deque()
+            self.receiving = None
+            if self.next_tick is not None and self.next_tick > cycle:
+                self.next_tick = None
+
+    def originate(self, cycle, tick, index, uncertain):
+        pulse = max(1, self.shadow["pulse"])
+        marker = self.chain_frame % pulse == 0
+        frame = Frame(tick, self.frame_count, uncertain=uncertain)
+        words = []
+        for beam in range(BEAMS):
+            bit = beam == 0 or (marker and beam == 1) or (marker and beam == 2 and self.bank_arm)
+            words.append(dict(ring_word(1, int(bool(bit)), beam, 0, 0, SLOT * beam), arrival=cycle - FIFO_ENTRY))
+        self.chain_frame += 1
+        self.releasing = (frame, words, 0)
+        self.release(tick, frame, index)
+
+    def tick(self, cycle):
+        self.tick_index += 1
+        self.tick_now = True
+        self.ticks.append(cycle)
+        self.tick_log.append((cycle, self.tick_index))
+        coming = self.coming
+        self.coming = None
+        self.first_tick_apply = False
+        self.pending_applies.pop(self.tick_index, None)
+        if coming is not None and coming["kinds"]:
+            if "host" not in coming["kinds"] and self.apply_request is not None:
+                raise ValueError(f"an automatic apply at {cycle} lands while a host apply is in flight, "
+                                 "and which committed set it loads is open")
+            if "host" in coming["kinds"]:
+                self.host_apply_tick = None
+                self.apply_request = None
+                self.busy_spans[-1][1] = cycle
+            committed = coming["committed"]
+            self.apply_now = committed
+            self.note("apply", cycle, tuple(coming["kinds"]))
+            phase = (committed["control"] >> 8) & 31
+            chain = committed["control"] & 1
+            self.shadow = {"tick_phase": phase, "chain_head": chain, "pulse": committed["pulse"] & 0xFFFF}
+            if coming["moved"] and chain:
+                self.chain_frame = 0
+                self.next_tick = cycle + FRAME + phase
+                self.last_tick = cycle
+                return
+        self.last_tick = cycle
+        if self.shadow["chain_head"]:
+            self.next_tick = cycle + FRAME
+        elif self.locked and self.next_tick == cycle:
+            self.next_tick = cycle + FRAME
+        elif not self.locked:
+            self.next_tick = None
+
+    def committed_or_zero(self):
+        return self.committed or {"tiles": [[0, 0, 0, 0] for _ in range(TILES)], "control": 0, "pulse": 0}
+
+    def stream(self, cycle):
+        """Moves the released frame's words out of the FIFO, one every four cycles."""
+        if self.releasing is None:
+            return
+        frame, words, position = self.releasing
+        if cycle != frame.tick - TICK_LEAD + SLOT * position:
+            return
+        if position < len(words) and words[position]["arrival"] + FIFO_ENTRY <= cycle:
+            word = dict(words[position])
+            word["frame_object"] = frame
+            word["position"] = position
+            frame.words.append(word)
+            self.send(cycle + TICK_LEAD + FRAME_AT_TILE0, 0, word)
+            self.top_marker(frame, word)
+        else:
+            frame.uncertain = True
+            self.releasing = None
+            return
+        position += 1
+        if position == BEAMS:
+            if len(words) > BEAMS:
+                frame.uncertain = True
+            if words is self.receiving:
+                self.receiving = None
+            self.releasing = None
+        else:
+            self.releasing = (frame, words, position)
+
+    def top_marker(self, frame, word):
+        if word["position"] == 1 and word["valid"] and word["frame"] and word["beam"] == 1:
+            frame.marker = -1
+        if word["position"] == 2 and frame.marker == -1:
+            frame.marker = int(bool(word["frame"]))
+            self.pulse_history.append(frame.tick)
+            self.pending_applies[frame.tick_index + APPLY_MARKER_FRAMES] = True
+
+    def send(self, cycle, tile, word):
+        self.arrivals.setdefault(cycle, []).append((tile, word))
+
+    def release(self, tick, frame, index):
+        frame.tick_index = index
+        self.frame_count += 1
+        self.frames.append(frame)
+        self.release_history.append(tick)
+
+    def in_flight(self):
+        return [word["frame_object"] for arrivals in self.arrivals.values() for _, word in arrivals]
+
+    # tiles
+    def step_tiles(self, cycle):
+        arrivals = self.arrivals.pop(cycle, [])
+        if self.sample_reset or cycle < self.release_cycle:
+            return
+        tick = self.tick_now
+        uncertain_tick = tick and cycle <= self.uncertain_until
+        for tile in self.tiles:
+            self.tile_clock(tile, cycle, tick, self.apply_now, uncertain_tick)
+        for tile_index, word in arrivals:
+            if tile_index == TILES:
+                word["frame_object"].out.append((cycle, word))
+            else:
+                self.tile_word(self.tiles[tile_index], word, cycle)
+        for tile in self.tiles:
+            self.tile_memory(tile, cycle)
+
+    def tile_clock(self, tile, cycle, tick, apply, uncertain_tick):
+        if tick:
+            tile.tick_index += 1
+            if tile.tick_index == 0:
+                if not tile.ddc.quiet():
+                    tile.ddc.taint = TAINT_WINDOWS + 1
+                tile.ddc.close_window()
+            else:
+                word, tainted = tile.ddc.close_window()
+                tile.windows[tile.tick_index - 1] = (word, tainted or uncertain_tick)
+            if uncertain_tick:
+                tile.ddc.taint = max(tile.ddc.taint, TAINT_WINDOWS + 1)
+            if tile.tick_index >= 2:
+                window = tile.tick_index - 2
+                word, tainted = tile.windows.pop(window, (None, True))
+                tile.writes[cycle + ALIGN_WRITE_CYCLE] = {"window": window, "word": word,
+                                                          "tainted": tainted or uncertain_tick,
+                                                          "placeholder": uncertain_tick}
+            if apply is not None:
+                values = apply["tiles"][tile.index]
+                enable = values[0] & 1
+                delay = values[3] & 255
+                if tile.read_due == cycle and (enable != tile.shadow["enable"] or delay != tile.shadow["delay"]):
+                    tile.read_in_apply = True
+                if enable and not tile.shadow["enable"]:
+                    tile.rise_base = len(tile.memory)
+                    tile.placeholders = 0
+                tile.shadow = {"enable": enable, "step": values[1], "phase": values[2], "delay": delay}
+                tile.ddc.load(values[1], values[2])
+        tile.sample_pipe.append(self.bench_samples(tile.index, cycle))
+        samples = tile.sample_pipe.popleft()
+        if samples is not None:
+            tile.ddc.word(samples)
+
+    def tile_memory(self, tile, cycle):
+        if tile.read_due == cycle:
+            self.alignment_read(tile, cycle)
+            tile.read_due = None
+            if cycle in tile.writes:
+                tile.writes[cycle + 1] = tile.writes.pop(cycle)
+                self.note("collision", cycle, tile.index)
+        elif cycle in tile.writes:
+            entry = tile.writes.pop(cycle)
+            entry["cycle"] = cycle
+            tile.memory.append(entry)
+            if entry["placeholder"]:
+                tile.placeholders += 1
+
+    def alignment_read(self, tile, cycle):
+        next_frame = tile.frames_seen
+        delay = tile.shadow["delay"]
+        words = len(tile.memory) - tile.rise_base
+        unsure = tile.read_in_apply or (tile.placeholders > 0 and words - tile.placeholders < delay + 1)
+        tile.read_in_apply = False
+        chosen = [j for j in tile.markers if j + 3 <= next_frame]
+        if chosen:
+            bank = tile.markers[max(chosen)]
+            if bank != tile.current_bank:
+                tile.bank_change(cycle + 1, bank, tile.next_bank)
+        live = bool(tile.shadow["enable"]) and words >= delay + 1 and bool(chosen)
+        result = {"frame": next_frame, "live": live, "values": None, "tainted": unsure}
+        if live:
+            position = len(tile.memory) - 1 - delay
+            span = tile.memory[position:]
+            entry = span[0]
+            tainted = unsure or any(e["tainted"] or e["placeholder"] for e in span) or entry["word"] is None
+            values = None if tainted else contributions(entry["word"], tile.weights[tile.current_bank])
+            result.update(values=values, tainted=tainted or values is None, window=entry["window"])
+        tile.pending = result
+
+    def tile_word(self, tile, word, cycle):
+        frame = word["frame_object"]
+        word = dict(word)
+        if word["valid"] and word["frame"] and word["beam"] == 0:
+            tile.frames_seen += 1
+            tile.read_due = cycle + 1
+            pending = tile.pending
+            tile.pending = None
+            tile.adding = pending if pending is not None and pending["live"] else None
+            tile.marker_seen = False
+            tile.live_history.append((cycle, tile.adding is not None))
+            if pending is not None and pending["tainted"]:
+                frame.tainted = True
+            if tile.adding is not None:
+                frame.live |= 1 << tile.index
+        elif word["valid"] and word["beam"] == 1 and word["frame"]:
+            tile.marker_seen = True
+        elif word["valid"] and word["beam"] == 2 and tile.marker_seen:
+            bank = int(bool(word["frame"]))
+            index = tile.frames_seen - 1
+            tile.markers[index] = bank
+            self.marker_history.append((cycle + 1, tile.index, bank))
+            if bank != tile.next_bank:
+                tile.bank_change(cycle + 1, tile.current_bank, bank)
+            tile.marker_seen = False
+        if word["valid"] and tile.adding is not None:
+            values = tile.adding["values"]
+            if values is None:
+                frame.tainted = True
+            else:
+                real, imag = values[word["beam"]]
+                word["real"] = saturate(word["real"] + real, PKG["SUM_WIDTH"])
+                word["imag"] = saturate(word["imag"] + imag, PKG["SUM_WIDTH"])
+        if tile.index == TILES - 1:
+            self.send(cycle + TILE_PASS + EGRESS_PIPE, TILES, word)
+        else:
+            self.send(cycle + HOP, tile.index + 1, word)
+
+    # reads, judged from the recorded histories
+    def finish(self):
+        for record in self.reads:
+            command = record["command"]
+            expect, mask, low, high = self.read_expectation(record)
+            command["expect"] = expect & MASK32
+            command["mask"] = mask & MASK32
+            if low is not None:
+                command["low"] = low
+                command["high"] = high
+
+    def count_at(self, history, cycle):
+        start = max(s for s, _ in self.reset_spans if s <= cycle)
+        return sum(1 for c in history if start < c <= cycle)
+
+    def changed_near(self, history, cycle, before=STATUS_LAG, after=CROSSING_AFTER):
+        return any(cycle - before <= change[0] <= cycle + after for change in history)
+
+    def read_expectation(self, record):
+        cycle = record["cycle"]
+        kind, tile_index, word = record["decoded"]
+        if record["slave"] == "reset" or kind == "error":
+            return 0, 0, None, None
+        fabric = record["fabric"]
+        reset_near = self.in_sample_reset(cycle, STATUS_LAG) and not self.in_sample_reset(cycle, -STATUS_LAG)
+        if kind == "global":
+            if word == 0x000:
+                return 0x0DBF0001, MASK32, None, None
+            if word == 0x004:
+                return fabric["control"], 0x1F01, None, None
+            if word == 0x008:
+                return fabric["pulse"], 0xFFFF, None, None
+            if word == 0x00C:
+                return fabric["bank_arm"], 1, None, None
+            if word == 0x010:
+                busy = any(start <= cycle and (stop is None or cycle < stop) for start, stop in self.busy_spans)
+                edges = [e for span in self.busy_spans for e in span if e is not None]
+                near = any(cycle - STATUS_LAG <= e <= cycle + CROSSING_AFTER for e in edges)
+                return int(busy), 0 if near else 1, None, None
+            if word == 0x014:
+                value = 0
+                mask = 0
+                for bit, name in ((0, "overflow"), (1, "underflow")):
+                    state, sure = self.sticky_at(self.sticky_events[name], cycle)
+                    value |= int(state) << bit
+                    mask |= int(sure) << bit
+                value |= int(fabric["apply_dropped"]) << 2
+                mask |= 1 << 2
+                value |= int(self.in_sample_reset(cycle)) << 3
+                if not reset_near:
+                    mask |= 1 << 3
+                locked = self.state_at(self.lock_history, cycle)
+                value |= int(bool(locked)) << 4
+                if not self.changed_near(self.lock_history, cycle) and not self.in_sample_reset(cycle, STATUS_LAG):
+                    mask |= 1 << 4
+                return value, mask, None, None
+            if word == 0x018:
+                return 0, 0, self.count_at(self.release_history, cycle - STATUS_LAG), \
+                    self.count_at(self.release_history, cycle + CROSSING_AFTER)
+            if word == 0x01C:
+                markers = [tick + 2 * SLOT for tick in self.pulse_history]
+                return 0, 0, self.count_at(markers, cycle - STATUS_LAG), \
+                    self.count_at(markers, cycle + CROSSING_AFTER)
+            return 0, 0, None, None
+        tile = self.tiles[tile_index]
+        if word < 4:
+            return fabric["staged"][word], [1, MASK32, MASK32, 255][word], None, None
+        if word == 4:
+            current, following = self.bank_at(tile, cycle)
+            value = (int(self.in_sample_reset(cycle)) | int(fabric["dropped"]) << 1 | current << 2
+                     | 1 << 3 | int(current != following) << 4)
+            mask = 0
+            if not reset_near:
+                mask |= 1
+            if not fabric["dropped_unsure"]:
+                mask |= 2
+            quiet = not self.bank_unsure(tile, cycle) and not self.in_sample_reset(cycle, STATUS_LAG)
+            if quiet and self.marker_since_reset(tile, cycle):
+                mask |= 4 | 16
+                if all(stop is None or not stop <= cycle < stop + FABRIC_KNOWN_MARGIN
+                       for _, stop in self.fabric_spans):
+                    mask |= 8
+            live = [state for c, state in tile.live_history if cycle - 4 * FRAME <= c <= cycle + 2 * FRAME]
+            if live and all(live) and len(live) >= 5:
+                value |= 1 << 5
+                mask |= 1 << 5
+            elif live and not any(live) and len(live) >= 5 and not self.in_sample_reset(cycle, 4 * FRAME):
+                mask |= 1 << 5
+            return value, mask, None, None
+        return 0, 0, None, None
+
+    @staticmethod
+    def state_at(history, cycle):
+        state = None
+        for change, value in history:
+            if change <= cycle:
+                state = value
+        return state
+
+    def sticky_at(self, events, cycle):
+        state = False
+        sure = True
+        for change, action in events:
+            if change <= cycle - STATUS_LAG:
+                state = action == "set"
+            elif change <= cycle + CROSSING_AFTER:
+                sure = False
+        return state, sure
+
+    # expected egress
+    def expected_frames(self):
+        """(egress cycle, compare, frame) for every frame that must appear, and
+        the free zones in which the egress is not judged."""
+        expected = []
+        free = []
+        for frame in self.frames:
+            start = frame.egress()
+            complete = len(frame.out) == BEAMS and all(
+                cycle == start + SLOT * position for position, (cycle, _) in enumerate(frame.out))
+            if frame.uncertain or not complete:
+                if start < self.end:
+                    free.append((start, start + FRAME))
+            else:
+                expected.append((start, not frame.tainted, frame))
+        for start, stop in self.reset_spans[1:]:
+            free.append((start - FRAME, (stop if stop is not None else self.end) + RESET_RELEASE + FRAME))
+        return expected, merge_zones(free)
+
+    def zero_zones(self):
+        """Cycles in which the sample domain is surely in reset, so the egress
+        shows zero, and then cycles up to the first frame after the reset, in
+        which it shows no valid word."""
+        zones = []
+        for start, stop in self.reset_spans[1:]:
+            first = start + RESET_RELEASE + 4
+            last = stop if stop is not None else self.end
+            if first < last:
+                zones.append((first, last, True))
+            later = [frame.egress() for frame in self.frames if frame.tick > last]
+            if later:
+                zones.append((last, min(later), False))
+        return zones
+
+
+def merge_zones(zones):
+    merged = []
+    for start, stop in sorted(zones):
+        if merged and start <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], stop)
+        else:
+            merged.append([start, stop])
+    return [tuple(zone) for zone in merged]
+
+
+def storm_value(command, address, cycle):
+    bank = address >> 5
+    if bank == command["new_bank"]:
+        return command["new_values"][address & 31] if cycle < command["marker_end"] else command["poison"]
+    return command["poison"] if cycle < command["switch_end"] else command["old_values"][address & 31]
