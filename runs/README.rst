@@ -85,10 +85,19 @@ um\ :sup:`2`. ``fabric_clk`` kept more than 490 ps of slack in every run.
      - 0
      - not routed
      - 4,676
+   * - ``tile-05`` (31-tap half-band)
+     - placement, equivalence passed
+     - +66.5
+     - 0
+     - -0.1
+     - 0
+     - not routed
+     - 5,085
 
 The records of the runs that decided something are ``tile-01.rst``
 (equivalence against a moving RTL), ``tile-02.rst`` (placement settings and
-Vt flavours) and ``tile-04.rst`` (setup margin at placement). ``checks.rst``
+Vt flavours), ``tile-04.rst`` (setup margin at placement) and ``tile-05.rst``
+(half-band length from the first synthesis). ``checks.rst``
 shows each of the flow's checks failing on a bad input.
 
 Top
