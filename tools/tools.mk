@@ -25,3 +25,9 @@ equivalence_check = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > $(2) 
 # simulation: compile and run at once, or build with Verilator's options
 SIM = $(POPPY) sim
 SIM_VERILATE = $(POPPY) verilate
+
+# four-state testbench runs: the bench's file list, top and plusargs follow
+FOUR_STATE_SIM = $(POPPY) sim
+FOUR_STATE_OPTIONS = --seed $(VERIF_SEED) --threads $(VERIF_THREADS)
+# $(call four_state_run,FILELIST,TOP,PLUSARGS,LOG)
+four_state_run = $(FOUR_STATE_SIM) -f $(1) --top $(2) $(FOUR_STATE_OPTIONS) $(3) > $(4) 2>&1
