@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
 include tb/sim.mk
+include flow/checks.mk
 
 # continuous integration: each step below runs alone and the summary counts them
 CI_STEPS = ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top

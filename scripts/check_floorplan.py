@@ -45,8 +45,13 @@ def read_lef_sizes(paths):
     return sizes, classes
 
 
-def def_sections(path):
-    """Statements of each section, as word lists, ended by ';'."""
+def def_sections(path, handlers=None):
+    """Statements of each section, as word lists, ended by ';'.
+
+    A section named in handlers is passed to its handler statement by statement instead of
+    being kept, which holds a routed DEF's wiring out of memory.
+    """
+    handlers = handlers or {}
     sections = {}
     header = []
     current = None
@@ -68,7 +73,9 @@ def def_sections(path):
                 continue
             for word in words:
                 if word == ";":
-                    if statement:
+                    if statement and current in handlers:
+                        handlers[current](statement)
+                    elif statement:
                         sections[current].append(statement)
                     statement = []
                 else:
@@ -81,6 +88,33 @@ def placement(words):
         if word in ("PLACED", "FIXED", "FIRM", "COVER") and words[index + 1] == "(":
             return int(words[index + 2]), int(words[index + 3]), words[index + 5]
     return None
+
+
+def pin_faults(pins, die, pin_layers, supply_layer):
+    """Signal pins off the south edge or off the pin layers, and supply pins off the supply layer."""
+    wrong_side = []
+    wrong_layer = []
+    signal_pins = 0
+    for words in pins:
+        name = words[1]
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        layers = [words[index + 1] for index, word in enumerate(words) if word == "LAYER"]
+        place = placement(words)
+        if use in ("POWER", "GROUND"):
+            if any(layer != supply_layer for layer in layers):
+                wrong_layer.append(name)
+            continue
+        signal_pins += 1
+        if len(layers) != 1 or layers[0] not in pin_layers:
+            wrong_layer.append(name)
+        if place is None or not layers:
+            wrong_side.append(name)
+            continue
+        shape = [int(word) for word in words[words.index("LAYER") + 2:words.index("LAYER") + 10] if re.fullmatch(r"-?\d+", word)]
+        bottom = place[1] + min(shape[1], shape[3])
+        if bottom != die[1]:
+            wrong_side.append(name)
+    return signal_pins, wrong_side, wrong_layer
 
 
 def main():
@@ -193,28 +227,7 @@ def main():
     # pins: signals on the south edge on the pin layers, supplies on the top layer
     pin_layers = settings["tile_pin_layers"]
     top_layer = settings["tile_max_layer"]
-    wrong_side = []
-    wrong_layer = []
-    signal_pins = 0
-    for words in sections["PINS"]:
-        name = words[1]
-        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
-        layers = [words[index + 1] for index, word in enumerate(words) if word == "LAYER"]
-        place = placement(words)
-        if use in ("POWER", "GROUND"):
-            if any(layer != top_layer for layer in layers):
-                wrong_layer.append(name)
-            continue
-        signal_pins += 1
-        if len(layers) != 1 or layers[0] not in pin_layers:
-            wrong_layer.append(name)
-        if place is None or not layers:
-            wrong_side.append(name)
-            continue
-        shape = [int(word) for word in words[words.index("LAYER") + 2:words.index("LAYER") + 10] if re.fullmatch(r"-?\d+", word)]
-        bottom = place[1] + min(shape[1], shape[3])
-        if bottom != die[1]:
-            wrong_side.append(name)
+    signal_pins, wrong_side, wrong_layer = pin_faults(sections["PINS"], die, pin_layers, top_layer)
     check(signal_pins == int(settings["tile_signal_pins"]), "signal pins: %d, %s expected" % (signal_pins, settings["tile_signal_pins"]))
     check(not wrong_side, "pins off the south edge: %d %s" % (len(wrong_side), " ".join(wrong_side[:5])))
     check(not wrong_layer, "pins on other layers than %s (signals) and %s (supplies): %d %s"
@@ -233,14 +246,29 @@ def main():
                         high.add(words[1])
     check(not high, "nets with wires above %s: %d %s" % (top_layer, len(high), " ".join(sorted(high)[:5])))
 
-    # scan chains: each scan input starts one chain once the flow has stitched them
+    # scan chains: each scan input starts one chain once the flow has stitched them; the
+    # input may pass a port buffer first
     chains = int(settings["tile_scan_chains"])
-    started = set()
+    masters = {words[1]: words[2] for words in sections["COMPONENTS"]}
+    loads = {}
+    driven = {}
     for words in sections.get("NETS", []):
-        ports = {words[index + 2] for index, word in enumerate(words) if word == "(" and words[index + 1] == "PIN"}
-        scan_ports = {port for port in ports if port.startswith("scan_in")}
-        if scan_ports and any(words[index + 2] == "SI" for index, word in enumerate(words) if word == "(" and words[index + 1] != "PIN"):
-            started |= scan_ports
+        pins = [(words[index + 1], words[index + 2]) for index, word in enumerate(words) if word == "(" and index + 2 < len(words)]
+        loads[words[1]] = pins
+        for instance, pin in pins:
+            driven[(instance, pin)] = words[1]
+    started = set()
+    for net, pins in loads.items():
+        ports = [pin for instance, pin in pins if instance == "PIN" and pin.startswith("scan_in")]
+        for port in ports:
+            frontier = [net]
+            for _ in range(4):
+                reached = [(instance, pin) for name in frontier for instance, pin in loads.get(name, []) if instance != "PIN"]
+                if any(pin == "SI" for _instance, pin in reached):
+                    started.add(port)
+                    break
+                frontier = [driven[(instance, "Y")] for instance, pin in reached
+                            if pin == "A" and re.match(r"(BUF|HB)", masters.get(instance, "")) and (instance, "Y") in driven]
     if settings["tile_scan_stitched"] == "1":
         check(len(started) == chains, "scan chains: %d, %d expected" % (len(started), chains))
     else:

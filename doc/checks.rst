@@ -1,0 +1,228 @@
+Ironbridge-DBF layout checks
+============================
+
+Every register of both levels is a scan flop. The tile has three scan chains,
+and the top has eighteen, seventeen of which pass through the tiles. Both
+levels are laid out against the floorplan targets of the specification. Sign-off judges timing in shift mode,
+the layout rules and most targets. Two scripts of the project cover the rest:
+a scan shift simulation of the routed netlists, and a check of the targets
+that sign-off does not measure. Both read what the tile and top flows wrote,
+build nothing, and fail when an input is missing or can't be read.
+
+Scan chains
+-----------
+
+The flows stitch the chains after global placement and list each chain's
+flops in order in ``reports/3_place.scan_chains.txt`` of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+     - Flops
+     - Length now
+   * - tile
+     - 0, 1
+     - ``sample_clk``
+     - the tile's sample flops, split at their median x
+     - 4,090 and 4,091
+   * - tile
+     - 2
+     - ``fabric_clk``
+     - the tile's fabric flops
+     - 231
+   * - top
+     - 2t, 2t + 1
+     - ``sample_clk``
+     - chains 0 and 1 of tile t
+     - as in the tile
+   * - top
+     - 16
+     - ``fabric_clk``
+     - chain 2 of tiles 0 to 7 in ring order, then the top's fabric flops
+     - 8 x 231 + 264 = 2,112
+   * - top
+     - 17
+     - ``sample_clk``
+     - the top's sample flops
+     - 2,196
+
+Every scan flop of the kit (``SDFHx1`` to ``SDFHx4``) has only a ``QN``
+output, so each flop inverts the bit it passes on. The router also puts
+inverters on some scan paths (34 on tile chain 0, 46 on chain 1), so the
+polarity at ``scan_out`` is counted from the netlist and never from the
+number of flops.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift/scan_bench.py`` reads the routed netlist of the level
+(``6_final.v``) and its stitch report. At the top it also reads the tile's
+netlist, for all eight instances, and the tile's stitch report. From each bit of
+``scan_out`` it walks back from driver to driver until it reaches an input
+port. A scan flop is passed from ``QN`` to ``SI``, a buffer or inverter from
+its output to its input, and a tile instance from its ``scan_out`` pin to the
+``scan_in`` pin where its own chain starts. Whether a cell inverts is taken
+from its function in the kit's Liberty files, evaluated with ``SE`` at 1. The
+trace fails on an open pin, a constant, a cell with more than one input on the
+path, or a flop that captures on the falling edge. The traced chain must start
+at ``scan_in`` of the same index and pass exactly the flops of the stitch
+reports, in their order.
+
+The script then writes the simulation's inputs into the build folder: the
+cells' functional models, written from the kit's Liberty files (typical
+corner, all three Vt flavours) by Yosys, a copy of each netlist without its
+fill, tap and decap instances, a package with each chain's length and
+polarity, and a wrapper around the level's module. The clock gate and the two
+SRAMs are simulated with the models in ``rtl/models``. The flop models capture
+with nonblocking assignments, so a clock tree of buffers with no delay cannot
+pass a bit through two flops on one edge.
+
+The testbench (``scripts/scan_shift/scan_shift_tb.sv``) runs in the four-state
+simulator. Both clocks run in phase at 10 ns, ``scan_en`` is held at 1, both
+resets at 1 and every other input at 0. Each chain receives a 16-bit flush
+(0011 repeated) followed by a random word 33 bits longer than the chain. The
+inputs change on the falling edge and ``scan_out`` is sampled just before
+it, so the bit driven in cycle c must appear in cycle c + L for a chain of L
+flops, inverted where the trace counted an odd number of inversions. Every
+bit of the pattern is compared, and an unknown or floating bit counts as an
+error. The run passes when every chain returns its whole pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Result
+     - Time
+   * - tile
+     - ``build/tile/6_final.v``
+     - 3 chains passed (4,139, 4,140 and 280 bits)
+     - 21 s
+   * - top
+     - ``build/top/6_final.v`` with eight copies of the tile's netlist
+     - 18 chains passed (4,139 or 4,140 bits on chains 0 to 15, 2,161 on
+       chain 16, 2,245 on chain 17)
+     - 56 s
+
+The check was seen to fail on a copy of the tile's netlist in which
+``tests/cases/scan_cut.py`` left open the scan input of the middle flop of
+chain 1 (``u_ddc.u_cic.delay1[2][23]``, flop 2,046 of 4,091). The trace
+reported the open pin, and the simulation read all 4,140 bits of chain 1 as
+unknown from cycle 4,091 on, while chains 0 and 2 passed. With one chain's
+length in the package raised by one and another chain's polarity flipped, the
+simulation found 2,092 and 4,139 wrong bits. Without the top's netlist the
+target stops at once with ``FAIL missing input``.
+
+Layout targets
+--------------
+
+``scripts/check_targets.py`` reads the final DEF of each level
+(``6_final.def``). While a level is not routed it reads the placed DEF
+instead, says so in a note, and leaves the routing layers unjudged. The cell
+sizes and classes come from the kit's LEF files, and the tile's size and pins
+at the top from the tile's abstract (``build/tile/views/dbf_tile.lef``). The
+script shares its DEF reader with ``scripts/check_floorplan.py``, which judges
+the placed tile in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Read from
+     - Judged
+   * - tile utilization
+     - tile DEF
+     - cells, taps and macros over the core (the die less 2.16 um on each
+       side), 52% within 2 points. On the placed DEF the cell area is first
+       projected by ``tile_growth_after_place``.
+   * - SLVT share
+     - tile DEF, top DEF
+     - SLVT cells at most 25% of the cells of each level, with fill, decap and
+       tap cells left out
+   * - tile pins
+     - tile DEF
+     - every signal pin on the south edge (the spine edge) on M3 or M5
+   * - tile places
+     - top DEF
+     - ``u_tile_0`` to ``u_tile_3`` in R0 in one row from west to east,
+       ``u_tile_7`` to ``u_tile_4`` in MX in one row below them, the spine
+       between the rows, and each lower tile below its upper neighbour
+   * - channels
+     - top DEF, tile abstract
+     - the gap between neighbouring tiles of a row from 0 to 10 um, and the
+       abstract of the same size as the tile's own die
+   * - pins at the spine
+     - top DEF, tile abstract
+     - every signal pin of every tile, placed and oriented, touches the tile
+       edge that faces the spine
+   * - routing layers
+     - final DEFs
+     - signal wires on M2 to M6 in the tile and on M2 to M7 at the top, with
+       vias counted at their upper layer. The tile's supply wires stay at or
+       below M6, and the top has supply wires on M8 and M9.
+
+The top's own utilization has no target and is only reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Tile
+     - Top
+   * - utilization
+     - 51.6% (5,402 um\ :sup:`2` of cells and taps, 1,639 um\ :sup:`2` of
+       macros, core 146.88 x 92.88 um)
+     - 1,852 um\ :sup:`2` of cells and taps, 79.6% of the die with the tiles
+   * - SLVT share
+     - 0 of 31,860 cells
+     - 0 of 12,501 cells
+   * - pins
+     - 241 signal pins on the south edge
+     - 241 pins of each tile at the spine
+   * - tile places and channels
+     -
+     - as required, channels 4.32 um, spine 48.60 um
+   * - routing layers
+     - 33,705 nets within M2 to M6, supply wires up to M6
+     - 13,728 nets within M2 to M7, supply wires on M8 and M9
+
+Each target was seen to fail once. ``tests/cases/targets_bad_def.py`` writes a
+copy of each level's DEF that misses them. In the tile's copy the die is 30 um
+wider (utilization 42.9%), half the logic cells are SLVT (46.6%),
+``ring_in_sum[0]`` lies on the north edge on M4, and one wire each moved from
+M6 to M7 and from M2 to M1. In the top's copy every cell is SLVT,
+``u_tile_2`` stands 8 um further east (channels of 12.32 and -3.68 um),
+``u_tile_5`` is not mirrored (its 241 pins face away from the spine), one net
+has a wire on M8, and the M9 straps are moved to M7. Every one of these items
+failed, and so did a run on a DEF that can't be read. ``make checks-negative``
+repeats all of this and passes only when each check fails.
+
+``scripts/check_floorplan.py`` now follows a scan input through the port
+buffer that placement puts behind it, since the stitched chains start behind
+those buffers. On a placed DEF in which ``tests/cases/floorplan_open_chain.py``
+moved the first flop's connection from ``SI`` to ``D``, it reported two chains
+instead of three.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``make tile-scan-shift``
+     - traces and shifts the tile's chains, in ``build/checks/tile_scan``
+   * - ``make top-scan-shift``
+     - traces and shifts the top's chains, in ``build/checks/top_scan``
+   * - ``make targets-check``
+     - judges both levels' layouts against the targets above
+   * - ``make checks-negative``
+     - runs each check on its bad inputs, in ``build/checks/negative``
+
+The netlists and reports can be changed with ``SCAN_TILE_NETLIST``,
+``SCAN_TILE_CHAINS``, ``SCAN_TOP_NETLIST`` and ``SCAN_TOP_CHAINS``. The
+simulations run on three threads, and the pattern's seed is ``VERIF_SEED``.
