@@ -63,9 +63,9 @@ verification document.
        legal write is dropped.
      - serious
      - The marker names the bank ahead, and weight writes are dropped with a
-       sticky bit from the marker to the switch and after a fabric reset until
-       the bank is known.
-     - ``bank_switch``, ``reset_fabric``
+       sticky bit from the marker until one frame after the switch and in the
+       first fabric cycles after a fabric reset.
+     - ``bank_switch``, ``reset_fabric``, ``markers``
    * - DR-7
      - Programming a switch frame into 512 tiles takes longer than the switch
        lead, and a chip reset alone counts frames differently from its
@@ -125,7 +125,7 @@ verification document.
        overflowed.
      - serious
      - The FIFO is emptied and the tick relocked after a change.
-     - ``nco_phase``
+     - ``nco_phase``, ``errors``
    * - S3
      - An apply was not atomic, so registers written while it was in flight
        could land with it.

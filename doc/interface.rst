@@ -362,18 +362,25 @@ Requests that meet
        read does not return that word. With the package's constants this
        happens in tile 3 in every frame.
    * - Weight write while a bank switch is pending
-     - Dropped, and ``STATUS.write_dropped`` is set. Within the status lag of
-       the marker's arrival at the tile and of the switch, the order is free:
-       a write may be taken or dropped. A write never changes the bank that
-       the MAC reads.
+     - Dropped, and ``STATUS.write_dropped`` is set. The switch is pending
+       from the marker's arrival at the tile until one frame after the bank
+       in use changes. Within the status lag of the marker's arrival, of the
+       change and of the end of the switch, the order is free: a write may be
+       taken or dropped. A write never changes the bank that the MAC reads.
    * - Weight write after a fabric reset
-     - Dropped with ``write_dropped`` until ``STATUS.bank_known`` is set.
-       Around that point the order is free, as above, and a write to the bank
-       in use is always dropped.
+     - The tiles' ports leave reset in the same fabric cycle as the slave and
+       drop every weight write in their first four cycles, with
+       ``write_dropped``. A write reaches a tile's port one or two fabric
+       cycles after its address phase, so a weight write whose address phase
+       comes in the first two cycles after the slave leaves reset is dropped.
+       In the third cycle the order is free, and from the fourth on the usual
+       rule applies.
    * - Access to a tile whose sample domain is in reset
      - Register reads and writes complete as usual, and ``STATUS.sample_reset``
-       is set. Whether a weight write before the first marker after the reset
-       is taken is free, so the host writes weights after that marker.
+       is set. A weight write while the sample domain is in reset is dropped
+       with ``write_dropped``. From the end of the reset to the first marker
+       after it, weight writes to either bank are taken. Within the status lag
+       of the reset's end and of that marker, the order is free.
    * - Access in the first cycle after a reset ends
      - The fabric logic leaves reset ``FABRIC_RESET_RELEASE`` fabric cycles
        after ``fabric_rst_n`` rises. A transfer whose address phase comes earlier is
@@ -382,20 +389,30 @@ Requests that meet
        from cycle ``RESET_RELEASE`` after ``sample_rst_n`` rises, and the
        fabric side answers throughout.
    * - Apply during traffic
-     - The committed set is copied at the write. A write to ``APPLY`` whose
-       address phase comes within 12 sample cycles after a tick lands with the
-       second tick after that tick. An automatic apply after a marker that
-       comes while a host apply is in flight loads either the old or the new
-       committed set, so the host applies between the automatic applies.
+     - The committed set is copied in the third step of the handshake, within
+       20 sample cycles of the address phase of the ``APPLY`` write, so a
+       staged write in that time may or may not be committed with it. A write
+       to ``APPLY`` whose address phase comes within 12 sample cycles after a
+       tick lands with the second tick after that tick. An automatic apply
+       whose tick comes after the sample side has seen the request, and up to
+       the landing, is held off; within 12 sample cycles of the address phase
+       the order is free.
+   * - Apply while the sample domain is in reset
+     - The request waits for the end of the reset. The apply then lands at the
+       first tick at least one frame after the commit, and it holds off the
+       automatic apply of the first tick after the reset.
    * - Second apply while one is in flight
-     - Dropped. The committed set keeps the values copied by the first write,
-       and ``apply_dropped`` is set. ``APPLY.busy`` is set from the first write
-       until its apply has landed.
+     - Dropped. The committed set keeps the values copied for the first
+       apply, and ``apply_dropped`` is set. ``APPLY.busy`` is set from the
+       first write until its apply has landed.
    * - FIFO full and FIFO empty
-     - A word that arrives at a full FIFO is dropped and sets
-       ``fifo_overflow``. A tick with no frame at the head sets
-       ``fifo_underflow``. Both empty the FIFO and relock the tick at the next
-       ingress frame start, and both bits stay set until written with 1.
+     - A word that arrives when the FIFO holds 16 words is dropped and sets
+       ``fifo_overflow``. A tick with no frame start at the head sets
+       ``fifo_underflow``, and so does a release whose next word is missing
+       or carries another beam, after the words before it have gone out as a
+       partial frame. Both empty the FIFO and relock the tick at the next
+       ingress frame start, with no tick before it, and both bits stay set
+       until written with 1.
    * - Marker next to a frame start
      - A marker is carried by the frame bits of the beam 1 and beam 2 words of
        its own frame, so it cannot be separated from that frame. Its

@@ -1,6 +1,7 @@
 """Bit-exact, cycle-level reference model of dbf_top, written from the
 specification and the interface description."""
 
+import bisect
 import pathlib
 import re
 import sys
@@ -47,7 +48,7 @@ TICK_LEAD = PKG["TICK_LEAD"]
 # the package states the relock's emptying of the FIFO at t - 2 in words, not as a constant
 RELOCK_LEAD = 2
 assert TICK_LEAD <= RELOCK_LEAD
-FABRIC_RESET_RELEASE = PKG.get("FABRIC_RESET_RELEASE", PKG["RESET_RELEASE"])
+FABRIC_RESET_RELEASE = PKG["FABRIC_RESET_RELEASE"]
 HEAD_FIRST_TICK = PKG["HEAD_FIRST_TICK"]
 
 HB_TAPS = PKG["HB_TAPS"]
@@ -59,13 +60,12 @@ QUARTER = gen_tables.nco_quarter()
 MASK32 = (1 << 32) - 1
 EGRESS_AFTER_TICK = FRAME_AT_TILE0 + HOP * (TILES - 1) + TILE_PASS + EGRESS_PIPE
 
-# irregular windows reach the baseband for the comb memory and the half-band history
+# a window of open content reaches the baseband through the comb memory and the half-band history
 TAINT_WINDOWS = 2 * PAIRS + 3
 
 # margins for events that cross between the clock domains, in sample cycles
 CROSSING_BEFORE = 16
 CROSSING_AFTER = 12
-FABRIC_KNOWN_MARGIN = 40
 
 
 def wrap(value, bits):
@@ -180,7 +180,7 @@ class Downconverter:
                 first, second, third = self.integrators[channel]
                 self.integrators[channel] = [wrap(first + mixed, bits), wrap(second + first, bits),
                                              wrap(third + second, bits)]
-        if self.count == PKG["CIC_DECIMATION"] - 1:
+        if self.count == PKG["CIC_DECIMATION"] - 1 and len(self.outputs) < 2:
             outputs = []
             for channel in range(CHANNELS):
                 value = self.integrators[channel][2]
@@ -201,20 +201,16 @@ class Downconverter:
                 and all(v == 0 for row in self.outputs for v in row))
 
     def close_window(self):
-        """Ends the window at a tick; returns the baseband word and whether it
-        depends on behaviour that the specification leaves open."""
-        irregular = len(self.outputs) != 2 and not self.quiet()
-        if irregular:
-            self.taint = max(self.taint, TAINT_WINDOWS + 1)
-        tainted = self.taint > 0
-        if self.taint:
-            self.taint -= 1
-        first = self.outputs[0] if self.outputs else [0] * CHANNELS
-        second = self.outputs[1] if len(self.outputs) > 1 else [0] * CHANNELS
+        """Ends the window at a tick and returns the baseband word. A window
+        without an A or a B output leaves that history as it is."""
+        if self.outputs:
+            for channel in range(CHANNELS):
+                self.history_a[channel].appendleft(self.outputs[0][channel])
+        if len(self.outputs) > 1:
+            for channel in range(CHANNELS):
+                self.history_b[channel].appendleft(self.outputs[1][channel])
         word = []
         for channel in range(CHANNELS):
-            self.history_a[channel].appendleft(first[channel])
-            self.history_b[channel].appendleft(second[channel])
             b = self.history_b[channel]
             total = sum(COEFFICIENTS[j] * (b[j] + b[2 * PAIRS - 1 - j]) for j in range(PAIRS))
             total += CENTRE * self.history_a[channel][PAIRS - 1]
@@ -222,6 +218,9 @@ class Downconverter:
             word.append(saturate((total + (1 << (shift - 1))) >> shift, PKG["BASEBAND_WIDTH"]))
         self.outputs = []
         self.count = 0
+        tainted = self.taint > 0
+        if self.taint:
+            self.taint -= 1
         return [(word[2 * e], word[2 * e + 1]) for e in range(ELEMENTS)], tainted
 
 
@@ -299,8 +298,21 @@ WRITE_CYCLES = 2.5
 SINGLE_CYCLES = 7.5
 READ_CYCLES = 12.5
 TIMED_SLACK = 8
-SLAVE_RESET_MARGIN = int(FABRIC_RESET_RELEASE * 2.5) + 6
+FABRIC_PERIOD = 2.5
 STATUS_LAG = 24
+PROCESS_DELAY = CROSSING_AFTER + 1
+# an apply of open outcome has landed or been dropped within this many frames
+OPEN_APPLY_FRAMES = 6
+
+# the apply handshake, in sample cycles after the address phase of the APPLY write: the sample
+# side sees the request, and later the commit flag, within these bounds
+REQUEST_SEEN = (1, CROSSING_AFTER)
+COMMIT_SEEN = (1, 20)
+
+# a write reaches the tile's configuration port this many fabric cycles after its address
+# phase, and the port drops every weight write in its first PORT_SETTLE cycles after a fabric reset
+PORT_LATENCY = (1, 2)
+PORT_SETTLE = 4
 
 
 class Frame:
@@ -313,6 +325,7 @@ class Frame:
         self.live = 0
         self.tainted = False
         self.marker = None
+        self.arm_bank = None
 
     def egress(self):
         return self.tick + EGRESS_AFTER_TICK
@@ -323,6 +336,10 @@ def ring_word(valid, frame, beam, real, imag, offset):
             "offset": offset}
 
 
+def frame_start(word):
+    return bool(word["valid"] and word["frame"] and word["beam"] == 0)
+
+
 class Tile:
     def __init__(self, index):
         self.index = index
@@ -331,7 +348,8 @@ class Tile:
         self.staged = [0, 0, 0, 0]
         self.dropped = False
         self.dropped_unsure = False
-        self.bank_history = [(-1, 0, 0)]
+        self.port_cycles = []
+        self.port_states = []
         self.live_history = []
         self.reset(-1)
 
@@ -350,16 +368,46 @@ class Tile:
         self.marker_seen = False
         self.frames_seen = 0
         self.markers = {}
-        self.next_bank = 0
+        self.flight = []
         self.current_bank = 0
+        self.last_change = None
         self.tick_index = -1
         self.sample_pipe = deque([None] * SAMPLE_STAGE)
-        self.bank_history.append((cycle, 0, 0))
+        self.boundary_word = False
+        self.note_port(cycle, ("reset",))
 
-    def bank_change(self, cycle, current, following):
-        self.current_bank = current
-        self.next_bank = following
-        self.bank_history.append((cycle, current, following))
+    def note_port(self, cycle, state):
+        if self.port_states and self.port_states[-1] == state:
+            return
+        if self.port_cycles and self.port_cycles[-1] == cycle:
+            self.port_states[-1] = state
+            return
+        self.port_cycles.append(cycle)
+        self.port_states.append(state)
+
+    def port_state(self, cycle):
+        """The sample-domain state that the configuration port follows:
+        ("run", marker seen since the reset, switch pending, current bank)."""
+        pending = (any(bank != self.current_bank for _, bank in self.flight)
+                   or (self.last_change is not None and cycle < self.last_change + FRAME))
+        return ("run", bool(self.markers), pending, self.current_bank)
+
+    def port_window(self, low, high):
+        """Every state that the port may see between two sample cycles."""
+        position = bisect.bisect_right(self.port_cycles, low) - 1
+        states = [self.port_states[max(position, 0)]]
+        position += 1
+        while position < len(self.port_cycles) and self.port_cycles[position] <= high:
+            states.append(self.port_states[position])
+            position += 1
+        return states
+
+
+def port_accepts(state, bank):
+    if state[0] == "reset":
+        return False
+    _, marker_seen, pending, current = state
+    return not marker_seen or (not pending and bank != current)
 
 
 class Chip:
@@ -386,22 +434,24 @@ class Chip:
 
         self.sample_reset = True
         self.reset_spans = [[-1, None]]
-        self.fabric_reset = True
         self.fabric_spans = [[-1, None]]
+        self.fabric_rise = None
 
         self.global_staged = {"control": 0, "pulse": 0}
         self.bank_arm = 0
         self.committed = None
         self.apply_request = None
         self.apply_dropped = False
+        self.apply_dropped_unsure = False
+        self.open_applies = []
         self.busy_spans = []
+        self.automatic_ticks = []
+        self.head_markers = []
         self.sticky_events = {"overflow": [], "underflow": []}
 
         self.bus_free = 0
-        self.last_release = 0
         self.transfers = deque()
         self.reads = []
-        self.errors = []
 
         self.ticks = []
         self.frames = []
@@ -410,8 +460,6 @@ class Chip:
         self.lock_history = [(-1, False)]
         self.release_history = []
         self.pulse_history = []
-        self.marker_history = []
-        self.weight_log = []
         self.tick_log = []
         self.release_cycle = 0
         self.top_reset(-1)
@@ -434,16 +482,16 @@ class Chip:
         self.last_tick = None
         self.tick_index = -1
         self.fifo = deque()
-        self.receiving = None
         self.releasing = None
         self.pending_applies = {}
         self.coming = None
         self.coming_take = None
         self.taint_next = False
-        self.host_apply_tick = None
         self.frame_count = 0
         self.chain_frame = 0
+        self.chain_known = False
         self.uncertain_until = -1
+        self.moving_tick = None
         self.first_tick_apply = True
         self.tick_now = False
         self.apply_now = None
@@ -451,6 +499,9 @@ class Chip:
     def commit(self):
         return {"tiles": [list(tile.staged) for tile in self.tiles],
                 "control": self.global_staged["control"], "pulse": self.global_staged["pulse"]}
+
+    def committed_or_zero(self):
+        return self.committed or {"tiles": [[0, 0, 0, 0] for _ in range(TILES)], "control": 0, "pulse": 0}
 
     # main loop
     def run(self):
@@ -471,13 +522,15 @@ class Chip:
         cycle = command["cycle"]
         if op == "sample_reset":
             if command["level"] == 0 and not self.sample_reset:
+                if self.apply_request is not None and self.apply_request["base_low"] is not None:
+                    raise ValueError(f"sample reset at {cycle} interrupts an apply in flight, whose outcome is open")
                 self.sample_reset = True
                 self.reset_spans.append([cycle, None])
                 for frame in self.in_flight():
                     frame.uncertain = True
                 self.arrivals = {}
                 if self.releasing is not None:
-                    self.releasing[0].uncertain = True
+                    self.releasing["frame"].uncertain = True
                 for frame in self.frames:
                     if frame.egress() + FRAME > cycle:
                         frame.uncertain = True
@@ -489,23 +542,29 @@ class Chip:
                 self.reset_spans[-1][1] = cycle
                 self.release_cycle = cycle + RESET_RELEASE
                 self.lock_after = cycle + RESET_RELEASE
+                request = self.apply_request
+                if request is not None and request["base_low"] is None:
+                    request["base_low"] = self.release_cycle
+                    request["base_high"] = self.release_cycle + BUS_START
+                    request["commit_high"] = request["base_high"] + COMMIT_SEEN[1]
                 if self.committed is not None:
                     control = self.committed["control"]
                     self.shadow = {"tick_phase": (control >> 8) & 31, "chain_head": control & 1,
                                    "pulse": self.committed["pulse"] & 0xFFFF}
                     if self.shadow["chain_head"]:
                         self.next_tick = self.release_cycle + HEAD_FIRST_TICK + self.shadow["tick_phase"]
+                        self.chain_known = True
         elif op == "fabric_reset":
             # the testbench issues fabric commands one after another, so a reset waits for the bus
             cycle = max(cycle, self.bus_free) + BUS_START
             command["start"] = cycle
             self.transfers.append({"cycle": cycle, "kind": "fabric_reset", "level": command["level"],
-                                   "process": cycle + CROSSING_AFTER})
+                                   "process": cycle + PROCESS_DELAY})
             if command["level"] == 0:
                 self.fabric_spans.append([cycle, None])
             else:
                 self.fabric_spans[-1][1] = cycle
-                self.last_release = cycle
+                self.fabric_rise = cycle
             self.bus_free = cycle
         elif op == "valid":
             for tile in range(TILES):
@@ -534,8 +593,9 @@ class Chip:
     def schedule_bus(self, command):
         cycle = command["cycle"]
         start = max(cycle, self.bus_free) + BUS_START
-        if command.get("first"):
-            start = self.last_release
+        offset = command.get("after_reset")
+        if offset is not None:
+            start = self.fabric_rise + int(FABRIC_PERIOD * offset)
         if command.get("timed") and start > cycle + TIMED_SLACK:
             raise ValueError(f"timed command at {cycle} starts at {start}: the bus is still busy")
         command["start"] = start
@@ -551,7 +611,8 @@ class Chip:
             duration = READ_CYCLES
         elif op == "block":
             for position, (addr, data) in enumerate(command["writes"]):
-                items.append(dict(write=True, addr=addr, data=data, size=2, offset=WRITE_CYCLES * position))
+                items.append(dict(write=True, addr=addr, data=data, size=2, offset=WRITE_CYCLES * position,
+                                  open_apply=command.get("open_apply", False)))
             duration = WRITE_CYCLES * (len(command["writes"]) + 1)
         elif op == "sequence":
             for position, item in enumerate(command["items"]):
@@ -567,15 +628,18 @@ class Chip:
         elif op == "storm":
             for position in range(command["count"]):
                 address = position % 64
-                offset = WRITE_CYCLES * position
-                data = storm_value(command, address, start + offset)
+                offset_cycles = WRITE_CYCLES * position
+                data = storm_value(command, address, start + offset_cycles)
                 items.append(dict(write=True, addr=command["base"] + 0x100 + 4 * address, data=data, size=2,
-                                  offset=offset))
+                                  offset=offset_cycles))
             duration = WRITE_CYCLES * (command["count"] + 1)
-        for item in items:
+        for position, item in enumerate(items):
             item["cycle"] = int(start + item["offset"])
             item["kind"] = "bus"
-            item["process"] = item["cycle"] + CROSSING_AFTER
+            item["process"] = item["cycle"] + PROCESS_DELAY
+            item["rise"] = self.fabric_rise
+            if offset is not None:
+                item["after_reset"] = offset + position
             self.transfers.append(item)
         self.bus_free = int(start + duration) + 1
 
@@ -593,151 +657,212 @@ class Chip:
 
     def fabric_reset_edge(self, transfer):
         if transfer["level"] == 0:
-            self.fabric_reset = True
+            if self.apply_request is not None:
+                raise ValueError("fabric reset with an apply in flight")
+            start = transfer["cycle"]
+            if any(start - CROSSING_BEFORE <= tick for tick in self.automatic_ticks):
+                raise ValueError(f"fabric reset at {start} near an automatic apply, which may or may not "
+                                 "see the cleared committed set")
             self.global_staged = {"control": 0, "pulse": 0}
             self.bank_arm = 0
             self.apply_dropped = False
-            if self.apply_request is not None:
-                raise ValueError("fabric reset with an apply in flight")
+            self.committed = None
             for tile in self.tiles:
                 tile.staged = [0, 0, 0, 0]
                 tile.dropped = False
                 tile.dropped_unsure = False
-        else:
-            self.fabric_reset = False
 
-    def slave_state(self, cycle):
-        """'reset', 'unsure' near the end of a fabric reset, or 'run'."""
+    def fabric_offsets(self, transfer):
+        """The fabric cycles from the last rise of fabric_rst_n to the
+        transfer's address phase, as the smallest and largest possible."""
+        if "after_reset" in transfer:
+            return transfer["after_reset"], transfer["after_reset"]
+        rise = transfer.get("rise")
+        if rise is None:
+            return 1 << 30, 1 << 30
+        cycle = transfer["cycle"]
+        low = int((cycle - BUS_START - rise) // FABRIC_PERIOD)
+        high = -int(-(cycle - rise + BUS_START) // FABRIC_PERIOD)
+        return low, high
+
+    def slave_state(self, transfer):
+        """'reset' while the slave ignores transfers, 'unsure' near the end
+        of a fabric reset, or 'run'."""
+        cycle = transfer["cycle"]
         for start, stop in self.fabric_spans:
-            if stop is None and cycle >= start:
+            if start <= cycle and (stop is None or cycle < stop):
                 return "reset"
-            if stop is not None and start <= cycle < stop:
-                return "reset"
-            if stop is not None and stop <= cycle < stop + SLAVE_RESET_MARGIN:
-                return "unsure"
+        low, high = self.fabric_offsets(transfer)
+        if high < FABRIC_RESET_RELEASE:
+            return "reset"
+        if low < FABRIC_RESET_RELEASE:
+            return "unsure"
         return "run"
+
+    def settling(self, transfer):
+        """Whether a write reaches a tile port in its first cycles after a
+        fabric reset: True, False or None where that is open."""
+        low, high = self.fabric_offsets(transfer)
+        first = low - FABRIC_RESET_RELEASE + PORT_LATENCY[0]
+        last = high - FABRIC_RESET_RELEASE + PORT_LATENCY[1]
+        if last < PORT_SETTLE and first >= 0:
+            return True
+        if first >= PORT_SETTLE:
+            return False
+        return None
 
     @staticmethod
     def decode(addr, size=2):
         if size != 2 or addr & 3 or addr >= 0x2000:
             return ("error", None, None)
         if addr < 0x1000:
-            return ("global", None, addr)
+            return ("global", None, addr) if addr < 0x020 else ("error", None, None)
         tile = (addr - 0x1000) >> 9
         word = ((addr - 0x1000) & 0x1FF) >> 2
         if word == 0x3F:
             return ("error", None, None)
         return ("tile", tile, word)
 
+    def staged_write(self, cycle):
+        request = self.apply_request
+        if request is not None and (request["commit_high"] is None or cycle - BUS_START <= request["commit_high"]):
+            raise ValueError(f"staged write at {cycle} while the apply of {request['write']} commits: "
+                             "whether it is committed with it is open")
+
     def bus_write(self, transfer):
         cycle = transfer["cycle"]
-        state = self.slave_state(cycle)
+        state = self.slave_state(transfer)
         if state == "reset":
             return
+        kind, tile_index, word = self.decode(transfer["addr"], transfer["size"])
         if state == "unsure":
-            kind, tile_index, word = self.decode(transfer["addr"], transfer["size"])
             harmless = kind == "tile" and word < 4 and self.tiles[tile_index].staged[word] == transfer["data"]
             if kind == "tile" and word >= 0x40:
                 tile = self.tiles[tile_index]
                 before = [list(bank) for bank in tile.weights]
-                self.weight_write(tile, word - 0x40, transfer["data"], cycle)
+                self.weight_write(tile, word - 0x40, transfer["data"], transfer, unsure=True)
                 harmless = tile.weights == before
-                tile.dropped_unsure = True
             if not harmless:
                 raise ValueError(f"write at {cycle} may or may not be taken after a fabric reset, so it must "
                                  "write a staged register with the value that it holds")
             return
-        kind, tile_index, word = self.decode(transfer["addr"], transfer["size"])
         data = transfer["data"]
         if kind == "error":
             return
         if kind == "global":
             if word == 0x004:
+                self.staged_write(cycle)
                 self.global_staged["control"] = data & 0x1F01
             elif word == 0x008:
+                self.staged_write(cycle)
                 self.global_staged["pulse"] = data & 0xFFFF
             elif word == 0x00C:
                 self.bank_arm = data & 1
                 self.note("bank_arm", cycle, data & 1)
+                for take, _ in self.head_markers:
+                    if cycle - BUS_START - STATUS_LAG <= take:
+                        raise ValueError(f"BANK_ARM write at {cycle} near a marker of the chain head")
+            elif word == 0x010 and data & 1 and transfer.get("open_apply"):
+                self.open_apply(cycle)
             elif word == 0x010 and data & 1:
                 self.host_apply(cycle)
             elif word == 0x014:
                 if data & 4:
                     self.apply_dropped = False
+                    self.apply_dropped_unsure = False
                 for bit, name in ((1, "overflow"), (2, "underflow")):
                     if data & bit:
                         self.sticky_events[name].append((cycle, "clear"))
             return
         tile = self.tiles[tile_index]
         if word < 4:
+            self.staged_write(cycle)
             tile.staged[word] = data & [1, MASK32, MASK32, 255][word]
         elif word == 4:
             if data & 2:
                 tile.dropped = False
                 tile.dropped_unsure = False
         elif word >= 0x40:
-            self.weight_write(tile, word - 0x40, data, cycle)
+            self.weight_write(tile, word - 0x40, data, transfer)
+
+    def in_reset_at(self, cycle):
+        """Whether the top's sample logic is in reset in a cycle."""
+        for start, stop in self.reset_spans:
+            if start <= cycle and (stop is None or cycle < stop + RESET_RELEASE):
+                return True
+        return False
 
     def host_apply(self, cycle):
         if self.apply_request is not None:
             self.apply_dropped = True
             self.note("apply_dropped", cycle)
             return
-        self.committed = self.commit()
-        ticks = [(c, index) for c, index in self.tick_log if c <= cycle]
-        if self.sample_reset or not ticks:
-            raise ValueError(f"apply at {cycle} with no tick to land on")
-        last, index = ticks[-1]
-        if not 0 <= cycle - last <= 12:
-            raise ValueError(f"apply at {cycle} is {cycle - last} cycles after a tick, so its landing tick is open")
-        self.apply_request = cycle
-        self.host_apply_tick = index + 2
+        low = cycle - BUS_START
+        request = {"write": cycle, "set": self.commit(), "base_low": None, "base_high": None, "commit_high": None}
+        inside = {self.in_reset_at(low - REQUEST_SEEN[1]), self.in_reset_at(cycle + REQUEST_SEEN[1])}
+        if inside == {False}:
+            request.update(base_low=low, base_high=cycle, commit_high=cycle + COMMIT_SEEN[1])
+        elif inside == {True} and self.in_reset_at(low - CROSSING_BEFORE):
+            if not self.sample_reset:
+                request.update(base_low=self.release_cycle, base_high=self.release_cycle + BUS_START,
+                               commit_high=self.release_cycle + BUS_START + COMMIT_SEEN[1])
+        else:
+            raise ValueError(f"apply at {cycle} meets the edge of a sample reset, so when it is taken is open")
+        if request["base_low"] is not None:
+            late = [tick for tick in self.automatic_ticks if tick >= request["base_low"] + REQUEST_SEEN[0]]
+            if late:
+                raise ValueError(f"apply at {cycle}: the automatic apply at {late[-1]} may be held off by it, "
+                                 "so its landing tick is open")
+        self.apply_request = request
         self.busy_spans.append([cycle, None])
-        self.note("apply_request", cycle, index + 2)
+        self.note("apply_request", cycle)
 
-    def bank_unsure(self, tile, cycle):
-        return any(cycle - CROSSING_BEFORE <= change <= cycle + CROSSING_AFTER
-                   for change, _, _ in tile.bank_history)
+    def open_apply(self, cycle):
+        """An apply written so close to the end of the one before that
+        whether it is dropped or starts a new apply is open. It must bring
+        the committed set that is in force, and must end within a few frames."""
+        if self.apply_request is not None or self.commit() != self.committed:
+            raise ValueError(f"apply at {cycle} of open outcome must follow a landed apply and change nothing")
+        if any(self.committed["tiles"][tile][1] for tile in range(TILES)):
+            raise ValueError(f"apply at {cycle} of open outcome may reload a moving NCO phase")
+        self.apply_dropped_unsure = True
+        self.open_applies.append(cycle)
 
-    def bank_at(self, tile, cycle):
-        state = (0, 0)
-        for change, current, following in tile.bank_history:
-            if change <= cycle:
-                state = (current, following)
-        return state
+    def host_lands(self, tick):
+        request = self.apply_request
+        if request is None or request["base_low"] is None:
+            return False
+        if tick >= request["base_high"] + COMMIT_SEEN[1] + FRAME:
+            return True
+        if tick < request["base_low"] + COMMIT_SEEN[0] + FRAME:
+            return False
+        raise ValueError(f"apply at {request['write']} may land with the tick at {tick} or a later one, "
+                         "so its landing tick is open")
 
-    def in_sample_reset(self, cycle, margin=0):
-        for start, stop in self.reset_spans:
-            if start - margin <= cycle and (stop is None or cycle <= stop + margin):
-                return True
-        return False
+    def held_off(self, tick):
+        request = self.apply_request
+        if request is None:
+            return False
+        if request["base_low"] is None or tick >= request["base_high"] + REQUEST_SEEN[1]:
+            return True
+        if tick < request["base_low"] + REQUEST_SEEN[0]:
+            return False
+        raise ValueError(f"automatic apply at {tick} next to the request of the apply at {request['write']}: "
+                         "whether it is held off is open")
 
-    def marker_since_reset(self, tile, cycle):
-        start = max(s for s, _ in self.reset_spans if s <= cycle)
-        return any(start < c <= cycle - CROSSING_BEFORE for c, k, _ in self.marker_history if k == tile.index)
-
-    def known_states(self, tile, cycle):
-        """Whether the port may see the bank in use as known at this write."""
-        for _, stop in self.fabric_spans:
-            if stop is not None and stop <= cycle < stop + FABRIC_KNOWN_MARGIN:
-                return {True, False}
-        if self.in_sample_reset(cycle, CROSSING_BEFORE) or not self.marker_since_reset(tile, cycle):
-            return {True, False}
-        return {True}
-
-    def bank_states(self, tile, cycle):
-        states = {self.bank_at(tile, cycle - CROSSING_BEFORE)}
-        for change, current, following in tile.bank_history:
-            if cycle - CROSSING_BEFORE < change <= cycle + CROSSING_AFTER:
-                states.add((current, following))
-        return states
-
-    def weight_write(self, tile, address, data, cycle):
+    def weight_write(self, tile, address, data, transfer, unsure=False):
+        cycle = transfer["cycle"]
         bank = address >> 5
         value = (wrap(data & 0xFFFF, 16), wrap((data >> 16) & 0xFFFF, 16))
-        outcomes = {known and current == following and bank != current
-                    for known in self.known_states(tile, cycle)
-                    for current, following in self.bank_states(tile, cycle)}
+        settling = self.settling(transfer)
+        outcomes = {port_accepts(state, bank)
+                    for state in tile.port_window(cycle - CROSSING_BEFORE, cycle + CROSSING_AFTER)}
+        if settling is True:
+            outcomes = {False}
+        elif settling is None:
+            outcomes.add(False)
+        if unsure:
+            outcomes.add(None)
         slot = address & 31
         if outcomes == {True}:
             tile.weights[bank][slot] = value
@@ -748,9 +873,10 @@ class Chip:
         else:
             if tile.weights[bank][slot] != value:
                 tile.weights[bank][slot] = None
-            tile.dropped_unsure = True
+            if False in outcomes:
+                tile.dropped_unsure = True
             outcome = "unsure"
-        self.weight_log.append((cycle, tile.index, address, data, outcome))
+        self.note("weight", cycle, tile.index, address, outcome)
 
     def bus_read(self, transfer):
         command = transfer.get("command")
@@ -758,14 +884,15 @@ class Chip:
             return
         cycle = transfer["cycle"]
         record = {"cycle": cycle, "addr": transfer["addr"], "command": command,
-                  "slave": self.slave_state(cycle), "size": transfer["size"]}
+                  "slave": self.slave_state(transfer), "size": transfer["size"]}
         if record["slave"] == "unsure":
             command["zero_ok"] = True
         kind, tile_index, word = self.decode(transfer["addr"], transfer["size"])
         record["decoded"] = (kind, tile_index, word)
         if kind == "global":
             record["fabric"] = {"control": self.global_staged["control"], "pulse": self.global_staged["pulse"],
-                                "bank_arm": self.bank_arm, "apply_dropped": self.apply_dropped}
+                                "bank_arm": self.bank_arm, "apply_dropped": self.apply_dropped,
+                                "apply_dropped_unsure": self.apply_dropped_unsure}
         elif kind == "tile":
             tile = self.tiles[tile_index]
             record["fabric"] = {"staged": list(tile.staged), "dropped": tile.dropped,
@@ -817,9 +944,8 @@ class Chip:
         self.stream(cycle)
 
     def ingress(self, cycle, word):
-        start = word["frame"] and word["beam"] == 0
         if not self.locked:
-            if not start or self.lock_after is None or cycle < self.lock_after:
+            if not frame_start(word) or self.lock_after is None or cycle < self.lock_after:
                 return
             tick = cycle + INGRESS_TO_TICK + self.shadow["tick_phase"]
             if self.last_tick is not None and tick < self.last_tick + FRAME:
@@ -829,56 +955,50 @@ class Chip:
             self.set_locked(cycle, True)
             self.next_tick = tick
             self.fifo = deque()
-            self.receiving = None
-        if start:
-            self.receiving = []
-            self.fifo.append(self.receiving)
-        if self.receiving is None:
-            return
-        if self.fifo_words() >= FIFO_WORDS:
+        if len(self.fifo) >= FIFO_WORDS:
             self.sticky_events["overflow"].append((cycle, "set"))
             self.note("overflow", cycle)
             self.fifo_error(cycle)
             return
         entry = dict(word)
         entry["arrival"] = cycle
-        self.receiving.append(entry)
-
-    def fifo_words(self):
-        waiting = sum(len(frame) for frame in self.fifo)
-        if self.releasing is not None:
-            frame, words, position = self.releasing
-            waiting += max(0, len(words) - position)
-        return waiting
+        self.fifo.append(entry)
 
     def fifo_error(self, cycle):
+        if self.releasing is not None:
+            raise ValueError(f"FIFO error at {cycle} during a release: whether the release then ends "
+                             "with an underflow is open")
         self.set_locked(cycle, False)
         self.lock_after = cycle + 1
         self.fifo = deque()
-        self.receiving = None
-        if self.releasing is not None:
-            self.releasing[0].uncertain = True
-            self.releasing = None
         if self.next_tick is not None and self.next_tick > cycle + TICK_LEAD:
             self.next_tick = None
+            self.coming = None
+            if self.coming_take is not None and self.coming_take["tick"] > cycle + TICK_LEAD:
+                self.coming_take = None
 
-    def applies_for(self, index):
-        kinds = []
-        if self.first_tick_apply:
-            kinds.append("reset")
-        if index in self.pending_applies:
-            kinds.append("marker")
-        if self.host_apply_tick == index:
-            kinds.append("host")
-        return kinds
+    def underflow(self, cycle):
+        self.sticky_events["underflow"].append((cycle, "set"))
+        self.note("underflow", cycle)
+        self.fifo_error(cycle)
 
     def decide(self, cycle, tick):
         """The top's decision for the coming tick, RELOCK_LEAD cycles ahead of
         the tiles: which applies it carries, and whether it moves the tick,
         which empties the FIFO now."""
         index = self.tick_index + 1
-        kinds = self.applies_for(index)
-        committed = self.committed_or_zero()
+        kinds = []
+        if self.host_lands(tick):
+            kinds.append("host")
+        automatic = []
+        if self.first_tick_apply:
+            automatic.append("reset")
+        if index in self.pending_applies:
+            automatic.append("marker")
+        if automatic and self.committed is not None and not self.held_off(tick):
+            kinds += automatic
+            self.automatic_ticks.append(tick)
+        committed = self.apply_request["set"] if "host" in kinds else self.committed_or_zero()
         moved = False
         if kinds:
             phase = (committed["control"] >> 8) & 31
@@ -889,58 +1009,53 @@ class Chip:
         if moved and not self.shadow["chain_head"]:
             self.note("tick_move", tick)
             if self.releasing is not None:
-                self.releasing[0].uncertain = True
+                self.releasing["frame"].uncertain = True
                 self.releasing = None
             self.set_locked(cycle, False)
             self.lock_after = cycle + 1
             self.fifo = deque()
-            self.receiving = None
             self.last_tick = tick
+            self.moving_tick = tick
             self.uncertain_until = max(self.uncertain_until, tick + FRAME)
             self.taint_next = True
 
     def take(self, cycle):
-        """Beam 0 of the tick's frame leaves the FIFO: release a frame or
-        report an underflow."""
+        """Beam 0 of the tick's frame leaves the FIFO: a release starts, or
+        the tick finds no frame at the head and reports an underflow."""
         coming = self.coming_take
         self.coming_take = None
-        if coming is None or coming["moved"] and not coming["chain"]:
+        if coming["moved"] and not coming["chain"]:
             return
         tick = coming["tick"]
         if self.releasing is not None:
-            self.releasing[0].uncertain = True
+            self.releasing["frame"].uncertain = True
             self.releasing = None
         if coming["chain"]:
-            self.originate(cycle, tick, coming["index"], uncertain=True)
+            self.originate(cycle, tick, coming["index"])
             return
-        if self.fifo:
-            words = self.fifo.popleft()
-            frame = Frame(tick, self.frame_count, uncertain=tick <= self.uncertain_until)
-            if self.taint_next:
-                frame.tainted = True
-                self.taint_next = False
-            self.releasing = (frame, words, 0)
-            self.release(tick, frame, coming["index"])
-        else:
-            self.sticky_events["underflow"].append((cycle, "set"))
-            self.note("underflow", tick)
-            self.set_locked(cycle, False)
-            self.lock_after = cycle + 1
-            self.fifo = deque()
-            self.receiving = None
-            if self.next_tick is not None and self.next_tick > cycle:
-                self.next_tick = None
+        head = self.fifo[0] if self.fifo else None
+        if head is None or head["arrival"] + FIFO_ENTRY > cycle or not frame_start(head):
+            self.underflow(cycle)
+            return
+        frame = Frame(tick, self.frame_count, uncertain=tick <= self.uncertain_until)
+        if self.taint_next:
+            frame.tainted = True
+            self.taint_next = False
+        self.releasing = {"frame": frame, "position": 0, "words": None}
+        self.release(tick, frame, coming["index"])
 
-    def originate(self, cycle, tick, index, uncertain):
+    def originate(self, cycle, tick, index):
         pulse = max(1, self.shadow["pulse"])
         marker = self.chain_frame % pulse == 0
-        frame = Frame(tick, self.frame_count, uncertain=uncertain)
+        frame = Frame(tick, self.frame_count, uncertain=not self.chain_known)
         words = []
         for beam in range(BEAMS):
             bit = beam == 0 or (marker and beam == 1) or (marker and beam == 2 and self.bank_arm)
-            words.append(dict(ring_word(1, int(bool(bit)), beam, 0, 0, SLOT * beam), arrival=cycle - FIFO_ENTRY))
+            words.append(ring_word(1, int(bool(bit)), beam, 0, 0, SLOT * beam))
+        if marker and self.chain_known:
+            self.head_markers.append((cycle, self.bank_arm))
         self.chain_frame += 1
-        self.releasing = (frame, words, 0)
+        self.releasing = {"frame": frame, "position": 0, "words": words}
         self.release(tick, frame, index)
 
     def tick(self, cycle):
@@ -953,14 +1068,11 @@ class Chip:
         self.first_tick_apply = False
         self.pending_applies.pop(self.tick_index, None)
         if coming is not None and coming["kinds"]:
-            if "host" not in coming["kinds"] and self.apply_request is not None:
-                raise ValueError(f"an automatic apply at {cycle} lands while a host apply is in flight, "
-                                 "and which committed set it loads is open")
+            committed = coming["committed"]
             if "host" in coming["kinds"]:
-                self.host_apply_tick = None
+                self.committed = committed
                 self.apply_request = None
                 self.busy_spans[-1][1] = cycle
-            committed = coming["committed"]
             self.apply_now = committed
             self.note("apply", cycle, tuple(coming["kinds"]))
             phase = (committed["control"] >> 8) & 31
@@ -968,6 +1080,7 @@ class Chip:
             self.shadow = {"tick_phase": phase, "chain_head": chain, "pulse": committed["pulse"] & 0xFFFF}
             if coming["moved"] and chain:
                 self.chain_frame = 0
+                self.chain_known = False
                 self.next_tick = cycle + FRAME + phase
                 self.last_tick = cycle
                 return
@@ -979,36 +1092,36 @@ class Chip:
         elif not self.locked:
             self.next_tick = None
 
-    def committed_or_zero(self):
-        return self.committed or {"tiles": [[0, 0, 0, 0] for _ in range(TILES)], "control": 0, "pulse": 0}
-
     def stream(self, cycle):
-        """Moves the released frame's words out of the FIFO, one every four cycles."""
-        if self.releasing is None:
+        """Moves the released frame's words out of the FIFO, one every four
+        cycles, in order; a word that is missing or out of order ends the
+        release with an underflow."""
+        release = self.releasing
+        if release is None:
             return
-        frame, words, position = self.releasing
+        frame = release["frame"]
+        position = release["position"]
         if cycle != frame.tick - TICK_LEAD + SLOT * position:
             return
-        if position < len(words) and words[position]["arrival"] + FIFO_ENTRY <= cycle:
-            word = dict(words[position])
-            word["frame_object"] = frame
-            word["position"] = position
-            frame.words.append(word)
-            self.send(cycle + TICK_LEAD + FRAME_AT_TILE0, 0, word)
-            self.top_marker(frame, word)
+        if release["words"] is not None:
+            word = dict(release["words"][position])
         else:
-            frame.uncertain = True
-            self.releasing = None
-            return
-        position += 1
-        if position == BEAMS:
-            if len(words) > BEAMS:
-                frame.uncertain = True
-            if words is self.receiving:
-                self.receiving = None
+            head = self.fifo[0] if self.fifo else None
+            if (head is None or head["arrival"] + FIFO_ENTRY > cycle or not head["valid"]
+                    or head["beam"] != position or (position > 0 and frame_start(head))):
+                self.releasing = None
+                self.underflow(cycle)
+                return
+            word = dict(self.fifo.popleft())
+        word["frame_object"] = frame
+        word["position"] = position
+        frame.words.append(word)
+        self.send(cycle + TICK_LEAD + FRAME_AT_TILE0, 0, word)
+        self.top_marker(frame, word)
+        if position + 1 == BEAMS:
             self.releasing = None
         else:
-            self.releasing = (frame, words, position)
+            release["position"] = position + 1
 
     def top_marker(self, frame, word):
         if word["position"] == 1 and word["valid"] and word["frame"] and word["beam"] == 1:
@@ -1036,7 +1149,11 @@ class Chip:
         if self.sample_reset or cycle < self.release_cycle:
             return
         tick = self.tick_now
-        uncertain_tick = tick and cycle <= self.uncertain_until
+        uncertain_tick = tick and cycle <= self.uncertain_until and cycle != self.moving_tick
+        if cycle == self.release_cycle:
+            for tile in self.tiles:
+                boundary = [self.bench_samples(tile.index, cycle - stage) for stage in range(1, SAMPLE_STAGE + 1)]
+                tile.boundary_word = any(samples is not None for samples in boundary)
         for tile in self.tiles:
             self.tile_clock(tile, cycle, tick, self.apply_now, uncertain_tick)
         for tile_index, word in arrivals:
@@ -1046,16 +1163,16 @@ class Chip:
                 self.tile_word(self.tiles[tile_index], word, cycle)
         for tile in self.tiles:
             self.tile_memory(tile, cycle)
+            tile.note_port(cycle, tile.port_state(cycle))
 
     def tile_clock(self, tile, cycle, tick, apply, uncertain_tick):
         if tick:
             tile.tick_index += 1
-            if tile.tick_index == 0:
-                if not tile.ddc.quiet():
-                    tile.ddc.taint = TAINT_WINDOWS + 1
-                tile.ddc.close_window()
-            else:
-                word, tainted = tile.ddc.close_window()
+            if tile.tick_index == 0 and tile.boundary_word and not tile.ddc.quiet():
+                # whether the word that the top's sample stage holds at the release counts is open
+                tile.ddc.taint = TAINT_WINDOWS + 1
+            word, tainted = tile.ddc.close_window()
+            if tile.tick_index > 0:
                 tile.windows[tile.tick_index - 1] = (word, tainted or uncertain_tick)
             if uncertain_tick:
                 tile.ddc.taint = max(tile.ddc.taint, TAINT_WINDOWS + 1)
@@ -1105,7 +1222,9 @@ class Chip:
         if chosen:
             bank = tile.markers[max(chosen)]
             if bank != tile.current_bank:
-                tile.bank_change(cycle + 1, bank, tile.next_bank)
+                tile.current_bank = bank
+                tile.last_change = cycle + 1
+        tile.flight = [(j, bank) for j, bank in tile.flight if j + 3 > next_frame]
         live = bool(tile.shadow["enable"]) and words >= delay + 1 and bool(chosen)
         result = {"frame": next_frame, "live": live, "values": None, "tainted": unsure}
         if live:
@@ -1138,9 +1257,7 @@ class Chip:
             bank = int(bool(word["frame"]))
             index = tile.frames_seen - 1
             tile.markers[index] = bank
-            self.marker_history.append((cycle + 1, tile.index, bank))
-            if bank != tile.next_bank:
-                tile.bank_change(cycle + 1, tile.current_bank, bank)
+            tile.flight.append((index, bank))
             tile.marker_seen = False
         if word["valid"] and tile.adding is not None:
             values = tile.adding["values"]
@@ -1173,10 +1290,18 @@ class Chip:
     def changed_near(self, history, cycle, before=STATUS_LAG, after=CROSSING_AFTER):
         return any(cycle - before <= change[0] <= cycle + after for change in history)
 
+    def in_sample_reset(self, cycle, margin=0):
+        for start, stop in self.reset_spans:
+            if start - margin <= cycle and (stop is None or cycle <= stop + margin):
+                return True
+        return False
+
     def read_expectation(self, record):
         cycle = record["cycle"]
         kind, tile_index, word = record["decoded"]
-        if record["slave"] == "reset" or kind == "error":
+        if record["slave"] == "reset":
+            return 0, MASK32, None, None
+        if kind == "error":
             return 0, 0, None, None
         fabric = record["fabric"]
         reset_near = self.in_sample_reset(cycle, STATUS_LAG) and not self.in_sample_reset(cycle, -STATUS_LAG)
@@ -1193,6 +1318,7 @@ class Chip:
                 busy = any(start <= cycle and (stop is None or cycle < stop) for start, stop in self.busy_spans)
                 edges = [e for span in self.busy_spans for e in span if e is not None]
                 near = any(cycle - STATUS_LAG <= e <= cycle + CROSSING_AFTER for e in edges)
+                near |= any(start <= cycle < start + OPEN_APPLY_FRAMES * FRAME for start in self.open_applies)
                 return int(busy), 0 if near else 1, None, None
             if word == 0x014:
                 value = 0
@@ -1202,7 +1328,8 @@ class Chip:
                     value |= int(state) << bit
                     mask |= int(sure) << bit
                 value |= int(fabric["apply_dropped"]) << 2
-                mask |= 1 << 2
+                if not fabric["apply_dropped_unsure"]:
+                    mask |= 1 << 2
                 value |= int(self.in_sample_reset(cycle)) << 3
                 if not reset_near:
                     mask |= 1 << 3
@@ -1223,20 +1350,22 @@ class Chip:
         if word < 4:
             return fabric["staged"][word], [1, MASK32, MASK32, 255][word], None, None
         if word == 4:
-            current, following = self.bank_at(tile, cycle)
-            value = (int(self.in_sample_reset(cycle)) | int(fabric["dropped"]) << 1 | current << 2
-                     | 1 << 3 | int(current != following) << 4)
+            value = int(self.in_sample_reset(cycle)) | int(fabric["dropped"]) << 1
             mask = 0
             if not reset_near:
                 mask |= 1
             if not fabric["dropped_unsure"]:
                 mask |= 2
-            quiet = not self.bank_unsure(tile, cycle) and not self.in_sample_reset(cycle, STATUS_LAG)
-            if quiet and self.marker_since_reset(tile, cycle):
-                mask |= 4 | 16
-                if all(stop is None or not stop <= cycle < stop + FABRIC_KNOWN_MARGIN
-                       for _, stop in self.fabric_spans):
-                    mask |= 8
+            states = set(tile.port_window(cycle - STATUS_LAG, cycle + CROSSING_AFTER))
+            if len(states) == 1:
+                state = states.pop()
+                if state[0] == "run" and state[1]:
+                    _, _, pending, current = state
+                    value |= current << 2 | 1 << 3 | int(pending) << 4
+                    mask |= 4 | 16
+                    if all(stop is None or not stop <= cycle < stop + 16 * FABRIC_PERIOD
+                           for _, stop in self.fabric_spans):
+                        mask |= 8
             live = [state for c, state in tile.live_history if cycle - 4 * FRAME <= c <= cycle + 2 * FRAME]
             if live and all(live) and len(live) >= 5:
                 value |= 1 << 5
@@ -1272,8 +1401,8 @@ class Chip:
         free = []
         for frame in self.frames:
             start = frame.egress()
-            complete = len(frame.out) == BEAMS and all(
-                cycle == start + SLOT * position for position, (cycle, _) in enumerate(frame.out))
+            complete = (len(frame.words) > 0 and len(frame.out) == len(frame.words) and all(
+                cycle == start + SLOT * position for position, (cycle, _) in enumerate(frame.out)))
             if frame.uncertain or not complete:
                 if start < self.end:
                     free.append((start, start + FRAME))
@@ -1295,7 +1424,7 @@ class Chip:
                 zones.append((first, last, True))
             later = [frame.egress() for frame in self.frames if frame.tick > last]
             if later:
-                zones.append((last, min(later), False))
+                zones.append((max(last, first), min(later), False))
         return zones
 
 

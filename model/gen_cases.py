@@ -19,7 +19,7 @@ OPS = {"sample_reset": 1, "fabric_reset": 2, "valid": 3, "gate": 4, "ingress": 5
 
 FLAG_ERROR = 1
 FLAG_TIMED = 2
-FLAG_FIRST = 4
+FLAG_AFTER_RESET = 4
 FLAG_RANGE = 8
 FLAG_ZERO_OK = 16
 FLAG_AFTER_MARKER = 32
@@ -79,8 +79,8 @@ class Scenario:
     def read(self, cycle, addr, **flags):
         return self.add(cycle, "read", addr=addr, **flags)
 
-    def block(self, cycle, writes):
-        return self.add(cycle, "block", writes=list(writes))
+    def block(self, cycle, writes, **flags):
+        return self.add(cycle, "block", writes=list(writes), **flags)
 
     # tick grid while the tick follows ingress with a fixed phase
     def tick_after(self, cycle, phase=None):
@@ -149,8 +149,8 @@ class Scenario:
             for position, (_, word) in enumerate(frame.out):
                 bits |= word["frame"] << position
                 sums.append(((word["imag"] & 0xFFFFFF) << 24) | (word["real"] & 0xFFFFFF))
-            flags = int(compare) | frame.live << 8 | bits << 16
-            frames.append([cycle | flags << 32] + sums)
+            flags = int(compare) | frame.live << 8 | bits << 16 | len(frame.out) << 24
+            frames.append([cycle | flags << 32] + sums + [0] * (BEAMS - len(sums)))
         words = [0] * 16
         params = self.stimulus.words() + [self.ingress_base]
         chain_words = []
@@ -201,8 +201,8 @@ class Scenario:
             flags |= FLAG_ERROR
         if command.get("timed"):
             flags |= FLAG_TIMED
-        if command.get("first"):
-            flags |= FLAG_FIRST
+        if command.get("after_reset") is not None:
+            flags |= FLAG_AFTER_RESET
         if command.get("zero_ok"):
             flags |= FLAG_ZERO_OK
         if command.get("after_marker"):
@@ -218,6 +218,7 @@ class Scenario:
         elif op == "chain":
             a = command["on"] | command.get("bank", 0) << 1 | command.get("banked", 0) << 2
             b = command.get("settle", 0)
+            aux = command.get("first", 0)
         elif op == "markers":
             a = command["period"]
             b = command["offset"]
@@ -264,7 +265,7 @@ class Scenario:
                 data.append(command["new_values"][position] | command["old_values"][position] << 32)
         elif op == "end":
             pass
-        word0 = command["cycle"] | OPS[op] << 32 | flags << 40
+        word0 = command["cycle"] | OPS[op] << 32 | flags << 40 | command.get("after_reset", 0) << 48
         return [word0, a | b << 32, value | mask << 32, aux]
 
     def chain_words(self):
@@ -400,6 +401,14 @@ def status_reads(s, cycle, tiles=(0, 5)):
         s.read(cycle + 60 + 20 * position, tile_address(tile, TILE_STATUS))
 
 
+def fifo_status(s, cycle, bit):
+    """Reads the global status with one FIFO error bit set, clears it and
+    reads it again."""
+    s.read(cycle, GLOBAL_STATUS)
+    s.write(cycle + 20, GLOBAL_STATUS, bit)
+    s.read(cycle + 40, GLOBAL_STATUS)
+
+
 def finish(s, cycle):
     s.end = cycle + 2 * FRAME
     s.add(cycle, "end")
@@ -458,8 +467,41 @@ def reset_sample():
                                  first_read=tile_address(6, TILE_DELAY))
     s.notes.append(f"second reset released at {release}, first tick {tick}")
     status_reads(s, tick + 20 * FRAME)
-    finish(s, tick + 40 * FRAME)
+
+    # an apply written during a third reset completes after it; it holds off the apply of the
+    # first tick, so the tiles stay disabled until it lands
+    s.write(tick + 30 * FRAME, tile_address(4, TILE_PHASE), 0x0F0F0F0F)
+    at = tick + 34 * FRAME + 5
+    s.write(at + 30, GLOBAL_APPLY, 1)
+    s.read(at + 60, GLOBAL_APPLY)
+    release, tick = sample_reset(s, at, 100, offset=20, marker_index=0)
+    s.notes.append(f"third reset released at {release}, first tick {tick}")
+    s.read(tick + 3 * FRAME, GLOBAL_APPLY)
+    status_reads(s, tick + 20 * FRAME)
+
+    # two-cycle resets in mid-traffic, at each phase of a ring slot; no word of the frames cut
+    # by a reset may come out after it
+    cycle = tick + 24 * FRAME
+    for shift in range(model.SLOT):
+        frame_tick = s.tick_after(cycle)
+        beam_at_tile3 = frame_tick + model.FRAME_AT_TILE0 + model.HOP * 3 + 2 * model.SLOT
+        at = beam_at_tile3 + 1 - model.RESET_RELEASE + shift
+        s.add(at, "sample_reset", level=0)
+        s.add(at + 2, "sample_reset", level=1)
+        cycle = at + 12 * FRAME
+    finish(s, cycle + 8 * FRAME)
     return s
+
+
+def automatic_apply_after(s, cycle):
+    """The tick of the first automatic apply of a marker after a cycle."""
+    first, period = s.marker_grid
+    marker = next_marker(s, cycle - model.APPLY_MARKER_FRAMES * FRAME - FRAME)
+    while True:
+        tick = marker + model.INGRESS_TO_TICK + s.tick_phase + model.APPLY_MARKER_FRAMES * FRAME
+        if tick >= cycle:
+            return tick
+        marker += period * FRAME
 
 
 def reset_fabric():
@@ -469,24 +511,29 @@ def reset_fabric():
     landing = bring_up(s, delays, steps)
     bank0 = [s.random_weights() for _ in range(TILES)]
     s.weight_block(landing + 4 * FRAME, 0, bank0)
+    release = model.FABRIC_RESET_RELEASE
 
-    # markers stop, so that no automatic apply meets the reset registers
-    quiet = landing + 16 * FRAME
-    s.add(quiet, "markers", period=0, offset=0)
-    s.write(quiet + 40, tile_address(2, TILE_PHASE), 0x55555555)
-    at = quiet + 8 * FRAME
+    # a fabric reset in mid-traffic between two automatic applies; the markers go on, and the
+    # applies that they would bring stop, because the reset clears the committed set
+    s.write(landing + 16 * FRAME + 40, tile_address(2, TILE_PHASE), 0x55555555)
+    at = automatic_apply_after(s, landing + 24 * FRAME) + 3 * FRAME
     s.add(at, "fabric_reset", level=0)
     s.add(at + 20, "fabric_reset", level=1)
-    s.read(at + 20, 0x000, first=True)
-    # writes to the bank in use while the port does not know it yet must all be dropped
+    s.add(at + 20, "sequence", after_reset=release - 1, items=[
+        {"write": True, "addr": weight_address(4, 0, 1, 2), "data": POISON},
+        {"write": False, "addr": 0x000}])
+
+    # writes to the bank in use are dropped, one to the other bank is taken
     storm = []
     for position in range(24):
         storm.append((weight_address(4, 1, position >> 2, position & 3), POISON))
-    s.block(at + 40, storm)
-    s.read(at + 120, tile_address(4, TILE_STATUS))
-    s.write(at + 130, tile_address(4, TILE_STATUS), 2)
+    s.read(at + 40, tile_address(4, TILE_STATUS))
+    s.block(at + 60, storm)
     s.read(at + 140, tile_address(4, TILE_STATUS))
-    cycle = at + 150
+    s.write(at + 150, tile_address(4, TILE_STATUS), 2)
+    s.write(at + 160, weight_address(4, 0, 1, 2), bank0[4][6])
+    s.read(at + 170, tile_address(4, TILE_STATUS))
+    cycle = at + 190
     for tile in range(TILES):
         for word in (TILE_CONTROL, TILE_STEP, TILE_PHASE, TILE_DELAY):
             s.read(cycle, tile_address(tile, word))
@@ -495,23 +542,32 @@ def reset_fabric():
         s.read(cycle, addr)
         cycle += 16
 
+    # with no committed set, the first tick after a sample reset brings no apply, so the
+    # tiles come back disabled
+    reset, tick = sample_reset(s, cycle + 4 * FRAME, 48, offset=2, marker_index=3)
+    s.notes.append(f"fabric reset at {at}, sample reset released at {reset}, first tick {tick}")
+
     # the host programs every register again, with a new step in all tiles
+    cycle = tick + 12 * FRAME
     new_steps = [step ^ 0x00F00000 for step in steps]
-    s.tile_settings(cycle + 20, [[1, new_steps[t], 0, delays[t]] for t in range(TILES)])
+    s.tile_settings(cycle, [[1, new_steps[t], 0, delays[t]] for t in range(TILES)])
     s.write(cycle + 140, GLOBAL_PULSE, 8)
     s.write(cycle + 150, GLOBAL_BANK_ARM, 1)
-    second = s.apply(cycle + 180)
-    s.add(second + 4 * FRAME, "markers", period=8, offset=s.frame_number(s.marker_grid[0]) % 8)
+    second = s.apply(quiet_apply(s, cycle + 180))
     s.write(second + 10 * FRAME, tile_address(1, TILE_DELAY), 9)
     s.write(second + 10 * FRAME + 20, tile_address(5, TILE_CONTROL), 0)
-    at = second + 20 * FRAME
-    s.add(at, "markers", period=0, offset=0)
-    at += 8 * FRAME
+
+    # a second fabric reset: a read before the slave leaves reset returns zero, and a weight
+    # write in the first cycles after it is dropped
+    at = automatic_apply_after(s, second + 20 * FRAME) + 2 * FRAME
     s.add(at, "fabric_reset", level=0)
     s.add(at + 16, "fabric_reset", level=1)
-    s.write(at + 16, tile_address(0, TILE_CONTROL), 0, first=True)
+    s.read(at + 16, tile_address(1, TILE_STEP), after_reset=release - 3)
+    s.add(at + 16, "block", after_reset=release, writes=[
+        (tile_address(0, TILE_CONTROL), 0), (weight_address(0, 0, 3, 3), POISON)])
     s.read(at + 40, tile_address(0, TILE_CONTROL))
     s.read(at + 60, tile_address(1, TILE_DELAY))
+    s.read(at + 80, tile_address(0, TILE_STATUS))
     status_reads(s, at + 200)
     finish(s, at + 40 * FRAME)
     return s
@@ -553,7 +609,7 @@ def bank_switch():
           marker_end=seen + 40, switch_end=switch + 40, new_values=bank0[5], old_values=fresh)
     s.weights[5][1] = fresh
 
-    # the sticky bit inside the pending switch of tile 2, and after it
+    # the sticky bit of tile 2 after the switch, once the storm has left the bus
     seen, switch = storm_zone(s, marker, 2)
     s.write(seen + 2 * FRAME - 30, tile_address(2, TILE_STATUS), 2)
     s.write(seen + 2 * FRAME + 10, weight_address(2, 1, 0, 0), s.weights[2][1][0])
@@ -571,9 +627,19 @@ def bank_switch():
     s.write(switch + 4 * FRAME + 20, weight_address(2, 0, 1, 1), fresh[5])
     s.read(switch + 4 * FRAME + 30, tile_address(2, TILE_STATUS))
 
-    # and to bank 0 once more, which tile 2 now holds as written in that storm
+    # and to bank 0 once more, which tile 2 now holds as written in that storm. The switch
+    # stays pending for one frame after the bank changes: a write to the bank just left is
+    # dropped then, and taken after it.
     marker = next_marker(s, switch + 20 * FRAME)
     s.add(marker - 4, "marker_bank", bank=0)
+    seen, switch = storm_zone(s, marker, 2)
+    s.write(seen - 60, tile_address(2, TILE_STATUS), 2)
+    s.read(seen + 30, tile_address(2, TILE_STATUS))
+    s.write(switch + 15, weight_address(2, 1, 2, 2), POISON)
+    s.read(switch + 60, tile_address(2, TILE_STATUS))
+    s.write(switch + 80, tile_address(2, TILE_STATUS), 2)
+    s.write(switch + 100, weight_address(2, 1, 2, 2), s.weights[2][1][10])
+    s.read(switch + 120, tile_address(2, TILE_STATUS))
     finish(s, marker + 30 * FRAME)
     return s
 
@@ -625,20 +691,37 @@ def chain_head():
     s.write(landing + 26 * FRAME + 10, GLOBAL_PULSE, 6)
     switch = s.apply(quiet_apply(s, landing + 28 * FRAME))
     s.add(switch - 2 * FRAME, "marker_bank", bank=0)
-    s.add(switch, "chain", on=1, bank=1, banked=1, settle=switch + 30 * FRAME)
+    # whether the tick that enters the mode releases a frame, and which, is open, so the first
+    # frame of the chain head is the first or the second frame from that tick's egress cycle
+    s.add(switch, "chain", on=1, bank=1, banked=1, settle=switch + 30 * FRAME,
+          first=switch + model.EGRESS_AFTER_TICK)
     s.write(switch + 40 * FRAME, GLOBAL_BANK_ARM, 0, after_marker=True)
     s.write(switch + 80 * FRAME, GLOBAL_BANK_ARM, 1, after_marker=True)
     s.write(switch + 120 * FRAME, GLOBAL_BANK_ARM, 0, after_marker=True)
 
-    # a sample reset in chain-head mode; the tiles come back at the next pulse
+    # a sample reset in chain-head mode fixes the tick, and the first frame after it carries a
+    # marker, so from here every frame is compared with the model
     at = switch + 160 * FRAME
+    s.add(at, "chain", on=0)
     s.add(at, "sample_reset", level=0)
-    s.add(at + 60, "sample_reset", level=1)
-    s.read(at + 60, tile_address(0, TILE_STATUS))
-    s.add(at + 61, "chain", on=1, bank=0, banked=0, settle=at + 60 + 30 * FRAME)
+    # released so that no valid word sits in the top's sample stage as the tiles leave reset
+    rise = at + 60 + 1 - (at + 60 + model.RESET_RELEASE - model.SAMPLE_STAGE) % 2
+    s.add(rise, "sample_reset", level=1)
+    s.read(rise, tile_address(0, TILE_STATUS))
     s.chain = {"period": 6, "sums": chain_sums(s, phases)}
+    status_reads(s, at + 40 * FRAME)
+
+    # an apply that changes nothing, then APPLY written in every fabric cycle as its busy bit
+    # clears: each write is dropped or starts one more apply, and busy clears again
+    first_tick = rise + model.RESET_RELEASE + model.HEAD_FIRST_TICK + 3
+    tick = first_tick + 50 * FRAME
+    s.write(tick + 1, GLOBAL_APPLY, 1, timed=True)
+    landing = tick + 2 * FRAME
+    s.block(landing + 2, [(GLOBAL_APPLY, 1)] * 24, open_apply=True)
+    s.read(landing + 8 * FRAME, GLOBAL_APPLY)
+    s.write(landing + 8 * FRAME + 20, GLOBAL_STATUS, 4)
+    s.read(landing + 8 * FRAME + 40, GLOBAL_STATUS)
     finish(s, at + 100 * FRAME)
-    s.add(s.end - 2 * FRAME - 1, "chain", on=0)
     return s
 
 
@@ -658,11 +741,22 @@ def markers():
         marker += 8 * FRAME
     status_reads(s, marker)
 
-    # a sample reset in mid-traffic: the tiles wait for the next pulse's marker
+    # a sample reset in mid-traffic: the tiles wait for the next pulse's marker. A weight write
+    # during the reset is dropped; before that marker, writes to either bank are taken.
     at = marker + 4 * FRAME + 9
+    s.write(at - 40, tile_address(6, TILE_STATUS), 2)
+    s.write(at + 20, weight_address(6, 0, 0, 0), POISON)
     release, tick = sample_reset(s, at, 40, offset=3, marker_index=5,
                                  first_read=tile_address(7, TILE_STATUS))
     s.notes.append(f"reset released at {release}, first tick {tick}, first marker five frames later")
+    early = []
+    for bank in (0, 1):
+        values = s.random_weights()
+        for slot in range(0, 24, 2):
+            early.append((weight_address(2, bank, slot >> 2, slot & 3), values[slot]))
+    s.block(release + 20, early)
+    s.read(release + 100, tile_address(6, TILE_STATUS))
+    s.read(release + 120, tile_address(2, TILE_STATUS))
     status_reads(s, tick + 16 * FRAME)
 
     # markers every five frames from here
@@ -693,6 +787,15 @@ def nco_phase():
     steps = standard_stimulus(s)
     delays = model.aligned_delays(2)
     phases = [s.random.getrandbits(32) for _ in range(TILES)]
+    # Tile 0 mixes constant inputs with a step of -1 modulo 2^22 from a phase of 4 in those bits,
+    # so the table address steps down within the first words after each apply, and a phase
+    # loaded off by a few units in its low byte changes the baseband.
+    for element, level in enumerate((900, -700, 500, -300)):
+        s.stimulus.amplitude[0][element] = 0
+        s.stimulus.noise[0][element] = 0
+        s.stimulus.dc[0][element] = level
+    steps[0] = 0x003FFFFF
+    phases[0] = phases[0] & ~0x3FFFFF | 4
     landing = bring_up(s, delays, steps, phases=phases)
     s.weight_block(landing + 4 * FRAME, 0, [s.random_weights() for _ in range(TILES)])
 
@@ -701,7 +804,8 @@ def nco_phase():
     new_steps = [step + 0x00800000 * (t + 1) & MASK32 for t, step in enumerate(steps)]
     for tile in range(TILES):
         s.write(cycle + 10 * tile, tile_address(tile, TILE_STEP), new_steps[tile])
-        s.write(cycle + 100 + 10 * tile, tile_address(tile, TILE_PHASE), s.random.getrandbits(32))
+        phase = s.random.getrandbits(32)
+        s.write(cycle + 100 + 10 * tile, tile_address(tile, TILE_PHASE), phase & ~0x3FFFFF | 4 if tile == 0 else phase)
     write = quiet_apply(s, cycle + 200)
     first = s.apply(write)
     for offset in (20, 2 * FRAME - 20, 2 * FRAME + 30, 3 * FRAME):
@@ -714,6 +818,16 @@ def nco_phase():
     s.write(first + 2 * FRAME + 40, GLOBAL_STATUS, 4)
     s.read(first + 2 * FRAME + 60, GLOBAL_STATUS)
     s.write(first + 3 * FRAME, tile_address(0, TILE_STEP), new_steps[0])
+
+    # an apply written one frame after a marker frame: the marker's own automatic apply comes
+    # between the request and the landing, and is held off
+    marker = next_marker(s, first + 6 * FRAME)
+    marker_tick = marker + model.INGRESS_TO_TICK + s.tick_phase
+    s.write(marker_tick - 100, tile_address(1, TILE_PHASE), s.random.getrandbits(32))
+    s.write(marker_tick - 80, tile_address(6, TILE_PHASE), s.random.getrandbits(32))
+    held = s.apply(marker_tick + 1)
+    s.notes.append(f"marker frame at tick {marker_tick}, its automatic apply held off, host apply at {held}")
+    first = held
 
     # the tick moves later by 20 cycles, then earlier to 4, then to 31
     for phase in (20, 4, 31):
@@ -743,9 +857,10 @@ def restart():
             s.add(release + start, "valid", mask=1 << tile, on=1, parity=(release + start) & 1)
         cycle = tick + 30 * FRAME
 
-    # and a restart through the enable, with the valid phase moved in half the tiles
+    # a restart through the enable, with the valid phase moved in half the tiles; the
+    # downconverters and the alignment writes run on while the tiles are disabled, so the
+    # first live frames show that the rise of the enable restarts the count of written words
     quiet = cycle
-    s.add(quiet, "gate", on=0)
     s.tile_settings(quiet + 20 * FRAME, [[0, steps[t], 0, delays[t]] for t in range(TILES)])
     off = s.apply(quiet_apply(s, quiet + 24 * FRAME))
     moved = off + 2 * FRAME
@@ -753,7 +868,8 @@ def restart():
     s.add(moved + 3, "valid", mask=0x0F, on=1, parity=(moved + 3) & 1)
     s.tile_settings(off + 6 * FRAME, [[1, steps[t], 0, delays[t]] for t in range(TILES)])
     on = s.apply(quiet_apply(s, off + 10 * FRAME))
-    s.add(on - model.SAMPLE_STAGE, "gate", on=1)
+    s.notes.append(f"enable falls at {off} and rises at {on}, first live frame "
+                   f"{[model.startup_frames(k, delays[k], after='enable') for k in range(TILES)]} frames later")
     finish(s, on + 40 * FRAME)
     return s
 
@@ -776,18 +892,33 @@ def errors():
     s.add(landing + 60 * FRAME, "gate", on=0)
     s.add(landing + 64 * FRAME + 1, "gate", on=1)
 
-    # a burst of extra words overflows the FIFO; one missing frame underflows it
+    # a missing beam 5 word ends its frame's release after five words with an underflow
     frame = s.frame_start_after(landing + 20 * FRAME)
+    s.add(frame + 5 * model.SLOT, "ingress", on=0)
+    s.add(frame + 5 * model.SLOT + 1, "ingress", on=1)
+    fifo_status(s, frame + 4 * FRAME, 2)
+
+    # extra words inside a frame put a beam 3 word where beam 1 belongs
+    frame = s.frame_start_after(frame + 12 * FRAME)
     s.add(frame + 1, "burst", count=20)
-    s.read(frame + 4 * FRAME, GLOBAL_STATUS)
-    s.write(frame + 4 * FRAME + 20, GLOBAL_STATUS, 1)
-    s.read(frame + 4 * FRAME + 40, GLOBAL_STATUS)
-    frame = s.frame_start_after(frame + 16 * FRAME)
+    fifo_status(s, frame + 4 * FRAME, 2)
+
+    # a missing frame leaves its tick with nothing at the head of the FIFO
+    frame = s.frame_start_after(frame + 12 * FRAME)
     s.add(frame - 2, "ingress", on=0)
     s.add(frame + FRAME - 2, "ingress", on=1)
-    s.read(frame + 4 * FRAME, GLOBAL_STATUS)
-    s.write(frame + 4 * FRAME + 20, GLOBAL_STATUS, 2)
-    s.read(frame + 4 * FRAME + 40, GLOBAL_STATUS)
+    fifo_status(s, frame + 4 * FRAME, 2)
+
+    # at tick phase 31 the first release after a relock starts 37 cycles after its frame start,
+    # so extra words right behind that frame start fill the FIFO before any word leaves it
+    s.write(frame + 12 * FRAME, GLOBAL_CONTROL, 31 << 8)
+    moved = s.apply(quiet_apply(s, frame + 13 * FRAME))
+    s.tick_phase = 31
+    relock = s.frame_start_after(moved - 1)
+    s.add(relock + 1, "burst", count=20)
+    s.notes.append(f"tick moved to phase 31 at {moved}, FIFO filled behind the frame start at {relock}")
+    fifo_status(s, relock + 6 * FRAME, 1)
+    frame = relock + 6 * FRAME
 
     # bus errors, idle and busy transfers, and transfers back to back
     cycle = frame + 12 * FRAME
@@ -797,6 +928,8 @@ def errors():
         {"write": False, "addr": 0x002, "error": True},
         {"write": True, "addr": 0x2000, "data": 1, "error": True},
         {"write": False, "addr": 0xFFFC, "error": True},
+        {"write": False, "addr": 0x020, "error": True},
+        {"write": True, "addr": 0x0FFC, "data": 1, "error": True},
         {"write": True, "addr": tile_address(3, 0x3F), "data": 1, "error": True},
         {"write": False, "addr": tile_address(3, 0x3F), "error": True},
         {"write": False, "addr": 0x000, "trans": 0},
@@ -818,6 +951,19 @@ def errors():
         {"write": False, "addr": 0x000, "expect": 0x0DBF0001, "mask": MASK32},
     ]
     s.add(cycle + 200, "sequence", items=items)
+
+    # transfers right behind global writes, each to another register
+    items = [
+        {"write": True, "addr": GLOBAL_BANK_ARM, "data": 1},
+        {"write": False, "addr": 0x000},
+        {"write": True, "addr": GLOBAL_PULSE, "data": 0x1234},
+        {"write": True, "addr": GLOBAL_BANK_ARM, "data": 0},
+        {"write": True, "addr": tile_address(6, TILE_DELAY), "data": 0x5A},
+        {"write": False, "addr": GLOBAL_PULSE},
+        {"write": False, "addr": GLOBAL_BANK_ARM},
+        {"write": False, "addr": tile_address(6, TILE_DELAY)},
+    ]
+    s.add(cycle + 300, "sequence", items=items)
     finish(s, cycle + 40 * FRAME)
     return s
 

@@ -49,14 +49,64 @@ def test_dc_passes_at_unit_gain():
     assert not tainted
 
 
-def test_short_window_is_open_unless_quiet():
+def test_third_output_of_a_long_window_skips_the_combs():
+    regular = model.Downconverter()
+    long = model.Downconverter()
+    for ddc, count in ((regular, 16), (long, 24)):
+        for word in range(count):
+            ddc.word([300 + 7 * word, -200, 0, 1000])
+    assert long.combs == regular.combs
+    assert len(long.outputs) == 2
+    assert long.close_window()[0] == regular.close_window()[0]
+
+
+def test_window_without_b_keeps_its_history():
     ddc = model.Downconverter()
-    for _ in range(10):
-        ddc.word([0, 0, 0, 0])
-    assert ddc.close_window()[1] is False
-    for _ in range(10):
-        ddc.word([500, 0, 0, 0])
-    assert ddc.close_window()[1] is True
+    for _ in range(3):
+        for _ in range(16):
+            ddc.word([500, -500, 250, 0])
+        ddc.close_window()
+    history = [list(b) for b in ddc.history_b]
+    for _ in range(9):
+        ddc.word([500, -500, 250, 0])
+    ddc.close_window()
+    assert [list(b) for b in ddc.history_b] == history
+    assert ddc.history_a[0][0] != 0
+
+
+def test_port_rule():
+    assert not model.port_accepts(("reset",), 0)
+    assert model.port_accepts(("run", False, True, 0), 0)
+    assert model.port_accepts(("run", True, False, 0), 1)
+    assert not model.port_accepts(("run", True, False, 0), 0)
+    assert not model.port_accepts(("run", True, True, 0), 1)
+
+
+def errors_chip():
+    scenario = gen_cases.errors()
+    return scenario, gen_cases.run_model(scenario)
+
+
+def test_fifo_errors():
+    scenario, chip = errors_chip()
+    partial = sorted(len(frame.words) for frame in chip.frames
+                     if len(frame.words) < model.BEAMS and frame.tick + 2 * model.FRAME < chip.end)
+    assert partial == [1, 5]
+    assert len(chip.sticky_events["underflow"]) == 3 + 3
+    sets = [cycle for cycle, action in chip.sticky_events["overflow"] if action == "set"]
+    assert len(sets) == 1
+    burst = next(c["cycle"] for c in scenario.commands if c["op"] == "burst" and c["cycle"] > sets[0] - 40)
+    assert sets[0] == burst - 1 + model.FIFO_WORDS
+
+
+def test_apply_holds_off_the_marker_apply():
+    scenario = gen_cases.nco_phase()
+    chip = gen_cases.run_model(scenario)
+    requests = [event[1] for event in chip.events if event[0] == "apply_request"]
+    applies = [(event[1], event[2]) for event in chip.events if event[0] == "apply"]
+    for request in requests:
+        landing = next(cycle for cycle, kinds in applies if cycle > request and "host" in kinds)
+        assert not any(request + model.CROSSING_AFTER <= cycle < landing for cycle, _ in applies)
 
 
 def test_delay_table_from_the_write_and_read_cycles():
