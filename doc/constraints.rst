@@ -140,26 +140,92 @@ Clocks
    * - ``fabric_clk``
      - 2500 ps
      - 10000 ps
-     - 250 ps
+     - 147 ps
 
 Setup uncertainty is 30 ps and hold uncertainty 10 ps on both clocks, and
 every cell and net carries derates of 0.95 (early) and 1.05 (late). The two
 memories have a typical view only, so their own arcs carry 0.90 and 1.10.
 
-Until the clock tree is built, both clocks are ideal with a network latency
-of 250 ps and a transition of 30 ps. The 250 ps is the tile's assumed
-insertion delay at SS, from its clock pin to the mean of its registers, and
-the top places each tile's clock pin early by this amount until the tile's
-own timing view replaces it. The estimate rests on the 7,500 registers of the
-tile in a 138 x 93 um core with a BUFx12 tree on M5, and on the closing notes
-for ASAP7, which give about 300 ps at twice this size. The tree must also
-keep the port registers near the mean, within the sign-off's limit for ASAP7
-(5% of the period or 30 ps).
+Until the clock tree is built, both clocks are ideal with a transition of 30
+ps and a network latency equal to the tile's mean insertion delay at SS, from
+its clock pin to its flops, as the routed tile measures it (see Clock tree
+below). The top places each tile's clock pin early by this amount until the
+tile's own timing view replaces it. Once the tree is built the constraints
+are read again with ``clock_tree_built`` set, the clocks are propagated, and
+the port budgets count from the measured mean arrival.
 
 The clocks are asynchronous. Every crossing passes a synchronizer or a staged
 register that is stable when it is read, so each direction keeps a bound of
 one sample period (``set_max_delay 1000 -ignore_clock_latency``) and has no
 hold check. In functional mode ``scan_en`` is held at 0, in shift mode at 1.
+
+Clock tree
+----------
+
+Each clock has its own tree of BUFx12 cells, built after placement. Its wires
+are estimated as M5 and routed on M4 to M6. The 53 clock gates of the sample
+domain and the 7 of the fabric domain sit inside the trees, which are
+balanced through them.
+
+The SRAM clock pins (``clk`` of the alignment SRAM, ``rclk`` and ``wclk`` of
+the weight register file) are taken off their nets while the tree is built,
+because the tree builder would otherwise give them a tree of their own,
+balanced on their insertion delay and far from the flops that they exchange
+data with. Each pin then gets a BUFx8 of its own beside it, fed from the net
+that feeds the nearest leaf buffer, so that it is clocked about when the flops
+around it are. On a leaf, its 25 fF would slow all the flops of that leaf.
+
+The routed tile gives the following insertion delays, with extracted
+parasitics, taken midway between the early and the late arrival (5% derates).
+Earliest, latest and spread are over the flops of each clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Spread (ps)
+     - SRAM clock pins (ps)
+   * - ``sample_clk``
+     - SS
+     - 261
+     - 249
+     - 275
+     - 25
+     - 272, 274
+   * - ``sample_clk``
+     - FF
+     - 140
+     - 133
+     - 147
+     - 14
+     - 146, 147
+   * - ``fabric_clk``
+     - SS
+     - 145
+     - 131
+     - 149
+     - 17
+     - 186
+   * - ``fabric_clk``
+     - FF
+     - 76
+     - 69
+     - 78
+     - 8
+     - 102
+
+The latency of the constraints is the SS mean of a routed pass, rounded. The
+tree moves that mean by about 10 ps from one pass of the flow to the next,
+which matters only before the tree is built. The fabric side of the weight
+register file is clocked about 40 ps after the fabric flops, because those
+flops stand some 75 um away, near the configuration pins. At 2.5 ns this
+costs only the hold buffers on its write inputs. Every flop is within 14 ps
+of its clock's mean, well inside the sign-off's limit for the port registers
+(5% of the period or 30 ps, whichever is larger: 50 ps for ``sample_clk``).
 
 Port budgets
 ------------
@@ -246,6 +312,58 @@ stations around it, which the budgets count from. Tile 0 takes its ring input
 from the FIFO's output register and tile 7 drives the egress register, both
 placed at the spine like a station. So every context sees the same budgets
 and the hop lengths above.
+
+Scan chains
+-----------
+
+Every flop is a scan flop (SDFH), and the placement step stitches three
+chains after global placement. Chains 0 and 1 take the sample-domain flops,
+split into two equal halves at their median x, and chain 2 takes the
+fabric-domain flops, so no chain mixes clocks and none needs a lockup latch.
+Within a chain the flops are ordered in columns about as wide as their
+spacing along the chain, up one column and down the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - From
+     - To
+     - Flops
+   * - 0
+     - ``sample_clk``
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 4,090
+   * - 1
+     - ``sample_clk``
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 4,091
+   * - 2
+     - ``fabric_clk``
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 231
+
+SDFH has only an inverted output (QN), so every stage inverts the shifted
+data: a bit shifted through a chain of n flops leaves inverted if n is odd.
+No chain ends on the first stage of a synchronizer, whose output would then
+reach a port as well as its second stage. The placement step writes each
+chain in shift order, from the flop at ``scan_in`` to the flop at
+``scan_out``, to ``reports/3_place.scan_chains.txt`` for the scan shift
+simulation. Later steps only put buffers between the flops.
+
+``scan_en`` reaches the scan flops and the clock gates' test enables through a
+tree of BUFx4 cells, each driving at most 24 pins, built by location when the
+chains are stitched (361 leaf buffers under 16). In both modes ``scan_en`` is
+a constant, so the tree is held only to slew and load. The shift paths, from
+one flop's output straight into the next one's scan input, get their hold
+repair after the clock tree with the functional clocks and ``scan_en`` left
+free. Without that no path through a scan input would be timed, since the
+functional constraints hold ``scan_en`` at 0. They take about 1,700 hold
+buffers.
 
 Checks
 ------

@@ -12,11 +12,10 @@ the egress register, the pulse-timing counters, the AHB-Lite slave with its
 crossings, and the pipelines that feed the tiles.
 
 The floorplan script derives the die from the tile's LEF, so every figure
-below follows the tile outline. The figures are for the tile as the tile flow
-now places it, 142.56 x 97.2 um. The tile outline is fixed from its routed
-layout at RTL freeze, and the die width moves by four times any change of the
-tile width. The planned outline of 130.032 x 97.2 um gives a die of
-533.088 x 243.0 um.
+below follows the tile outline. The figures are for the routed tile,
+151.2 x 97.2 um. The tile outline is fixed from its routed layout at RTL
+freeze, and the die width moves by four times any change of the tile width.
+The planned outline of 130.032 x 97.2 um gives a die of 533.088 x 243.0 um.
 
 Die and tile placement
 ----------------------
@@ -41,14 +40,14 @@ get no tap cells.
      - Derivation
      - Value
    * - column pitch
-     - 142.56 + 4.32, on the 0.432 um step
-     - 146.88 um
+     - 151.2 + 4.32, on the 0.432 um step
+     - 155.52 um
    * - channel
-     - 146.88 - 142.56
+     - 155.52 - 151.2
      - 4.32 um
    * - die width
-     - 3 x 146.88 + 142.56
-     - 583.2 um
+     - 3 x 155.52 + 151.2
+     - 617.76 um
    * - spine height
      - see below
      - 48.6 um (180 rows)
@@ -67,22 +66,22 @@ get no tap cells.
      - (0.000, 145.800)
    * - ``u_tile_1``
      - R0
-     - (146.880, 145.800)
+     - (155.520, 145.800)
    * - ``u_tile_2``
      - R0
-     - (293.760, 145.800)
+     - (311.040, 145.800)
    * - ``u_tile_3``
      - R0
-     - (440.640, 145.800)
+     - (466.560, 145.800)
    * - ``u_tile_4``
      - MX
-     - (440.640, 0.000)
+     - (466.560, 0.000)
    * - ``u_tile_5``
      - MX
-     - (293.760, 0.000)
+     - (311.040, 0.000)
    * - ``u_tile_6``
      - MX
-     - (146.880, 0.000)
+     - (155.520, 0.000)
    * - ``u_tile_7``
      - MX
      - (0.000, 0.000)
@@ -101,14 +100,13 @@ Three needs set the spine height, and the pins at its west end bind.
   takes 440 x 0.096 = 42.2 um, plus 0.5 um clear of each tile corner. The
   spine is 48.6 um high, so every pin group keeps about 12% of spare edge.
 * Routing. About 850 nets cross the spine where the west-end logic ends
-  (x = 146.9 um): the sample words of tiles 1 and 6, the read data of six
+  (x = 155.5 um): the sample words of tiles 1 and 6, the read data of six
   tiles back to the AHB slave, the configuration broadcast, the ring hops and
   the reset, tick and scan lines. M4 and M6 give 36.4 horizontal tracks per
   um, or 1,770 tracks over 48.6 um, so that cut uses 48% of them, and M2 is
   left for local wiring. A global route of the placed design finishes with
-  no gcell edge over its full capacity. About 800 to 1,100 edges exceed the
-  capacity left after the usual 25% reserve, all in the west end over the
-  FIFO.
+  no gcell edge over its full capacity, and about 40 edges exceed the
+  capacity left after the usual 25% reserve.
 * Cells. The FIFO, egress, AHB slave, counters and their crossings are about
   1,790 cells and 610 um2 of the top's 1,410 um2 after placement. With 40%
   more for the clock tree, hold buffers and repair they need 850 um2, which
@@ -117,10 +115,14 @@ Three needs set the spine height, and the pins at its west end bind.
 Spine contents
 --------------
 
-The placement script keeps registers of the named modules inside boxes
-(inclusive regions, so other cells may use the boxes too). Combinational cells
-follow their registers by connectivity. The boxes must not overlap, or
-legalization fails.
+Global placement keeps registers of the named modules inside boxes (inclusive
+regions). Combinational cells follow their registers by connectivity. The
+boxes must not overlap, or legalization fails. They are removed once global
+placement is done, because the legalizer keeps every cell that belongs to no
+box out of all boxes. Left in place, they pushed port buffers, repair and hold
+buffers and the clock tree's cells of the west end to the edge of its box,
+where about 2,000 cells crowded 35 x 30 um of spine and the router left over
+5,000 violations.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +133,9 @@ legalization fails.
    * - ``u_fifo``, ``u_feed``, ``u_frame_release``, ``u_pulse_timer``,
        ``u_egress``, ``u_ahb_slave``, ``u_global_regs``, ``u_mirror``,
        ``u_apply_control``, ``u_bank_arm_sync``, reset synchronizers
-     - the whole spine from the west edge to stations 1 and 7 (x = 76.2 um),
+     - the whole spine from the west edge to stations 1 and 7 (x = 80.6 um),
        and the middle third of the spine on to the second column
-       (x = 146.9 um)
+       (x = 155.5 um)
      - next to the ring and AHB pins; without a box the placer drew the AHB
        slave and counters toward the tiles they fan out to, up to 186 um east
    * - ``u_station_k`` (k = 1 to 3)
@@ -156,7 +158,8 @@ resets, tick and apply) have no box and settle between their pins.
 Global placement aims at a density of 0.40. At 0.55 the west-end logic piled
 up against the edges of its box, and the global route left 1,550 gcell edges
 over the reserved capacity on one seed and two edges over the full capacity on
-another, against 800 to 1,100 edges and none at 0.40.
+another, against 800 to 1,100 edges and none at 0.40. These figures were taken
+with the boxes kept through legalization.
 
 Pins
 ----
@@ -293,29 +296,118 @@ tiles). The worst VDD point lies in the spine's top row at x = 78 um, beside
 the FIFO's registers. The estimate rests on the tile's abstract, so the drop
 inside the tile is not in it.
 
+Scan chains
+-----------
+
+The top's own flops become scan flops after the floorplan and are stitched by
+location after global placement. Chains 0 to 15 run through the tiles alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Order
+     - Top flops
+   * - 16
+     - ``fabric_clk``
+     - ``scan_in[16]``, chain 2 of tiles 0 to 7 in ring order, the top's
+       fabric flops, ``scan_out[16]``
+     - 264
+   * - 17
+     - ``sample_clk``
+     - ``scan_in[17]``, the top's sample flops, ``scan_out[17]``
+     - 2,196
+
+Within a chain the flops behind each clock gate form one stretch, so that few
+links join registers on different branches of the clock tree, where skew
+would ask for hold buffers. Chain 17 then runs east along the upper half of
+the spine and back west along the lower half, so both its ends lie at the
+west edge. Chain 16 leaves tile 7's pins for the west end. No chain ends on a
+synchronizer's first stage: such a flop is moved off the end of the chain.
+Every flop's scan output is its inverting ``QN``, so each link inverts. The
+order is written to ``reports/3_place.scan_chains.txt``.
+
+``scan_en`` reaches the 2,460 flops, the clock gates and the tiles' enable
+pins through a tree of BUFx4 buffers, each driving at most 24 loads near it.
+
 Clock plan
 ----------
 
-``sample_clk`` enters in the middle of the spine's west edge (y = 121.9 um)
-and runs on a trunk along the spine to its centre (x = 291.6 um). From there a
-balanced tree with two levels reaches one tap for each column of two tiles, in
-the middle of the spine below the tiles' clock pins, at x = 70.7, 217.6, 364.5
-and 511.3 um. Every tap lies 220.9 um of wire from the centre. A tap drives the
-sample clock pins of its two tiles, 24.3 um above and below it, and the spine
-registers of its column.
+``sample_clk`` enters in the middle of the spine's west edge (y = 121.9 um).
+A root buffer at the pin drives a trunk along the middle of the spine to its
+centre (x = 308.9 um), with one buffer every 160 um or less. From the centre a
+balanced tree of two levels reaches one tap for each column of two tiles, in
+the middle of the spine below the tiles' clock pins, at x = 75.6, 231.1,
+386.6 and 542.2 um. The first level runs 155.5 um to x = 153.4 and 464.4 um,
+the second 77.8 um to the taps, so every tap lies 233.3 um of wire from the
+centre. The trunk and both levels are BUFx16f buffers placed by the clock
+tree script, on M6 and M7.
 
-The tile's timing view gives its clock insertion delay (about 250 ps by the
-tile's own assumption until the tile is routed). The top's tree places each
-tile clock pin early by that delay, so that hop stations and tile port
-registers see the same mean arrival, which the tile's port budgets assume.
-``fabric_clk`` also enters in the middle of the west edge and has its own
-tree, with no balancing against ``sample_clk``, since the two clocks are
-asynchronous.
+Each tap drives three buffers: one for the sample clock pins of its two tiles,
+24.3 um above and below it, one for the tree of the column's plain registers
+and one for the column's clock gates. The tree builder then builds the trees
+below the register buffer and below each clock gate. The tile's timing view
+gives its insertion delay, the midpoint of its earliest and latest register
+arrival at the slew seen at the pin (256 ps at SS and 138 ps at FF for the
+routed tile). The script then puts BUFx2 delay buffers in front of the tile
+buffer, the register buffer and each clock gate, until each tile's registers
+(its pin plus the view's delay) and every group of the top's registers lie
+within half a buffer delay of the latest branch. Hop stations and tile port
+registers therefore see the same mean arrival, which the tile's port budgets
+assume.
+
+``fabric_clk`` enters beside ``sample_clk`` and has a root of its own with
+three branches: a tree to the eight tiles' pins, a tree to the plain
+registers of the west end and one buffer for the clock gates. The same
+balancing aligns them. The two clocks are not balanced against each other,
+since they are asynchronous.
+
+Insertion and skew after routing, from extracted parasitics (ps; the tiles'
+registers stand at the pin arrival plus the view's delay):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Top registers, mean
+     - Top registers, spread
+     - Tile clock pins
+     - Tiles' registers
+     - Tiles against top registers
+   * - ``sample_clk``, SS
+     - 582.6
+     - 36.8
+     - 322.6 to 329.8
+     - 578.4 to 585.8
+     - -4.2 to +3.3
+   * - ``sample_clk``, FF
+     - 338.2
+     - 26.0
+     - 200.0 to 206.0
+     - 338.2 to 344.3
+     - 0.0 to +6.1
+   * - ``fabric_clk``, SS
+     - 554.3
+     - 68.9
+     - 374.1 to 382.1
+     - 512.3 to 520.5
+     - -42.0 to -33.9
+   * - ``fabric_clk``, FF
+     - 295.3
+     - 15.2
+     - 216.5 to 220.7
+     - 289.6 to 293.9
+     - -5.7 to -1.4
+
+The columns' register means lie within 6.5 ps of their tiles at both corners.
+The delay buffers of the ``fabric_clk`` gates are long strings of small cells
+whose delay grows faster from FF to SS than the trees', so that clock spreads
+further at SS. Its paths have over 500 ps of setup slack.
 
 Estimates
 ---------
 
-The tile outline and the tile's timing views come from the tile's placed
-database, before its clock tree and routing, so the die, the drop estimate and
-the timing of the paths through tile ports are estimates until the tile is
-routed and its outline frozen.
+The tile's outline and timing views come from the routed tile. The drop
+estimate takes each tile as 20 mW at its supply pins and leaves the drop
+inside the tile out.

@@ -390,10 +390,12 @@ Requests that meet
        fabric side answers throughout.
    * - Apply during traffic
      - The committed set is copied in the third step of the handshake, within
-       20 sample cycles of the address phase of the ``APPLY`` write, so a
-       staged write in that time may or may not be committed with it. A write
-       to ``APPLY`` whose address phase comes within 12 sample cycles after a
-       tick lands with the second tick after that tick. An automatic apply
+       20 sample cycles of the address phase of the ``APPLY`` write when the
+       configuration bus is idle, so a staged write in that time may or may
+       not be committed with it. The copy waits for a fabric cycle with no tile
+       access, so tile traffic right behind the ``APPLY`` write delays it. With
+       an idle bus, a write to ``APPLY`` whose address phase comes within 12
+       sample cycles after a tick lands with the second tick after that tick. An automatic apply
        whose tick comes after the sample side has seen the request, and up to
        the landing, is held off; within 12 sample cycles of the address phase
        the order is free.

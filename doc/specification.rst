@@ -35,7 +35,9 @@ is synchronized once by a two-stage synchronizer on its own clock and reaches
 every tile through the same number of pipeline registers, so all tiles leave
 reset in the same cycle. The tile's reset ports are synchronous. A reset of one
 domain leaves the other domain running, and the ports of the domain in reset
-accept nothing.
+accept nothing. A reset must last at least eight cycles of its clock; a
+shorter pulse is outside this specification, and words held in the ring
+stations may then leave the egress.
 
 Cycle numbering
 ---------------
@@ -271,10 +273,10 @@ never changes while the sample domain may load it:
 1. The fabric side sets ``busy`` and raises its request.
 2. The sample side sees the request through its synchronizer, stops every
    automatic apply and raises its hold acknowledge.
-3. The fabric side sees the hold and copies every staged register of the top
-   and of all tiles into the committed set in one fabric cycle (the tiles'
-   ``COMMIT`` word, written in all eight tiles at once), then raises its
-   commit flag.
+3. The fabric side sees the hold and, in the first fabric cycle without a
+   tile access, copies every staged register of the top and of all tiles
+   into the committed set (the tiles' ``COMMIT`` word, written in all eight
+   tiles at once), then raises its commit flag.
 4. The sample side sees the commit flag, waits one frame and sets
    ``sync_apply`` together with the next tick. Every tile then loads its
    shadow registers from the committed set, and the NCO loads its step and
@@ -284,7 +286,10 @@ never changes while the sample domain may load it:
 
 A second apply write while ``busy`` is set is dropped and sets the sticky
 ``apply_dropped`` bit. An apply requested while the sample domain is in reset
-completes after that reset ends.
+completes after that reset ends. When no tick runs, because the chip is
+neither chain head nor locked to ingress frames, a pending apply makes its own
+tick one frame after the commit flag is seen; this is how chain-head mode is
+first entered.
 
 The top also sets ``sync_apply`` by itself, when no host apply holds it off,
 with the tick that follows the tick of a marker frame by
