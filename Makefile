@@ -2,7 +2,7 @@
 
 BUILD ?= build
 THREADS ?= 8
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all ci ci-steps ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top
 all: tile-place top-place
