@@ -55,8 +55,17 @@ module dbf_contrib_banks (
     end
   end
 
+  // assertions wait for the first reset, because simulation may start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no write into a word that the adder has already read in its current frame
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(write && write_bank == read_bank && beams_read_in_frame[write_beam]));
 
 endmodule

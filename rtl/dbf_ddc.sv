@@ -20,8 +20,17 @@ module dbf_ddc
   localparam int FLUSH_CYCLES = 2 * HB_PAIRS;
   localparam int WORD_PIPELINE = 6;
 
+  // assertions wait for the first reset, because simulation may start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // valid words are never in consecutive cycles
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sample_valid |=> !sample_valid);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) sample_valid |=> !sample_valid);
 
   // word control alongside the data
   logic word_valid [1:WORD_PIPELINE];

@@ -42,12 +42,21 @@ module dbf_halfband
 
   assign insert_value = flush ? '0 : comb_value;
 
+  // assertions wait for the first reset, because simulation may start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     assign insert_first[c] = comb_valid & ~comb_second & (comb_channel == 3'(c));
     assign insert_second[c] = comb_valid & comb_second & (comb_channel == 3'(c));
 
     // a line never shifts while its own channel is read
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(insert_second[c] && read_active && read_channel == 3'(c)));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(insert_second[c] && read_active && read_channel == 3'(c)));
 
     dbf_hb_line u_line (
       .clk           (clk),

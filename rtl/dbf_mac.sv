@@ -136,8 +136,17 @@ module dbf_mac (
   assign weight_read = read_active && read_live;
   assign weight_address = {weight_bank, read_index};
 
+  // assertions wait for the first reset, because simulation may start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // frames at the in-port are at least 32 cycles apart
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(frame_start && read_active && read_index < 5'd30));
 
   // operand fetch

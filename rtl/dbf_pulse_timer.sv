@@ -130,7 +130,16 @@ module dbf_pulse_timer (
   assign write_allow = (state == RUN) || accept;
   assign locked = (state == RUN);
 
+  // assertions wait for the first reset, because simulation may start from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no tick interval is shorter than a frame
-  tick_interval : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tick_fire |-> (since_tick >= 6'd31));
+  tick_interval : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) tick_fire |-> (since_tick >= 6'd31));
 
 endmodule
