@@ -8,10 +8,11 @@ create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# ideal clocks stand for the tree with its assumed insertion delay until the tree is built
+# ideal clocks stand for the tree until it is built, with the mean insertion delay that the
+# routed tile measures at SS
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_latency 250 [get_clocks sample_clk]
-  set_clock_latency 250 [get_clocks fabric_clk]
+  set_clock_latency 147 [get_clocks fabric_clk]
   set_clock_transition 30 [all_clocks]
 }
 

@@ -30,7 +30,7 @@ on the tile outline shows. The flow takes 30%. The width is rounded to the
    * - Quantity
      - Value
    * - cell area at synthesis, :math:`A_s`
-     - 3,885 um\ :sup:`2` (24,261 cells, 7,548 of them registers)
+     - 4,220 um\ :sup:`2` (26,361 cells, 8,412 of them registers)
    * - macro area, :math:`A_m` (``fakeram_256x128`` and ``fakeregfile_64x64``)
      - 1,639 um\ :sup:`2`
    * - growth to routing, :math:`g`
@@ -38,13 +38,13 @@ on the tile outline shows. The flow takes 30%. The width is rounded to the
    * - core height, :math:`H`
      - 92.88 um
    * - core width, :math:`(g A_s + A_m) / (0.52 H)`
-     - 138.5 um, rounded to 138.24 um
+     - 147.5 um, rounded to 146.88 um
    * - core
-     - 138.24 x 92.88 um
+     - 146.88 x 92.88 um
    * - die
-     - 142.56 x 97.20 um
+     - 151.20 x 97.20 um
    * - utilization at routing, planned
-     - 52.1%
+     - 52.2%
 
 The floorplan script recomputes the width from each synthesized netlist, and
 writes the same arithmetic to ``reports/2_floorplan_outline.txt``. At RTL
@@ -61,7 +61,9 @@ timing repair. The floorplan check therefore projects the placed cell area by
 points. Two points are about 250 um\ :sup:`2` of cells, the area of the 1,700
 scan hold buffers that the plan counts, which are the least certain part of
 the growth. Rounding the width moves utilization by at most 0.5 points. The
-placed tile reads 49.2%, projected to 52.8%.
+placed tile reads 49.2%, projected to 52.9%. Routed, it reads 51.8%
+(fillers left out), because the tree, hold buffers and repair added 7% to the
+placed cell area, 3,300 hold buffers of it.
 
 Macros
 ------
@@ -171,9 +173,11 @@ The SRAM clock pins (``clk`` of the alignment SRAM, ``rclk`` and ``wclk`` of
 the weight register file) are taken off their nets while the tree is built,
 because the tree builder would otherwise give them a tree of their own,
 balanced on their insertion delay and far from the flops that they exchange
-data with. Each pin then gets a BUFx8 of its own beside it, fed from the net
-that feeds the nearest leaf buffer, so that it is clocked about when the flops
-around it are. On a leaf, its 25 fF would slow all the flops of that leaf.
+data with. Each pin then gets a BUFx8 of its own, placed beside the leaf
+buffer nearest to the pin and fed from the same net, so that it is clocked
+about when the flops around it are. On a leaf, its 25 fF would slow all the
+flops of that leaf. The buffer stays away from the pin itself, because the
+rails beside a macro end at its keep-out and are fed from one side only.
 
 The routed tile gives the following insertion delays, with extracted
 parasitics, taken midway between the early and the late arrival (5% derates).
@@ -193,35 +197,36 @@ Earliest, latest and spread are over the flops of each clock.
      - SS
      - 261
      - 249
-     - 275
-     - 25
-     - 272, 274
+     - 272
+     - 22
+     - 278, 278
    * - ``sample_clk``
      - FF
      - 140
      - 133
-     - 147
-     - 14
-     - 146, 147
+     - 146
+     - 13
+     - 152, 156
    * - ``fabric_clk``
      - SS
      - 145
      - 131
-     - 149
-     - 17
-     - 186
+     - 147
+     - 16
+     - 193
    * - ``fabric_clk``
      - FF
      - 76
      - 69
      - 78
-     - 8
-     - 102
+     - 9
+     - 117
 
 The latency of the constraints is the SS mean of a routed pass, rounded. The
 tree moves that mean by about 10 ps from one pass of the flow to the next,
-which matters only before the tree is built. The fabric side of the weight
-register file is clocked about 40 ps after the fabric flops, because those
+which matters only before the tree is built. The SRAM pins of
+``sample_clk`` are clocked 17 ps after the mean of the flops, and the fabric
+side of the weight register file 48 ps after the fabric flops, because those
 flops stand some 75 um away, near the configuration pins. At 2.5 ns this
 costs only the hold buffers on its write inputs. Every flop is within 14 ps
 of its clock's mean, well inside the sign-off's limit for the port registers
@@ -362,8 +367,8 @@ a constant, so the tree is held only to slew and load. The shift paths, from
 one flop's output straight into the next one's scan input, get their hold
 repair after the clock tree with the functional clocks and ``scan_en`` left
 free. Without that no path through a scan input would be timed, since the
-functional constraints hold ``scan_en`` at 0. They take about 1,700 hold
-buffers.
+functional constraints hold ``scan_en`` at 0. About 2,000 of the 8,412 scan
+inputs get hold buffers.
 
 Checks
 ------

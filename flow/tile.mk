@@ -1,5 +1,7 @@
 TILE_BUILD = $(BUILD)/tile
 TILE_SDC = constraints/dbf_tile.sdc
+TILE_SDC_func = $(TILE_SDC)
+TILE_SDC_shift = constraints/dbf_tile_shift.sdc
 TILE_PACKAGES = rtl/dbf_pkg.sv rtl/dbf_tables_pkg.sv
 TILE_TOP_UNITS = dbf_top dbf_ahb_slave dbf_apply_control dbf_deskew_fifo dbf_egress dbf_frame_release \
   dbf_global_regs dbf_mirror dbf_pulse_timer dbf_station
@@ -11,10 +13,12 @@ TILE_CLOCKS = sample_clk fabric_clk
 TILE_VTS = $(shell sed -n 's/^set tile_vts {\(.*\)}$$/\1/p' flow/tile/settings.tcl)
 TILE_COMMON = flow/common/kit.tcl flow/common/load.tcl flow/tile/settings.tcl
 TILE_FLOORPLAN_TCL = $(addprefix flow/tile/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
-TILE_PLACE_TCL = $(addprefix flow/tile/,place.tcl report.tcl)
+TILE_PLACE_TCL = $(addprefix flow/tile/,place.tcl scan_stitch.tcl report.tcl)
+TILE_CTS_TCL = $(addprefix flow/tile/,cts.tcl report.tcl)
+TILE_ROUTE_TCL = $(addprefix flow/tile/,route.tcl report.tcl)
 TILE_LAYOUT_ENV = TILE_BUILD=$(TILE_BUILD) TILE_SDC=$(TILE_SDC)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-equiv tile-check
+.PHONY: tile-synth tile-floorplan tile-place tile-equiv tile-check tile-cts tile-route tile-final tile-views
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
@@ -38,6 +42,60 @@ $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/1_synth.v $(TILE_SDC) $(TILE_COMMON
 
 $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_floorplan.odb $(TILE_SDC) $(TILE_COMMON) $(TILE_PLACE_TCL)
 	$(TILE_LAYOUT_ENV) $(call place_and_route,flow/tile/place.tcl,$(TILE_BUILD)/logs/3_place.log)
+
+tile-cts: $(TILE_BUILD)/4_cts.odb
+	cat $(TILE_BUILD)/reports/4_cts.clock_tree.txt $(TILE_BUILD)/reports/4_cts.summary.txt
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_SDC) $(TILE_COMMON) $(TILE_CTS_TCL)
+	$(TILE_LAYOUT_ENV) $(call place_and_route,flow/tile/cts.tcl,$(TILE_BUILD)/logs/4_cts.log)
+
+tile-route: $(TILE_BUILD)/reports/6_final.func.summary.txt $(TILE_BUILD)/reports/6_final.shift.summary.txt
+	cat $(TILE_BUILD)/reports/6_final.clock_tree.txt $^
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/4_cts.odb $(TILE_SDC) $(TILE_COMMON) $(TILE_ROUTE_TCL)
+	$(TILE_LAYOUT_ENV) $(call place_and_route,flow/tile/route.tcl,$(TILE_BUILD)/logs/5_route.log)
+
+# timing of the routed tile with extracted parasitics, in each mode
+$(TILE_BUILD)/reports/6_final.%.summary.txt: $(TILE_BUILD)/6_final.odb $(TILE_SDC_func) $(TILE_SDC_shift) \
+  flow/tile/final_report.tcl flow/tile/report.tcl
+	TILE_BUILD=$(TILE_BUILD) TILE_MODE=$* TILE_SDC=$(TILE_SDC_$*) \
+	  $(call place_and_route,flow/tile/final_report.tcl,$(TILE_BUILD)/logs/6_final_$*.log)
+
+# GDS: the routed DEF with the kit's cell layouts merged in. The kit ships no layout for its
+# SRAM models, so their cells stay empty.
+TILE_KIT_DIR = $(FLOW_HOME)/platforms/asap7
+TILE_VT_TAGS = $(patsubst %VT,%,$(TILE_VTS))
+TILE_GDS_LEFS = $(TILE_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,$(TILE_VT_TAGS),$(TILE_KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(TILE_KIT_DIR)/lef/fakeram_256x128.lef $(TILE_KIT_DIR)/lef/fakeregfile_64x64.lef
+TILE_GDS_LIBRARIES = $(foreach tag,$(TILE_VT_TAGS),$(TILE_KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+tile-final: $(TILE_BUILD)/6_final.gds
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb flow/tile/gds.py
+	$(KLAYOUT_PYTHON) flow/tile/gds.py --def $(TILE_BUILD)/6_final.def --top dbf_tile --tech $(TILE_KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(TILE_GDS_LEFS) --gds $(TILE_GDS_LIBRARIES) --allow-empty 'fake*' --out $@ > $(TILE_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -n 5 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
+	cat $(TILE_BUILD)/logs/6_gds.log
+
+# views for the top and for flat timing: abstract, netlist, parasitics and one Liberty view a
+# corner, each written in its own session; the LEF comes last, so that a failed view leaves the
+# target out of date
+TILE_VIEWS = $(TILE_BUILD)/views
+TILE_VIEW_CORNERS = SS TT FF
+
+tile-views: $(TILE_VIEWS)/dbf_tile.lef
+
+$(TILE_VIEWS)/dbf_tile.lef: $(TILE_BUILD)/reports/6_final.func.summary.txt $(TILE_SDC) flow/tile/views.tcl
+	rm -rf $(TILE_VIEWS)
+	mkdir -p $(TILE_VIEWS)
+	cp $(TILE_BUILD)/6_final.v $(TILE_VIEWS)/dbf_tile.v
+	cp $(TILE_BUILD)/6_final.func.spef $(TILE_VIEWS)/dbf_tile.spef
+	for corner in $(TILE_VIEW_CORNERS) ""; do \
+	  TILE_BUILD=$(TILE_BUILD) TILE_SDC=$(TILE_SDC) TILE_VIEW_CORNER=$$corner \
+	    $(call place_and_route,flow/tile/views.tcl,$(TILE_BUILD)/logs/7_views$$corner.log) || exit 1; \
+	done
+	ls $(TILE_VIEWS)
 
 # equivalence of the placed netlist, scan flops included, against the RTL with scan_en held at 0
 tile-equiv: $(TILE_BUILD)/3_place.odb

@@ -45,3 +45,15 @@ edge on M4, and the placement blockages are gone. The script found all three::
 
 Not yet tried on a bad input: the scan chain count, which needs stitched
 chains, and a wire above M6, which needs a routed DEF.
+
+GDS merge
+---------
+
+``flow/tile/gds.py`` stops when a cell of the routed tile has no layout in
+the libraries that it merges, other than the SRAM models, which the kit ships
+without one. Given the RVT library alone, on the routed tile of ``tile-08``,
+it failed with exit 1::
+
+   cell fakeram_256x128 has no layout and stays empty
+   cell fakeregfile_64x64 has no layout and stays empty
+   no layout for 69 cells: AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L ...

@@ -58,8 +58,40 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"]
+modes = ["func"]
+input_ns = [0.02, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in[2]", "scan_out[2]"]
+modes = ["func"]
+input_ns = [0.02, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = ["*"]
 input_ns = [0.02, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# clock-domain crossings, as the specification's staged settings and status describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bank_control.current_bank", "u_bank_control.next_known", "u_bank_control.switch_pending", "u_mac.frame_live"]
+reason = "status levels of the sample domain (current bank, bank known, switch pending, live), each through its own two-stage synchronizer into the fabric domain, where the configuration port reads them"
+
+[[crossing]]
+scheme = "reset"
+from = ["sample_reset_state"]
+reason = "the sample domain's reset, registered once on sample_clk, reaches the fabric domain only through its own two-stage synchronizer, as the status bit sample_reset"
+
+[[crossing]]
+scheme = "static"
+from = ["u_config.commit_delay", "u_config.commit_enable", "u_config.commit_phase", "u_config.commit_step"]
+reason = "the committed set changes only in the apply handshake, while the sample side holds its acknowledge, and the sample domain uses it only at the sync_apply tick, at least one frame after the commit; the NCO's registers that add the committed phase and step in every cycle are read only at that tick, when they have long settled"

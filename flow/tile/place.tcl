@@ -13,6 +13,7 @@ set_dont_use $kit_dont_use
 set_routing_layers -signal $tile_min_layer-$tile_max_layer -clock $tile_min_layer-$tile_max_layer
 
 global_placement -timing_driven -density $tile_place_density
+source $flow_dir/scan_stitch.tcl
 
 # every switching port gets its own buffer, then slew, load and fanout repair
 buffer_ports

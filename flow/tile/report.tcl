@@ -1,6 +1,9 @@
-# placed timing at SS (setup) and FF (hold) with placement parasitics, and the size figures
-proc report_placed {prefix} {
-  estimate_parasitics -placement
+# timing at SS (setup) and FF (hold), and the size figures; with placement parasitics unless
+# told otherwise (-global_routing, or none when extracted ones are read)
+proc report_placed {prefix {parasitics -placement}} {
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
 
   set summary [open $prefix.summary.txt w]
   foreach {corner check} {SS max FF min SS min} {
@@ -37,7 +40,7 @@ proc report_placed {prefix} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       incr physical
@@ -90,4 +93,66 @@ proc worst_path_table {paths table count} {
     if {[incr rows] == $count} break
   }
   close $output
+}
+
+# clock arrival at a pin at one corner, midway between early and late, for the rising edge
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# insertion delay and skew of each clock at each corner over its flops, with the clock gates and
+# the SRAM clock pins apart; returns {clock {corner mean}} of the flops
+proc clock_tree_report {path} {
+  set output [open $path w]
+  puts $output [format "%-10s %-6s %-6s %6s %8s %8s %8s %8s" clock corner sinks count mean min max spread]
+  set means {}
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set groups [dict create flops {} gates {} macros {}]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ni $::kit_macro_masters} {
+        dict lappend groups flops $pin
+      }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        set group macros
+      } elseif {[string match ICG* [$master getName]]} {
+        set group gates
+      } else {
+        continue
+      }
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_clock] && [get_property $pin direction] eq "input"
+            && $clock in [lmap found [get_property $pin clocks] { get_name $found }]} {
+          dict lappend groups $group $pin
+        }
+      }
+    }
+    foreach corner {SS FF} {
+      foreach group {flops gates macros} {
+        set times {}
+        foreach pin [dict get $groups $group] {
+          set time [clock_arrival $pin $clock $corner]
+          if {$time ne ""} {
+            lappend times $time
+          }
+        }
+        if {![llength $times]} continue
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts $output [format "%-10s %-6s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner $group [llength $times] $mean $low $high [expr {$high - $low}]]
+        if {$group eq "flops"} {
+          dict set means $clock $corner $mean
+        }
+      }
+    }
+  }
+  close $output
+  return $means
 }

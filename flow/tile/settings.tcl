@@ -35,6 +35,23 @@ set tile_tap_distance 25
 set tile_place_density 0.60
 set tile_setup_margin 20
 
+# clock tree and repair after it
+set tile_clocks {sample_clk fabric_clk}
+set tile_clock_min_layer M4
+set tile_clock_wire_layer M5
+set tile_clock_root_buffer BUFx12_ASAP7_75t_R
+set tile_clock_buffers {BUFx12_ASAP7_75t_R}
+set tile_sram_clock_buffer BUFx8_ASAP7_75t_R
+set tile_hold_margin 10
+
+# routing
+set tile_routing_adjustment 0.25
+set tile_route_setup_margin 10
+set tile_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # scan
 set tile_scan_chains 3
-set tile_scan_stitched 0
+set tile_scan_stitched 1
+set tile_sync_first_stages {*_sync.meta*}
+set tile_scan_enable_buffer BUFx4_ASAP7_75t_R
+set tile_scan_enable_fanout 24
