@@ -44,3 +44,23 @@ ci-early-top: top-synth
 pictures: $(BUILD)/tile/3_place.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/tile/3_place.def LAYOUT_PNG=doc/images/dbf_tile_placed.png \
 	  LAYOUT_LEFS= LAYOUT_RESOLUTION=0.25 openroad -exit scripts/layout_picture.tcl
+
+# hand-off views of both levels, copied into one folder
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff signoff
+handoff: tile-final tile-views top-final
+	mkdir -p $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top
+	cp $(BUILD)/tile/6_final.gds $(HANDOFF)/dbf_tile/dbf_tile.gds
+	cp $(BUILD)/tile/views/dbf_tile.lef $(BUILD)/tile/views/dbf_tile_*.lib $(HANDOFF)/dbf_tile/
+	cp $(BUILD)/tile/views/dbf_tile.v $(BUILD)/tile/views/dbf_tile.spef $(HANDOFF)/dbf_tile/
+	cp constraints/dbf_tile.sdc constraints/dbf_tile_shift.sdc $(HANDOFF)/dbf_tile/
+	cp $(BUILD)/top/6_final.gds $(HANDOFF)/dbf_top/dbf_top.gds
+	cp $(BUILD)/top/6_final.v $(HANDOFF)/dbf_top/dbf_top.v
+	cp $(BUILD)/top/6_final.spef $(HANDOFF)/dbf_top/dbf_top.spef
+	cp constraints/dbf_top.sdc constraints/dbf_top_shift.sdc $(HANDOFF)/dbf_top/
+	ls -l $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top
+
+# every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+signoff: handoff top-flat
+	bash scripts/signoff_all.sh
