@@ -115,6 +115,42 @@ Every signal pin of ``dbf_tile`` sits on its spine edge.
      - chains 0 and 1 ``sample_clk``, chain 2 ``fabric_clk``
      - scan chains
 
+Spine-edge pin order
+--------------------
+
+Every signal pin of the tile sits on its spine edge, on M3 and M5, in this
+order from west to east in the tile's own frame. The tiles of the lower row
+are mirrored about the x axis, which keeps the order from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, west to east
+     - Count
+   * - ring in
+     - ``ring_in_sum[0]`` to ``[47]``, ``ring_in_beam[0]`` to ``[2]``,
+       ``ring_in_valid``, ``ring_in_frame``
+     - 53
+   * - ring out
+     - ``ring_out_sum[0]`` to ``[47]``, ``ring_out_beam[0]`` to ``[2]``,
+       ``ring_out_valid``, ``ring_out_frame``
+     - 53
+   * - configuration
+     - ``cfg_sel``, ``cfg_write``, ``cfg_addr[0]`` to ``[6]``,
+       ``cfg_wdata[0]`` to ``[31]``, ``cfg_rdata[0]`` to ``[31]``, with
+       ``sample_clk`` and ``fabric_clk`` between ``cfg_wdata[3]`` and
+       ``cfg_wdata[4]``
+     - 73 + 2
+   * - resets, tick and scan
+     - ``sample_rst_n``, ``fabric_rst_n``, ``sync_tick``, ``sync_apply``,
+       ``scan_en``, ``scan_in[0]`` to ``[2]``, ``scan_out[0]`` to ``[2]``
+     - 11
+   * - samples, in the converter-interface block's bit order
+     - ``sample_data[0]`` to ``[47]`` (element ``e`` at bits 12e to
+       12e+11, element 0 first), then ``sample_valid``
+     - 49
+
 Tile registers
 --------------
 
