@@ -65,6 +65,13 @@ set_input_delay {*}$sample -max 400 [get_ports scan_en]
 set_input_delay {*}$sample -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max 1000 [get_ports scan_en] -add_delay
 set_input_delay {*}$fabric -min 0 [get_ports scan_en] -add_delay
+# The chains shift in the shift mode alone. With scan_en at 0 no scan input reaches a register
+# and nothing reads a scan output, but the tiles' timing views keep the arcs of their scan
+# ports whatever scan_en holds, so paths through those ports take no setup check here. Hold
+# stays, and the top's own scan flops lose their scan paths to the case analysis.
+set_false_path -setup -through [get_pins u_tile_*/scan_in*]
+# as above, for the tiles' scan outputs
+set_false_path -setup -through [get_pins u_tile_*/scan_out*]
 
 # clock crossings
 # Every path from sample_clk to fabric_clk ends on a two-stage synchronizer or

@@ -274,7 +274,8 @@ arrays break the spacing rules of V6 and V8.
 The bumps are assumed on a checkerboard, each rail's bumps 50 um apart, with
 16 um pads. A bump then serves 2,500 um2, or 4.3 mA. Each rail is fed on every
 one of its M9 straps under each pad, at three points along the strap, which
-gives 540 feed points for VDD and 480 for VSS. The kit's LEF gives M8 and M9 no
+gives 570 feed points for VDD and 525 for VSS on the 617.76 um die. Sign-off
+takes the same points as the supplies' sources. The kit's LEF gives M8 and M9 no
 resistance, so both take 0.01 kohm/um in the analysis, as in sign-off.
 
 .. list-table::
@@ -284,17 +285,16 @@ resistance, so both take 0.01 kohm/um in the analysis, as in sign-off.
      - Static drop, placement estimate
      - Share of 0.7 V
    * - VDD
-     - 6.6 mV
-     - 0.95%
+     - 4.0 mV
+     - 0.57%
    * - VSS
-     - 4.3 mV
-     - 0.61%
+     - 4.6 mV
+     - 0.66%
 
 The estimate takes each tile as 20 mW at its M6 pins and the top's cells at
 the powers that timing analysis gives them (4 mW in all, 164 mW with the
-tiles). The worst VDD point lies in the spine's top row at x = 78 um, beside
-the FIFO's registers. The estimate rests on the tile's abstract, so the drop
-inside the tile is not in it.
+tiles). The estimate rests on the tile's abstract, so the drop inside the
+tile is not in it.
 
 Scan chains
 -----------
@@ -329,7 +329,11 @@ Every flop's scan output is its inverting ``QN``, so each link inverts. The
 order is written to ``reports/3_place.scan_chains.txt``.
 
 ``scan_en`` reaches the 2,460 flops, the clock gates and the tiles' enable
-pins through a tree of BUFx4 buffers, each driving at most 24 loads near it.
+pins through a tree built by the stitching script. Its first level has BUFx4
+buffers, each driving at most 24 loads near it. The levels above drive
+buffers spread over the spine, so they have BUFx12f buffers with at most 8
+loads each, which keeps the slew at the first level's inputs under the
+library's limit of 320 ps.
 
 Clock plan
 ----------
@@ -349,7 +353,7 @@ Each tap drives three buffers: one for the sample clock pins of its two tiles,
 and one for the column's clock gates. The tree builder then builds the trees
 below the register buffer and below each clock gate. The tile's timing view
 gives its insertion delay, the midpoint of its earliest and latest register
-arrival at the slew seen at the pin (256 ps at SS and 138 ps at FF for the
+arrival at the slew seen at the pin (257 ps at SS and 142 ps at FF for the
 routed tile). The script then puts BUFx2 delay buffers in front of the tile
 buffer, the register buffer and each clock gate, until each tile's registers
 (its pin plus the view's delay) and every group of the top's registers lie
@@ -376,31 +380,34 @@ registers stand at the pin arrival plus the view's delay):
      - Tiles' registers
      - Tiles against top registers
    * - ``sample_clk``, SS
-     - 582.6
-     - 36.8
-     - 322.6 to 329.8
-     - 578.4 to 585.8
-     - -4.2 to +3.3
+     - 589.0
+     - 31.6
+     - 325.3 to 331.4
+     - 582.0 to 588.4
+     - -7.0 to -0.6
    * - ``sample_clk``, FF
-     - 338.2
-     - 26.0
-     - 200.0 to 206.0
-     - 338.2 to 344.3
-     - 0.0 to +6.1
+     - 341.5
+     - 25.0
+     - 201.7 to 206.6
+     - 343.7 to 348.7
+     - +2.2 to +7.2
    * - ``fabric_clk``, SS
-     - 554.3
-     - 68.9
-     - 374.1 to 382.1
-     - 512.3 to 520.5
-     - -42.0 to -33.9
+     - 559.7
+     - 82.5
+     - 375.0 to 390.1
+     - 513.1 to 528.3
+     - -46.6 to -31.4
    * - ``fabric_clk``, FF
-     - 295.3
-     - 15.2
-     - 216.5 to 220.7
-     - 289.6 to 293.9
-     - -5.7 to -1.4
+     - 297.7
+     - 26.5
+     - 222.5 to 223.7
+     - 295.5 to 296.9
+     - -2.1 to -0.8
 
-The columns' register means lie within 6.5 ps of their tiles at both corners.
+The columns' register means lie within 12.5 ps of their tiles at both
+corners. The view's midpoint of the earliest and latest register stands about
+12 ps after the tile's mean register arrival that flat timing measures, so
+the tiles' registers actually lead the top's by that much more at SS.
 The delay buffers of the ``fabric_clk`` gates are long strings of small cells
 whose delay grows faster from FF to SS than the trees', so that clock spreads
 further at SS. Its paths have over 500 ps of setup slack.

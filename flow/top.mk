@@ -5,20 +5,38 @@ TOP_PACKAGES = rtl/dbf_pkg.sv rtl/dbf_tables_pkg.sv
 TOP_RTL ?= $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES) rtl/dbf_tile.sv,$(wildcard rtl/*.sv))
 TOP_COMMON = flow/common/kit.tcl flow/common/load.tcl flow/top/settings.tcl flow/top/setup.tcl
 TOP_FLOORPLAN_TCL = $(addprefix flow/top/,floorplan.tcl pins.tcl pdn.tcl) flow/tile/scan_swap.tcl
-TOP_PLACE_TCL = $(addprefix flow/top/,place.tcl report.tcl ir.tcl)
+TOP_PLACE_TCL = $(addprefix flow/top/,place.tcl scan_stitch.tcl report.tcl ir.tcl)
+TOP_CTS_TCL = $(addprefix flow/top/,cts.tcl clock_report.tcl stage_report.tcl)
+TOP_ROUTE_TCL = $(addprefix flow/top/,route.tcl stage_report.tcl)
+TOP_FINAL_TCL = $(addprefix flow/top/,final.tcl clock_report.tcl stage_report.tcl)
 
-# the tile as the top sees it: its LEF and a timing view at each corner
+# The tile as the top sees it: its LEF and a timing view at each corner. They come from the routed
+# tile, or with TILE_ABSTRACT_FROM=placed (or planned) from an abstract of the tile's placed
+# database (or its planned outline) while the tile is not routed.
 TILE_ABSTRACT = $(TOP_BUILD)/tile
 TILE_PLACED = $(BUILD)/tile/3_place.odb
+TILE_ROUTED_VIEWS = $(BUILD)/tile/views
+TILE_GDS = $(BUILD)/tile/6_final.gds
 TILE_PLANNED_WIDTH = 130.032
 TILE_PLANNED_HEIGHT = 97.2
-TOP_LAYOUT_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) TILE_LEF=$(TILE_ABSTRACT)/dbf_tile.lef \
-  TILE_LIB_SS=$(TILE_ABSTRACT)/dbf_tile_ss.lib TILE_LIB_FF=$(TILE_ABSTRACT)/dbf_tile_ff.lib
+TILE_ABSTRACT_FROM ?= routed
+ifeq ($(TILE_ABSTRACT_FROM),routed)
+TILE_LEF = $(TILE_ROUTED_VIEWS)/dbf_tile.lef
+TILE_LIB_SS = $(TILE_ROUTED_VIEWS)/dbf_tile_SS.lib
+TILE_LIB_FF = $(TILE_ROUTED_VIEWS)/dbf_tile_FF.lib
+else
+TILE_LEF = $(TILE_ABSTRACT)/dbf_tile.lef
+TILE_LIB_SS = $(TILE_ABSTRACT)/dbf_tile_ss.lib
+TILE_LIB_FF = $(TILE_ABSTRACT)/dbf_tile_ff.lib
+endif
+TOP_SHIFT_SDC = constraints/dbf_top_shift.sdc
+TOP_LAYOUT_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TILE_LEF=$(TILE_LEF) \
+  TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF)
 
 $(TOP_BUILD)/%: SYNTH_THREADS = $(TOP_THREADS)
 $(TOP_BUILD)/%: PNR_THREADS = $(TOP_THREADS)
 
-.PHONY: tile-abstract top-synth top-floorplan top-place
+.PHONY: tile-abstract top-synth top-floorplan top-place top-cts top-route top-final top-flat
 
 tile-abstract: $(TILE_ABSTRACT)/dbf_tile.lef
 
@@ -59,7 +77,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_BUILD)/dbf_tile_box.sv $(TOP_SDC) tools
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TILE_ABSTRACT)/dbf_tile.lef $(TOP_SDC) $(TOP_COMMON) $(TOP_FLOORPLAN_TCL)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TILE_LEF) $(TOP_SDC) $(TOP_COMMON) $(TOP_FLOORPLAN_TCL)
 	$(TOP_LAYOUT_ENV) TOP_NETLIST=$(TOP_BUILD)/1_synth.v \
 	  $(call place_and_route,flow/top/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log)
 
@@ -68,3 +86,56 @@ top-place: $(TOP_BUILD)/3_place.odb
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_PLACE_TCL)
 	$(TOP_LAYOUT_ENV) $(call place_and_route,flow/top/place.tcl,$(TOP_BUILD)/logs/3_place.log)
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+	cat $(TOP_BUILD)/reports/4_cts.clock_tree.txt $(TOP_BUILD)/reports/4_cts.summary.txt
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_CTS_TCL)
+	$(TOP_LAYOUT_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_BUILD)/logs/4_cts.log)
+
+top-route: $(TOP_BUILD)/5_route.odb
+	cat $(TOP_BUILD)/reports/5_global_route_repaired.summary.txt
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE_TCL)
+	$(TOP_LAYOUT_ENV) $(call place_and_route,flow/top/route.tcl,$(TOP_BUILD)/logs/5_route.log)
+
+# extracted timing in both modes; the functional run writes the final database, netlist and SPEF
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_FINAL_TCL)
+	$(TOP_LAYOUT_ENV) TOP_MODE=func $(call place_and_route,flow/top/final.tcl,$(TOP_BUILD)/logs/6_final_func.log)
+	$(TOP_LAYOUT_ENV) TOP_MODE=shift TOP_SDC=$(TOP_SHIFT_SDC) \
+	  $(call place_and_route,flow/top/final.tcl,$(TOP_BUILD)/logs/6_final_shift.log)
+
+# GDS: the routed DEF with the kit's cell layouts and the tile's own layout merged in
+TOP_KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+TOP_GDS_LEFS = $(TOP_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(TOP_KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TILE_LEF)
+TOP_GDS_LIBRARIES = $(TOP_KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(TILE_GDS)
+
+top-final: $(TOP_BUILD)/6_final.gds
+	cat $(TOP_BUILD)/reports/6_final.func.summary.txt $(TOP_BUILD)/reports/6_final.shift.summary.txt
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TILE_GDS) flow/top/gds.py
+	$(KLAYOUT_PYTHON) flow/top/gds.py --def $(TOP_BUILD)/6_final.def --top dbf_top --tech $(TOP_KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_GDS_LEFS) --gds $(TOP_GDS_LIBRARIES) --allow-empty 'fake*' --out $@ > $(TOP_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -n 5 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+	cat $(TOP_BUILD)/logs/6_gds.log
+
+# Flat timing: both levels' final netlists, the tile's parasitics once per instance, in each mode
+# at SS and FF, with a table of each tile port group against its budget.
+FLAT_TOP_SDC_func = $(TOP_SDC)
+FLAT_TOP_SDC_shift = $(TOP_SHIFT_SDC)
+FLAT_TILE_SDC_func = constraints/dbf_tile.sdc
+FLAT_TILE_SDC_shift = constraints/dbf_tile_shift.sdc
+
+top-flat: $(TOP_BUILD)/reports/flat_ports_func.csv $(TOP_BUILD)/reports/flat_ports_shift.csv
+	cat $(TOP_BUILD)/reports/flat_func.summary.txt $(TOP_BUILD)/reports/flat_shift.summary.txt
+
+$(TOP_BUILD)/reports/flat_ports_%.csv: $(TOP_BUILD)/6_final.odb $(TILE_LEF) $(FLAT_TOP_SDC_func) $(FLAT_TOP_SDC_shift) \
+    $(FLAT_TILE_SDC_func) $(FLAT_TILE_SDC_shift) flow/top/flat_timing.tcl
+	FLAT_MODE=$* FLAT_REPORTS=$(TOP_BUILD)/reports FLAT_TOP_NETLIST=$(TOP_BUILD)/6_final.v \
+	FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef FLAT_TILE_NETLIST=$(TILE_ROUTED_VIEWS)/dbf_tile.v \
+	FLAT_TILE_SPEF=$(TILE_ROUTED_VIEWS)/dbf_tile.spef FLAT_TOP_SDC=$(FLAT_TOP_SDC_$*) FLAT_TILE_SDC=$(FLAT_TILE_SDC_$*) \
+	  sta -no_splash -threads $(TOP_THREADS) -exit flow/top/flat_timing.tcl > $(TOP_BUILD)/logs/7_flat_$*.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/7_flat_$*.log; exit 1; }

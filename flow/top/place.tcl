@@ -104,8 +104,15 @@ guide west_end [list \
   [list 0 $spine_bottom $west_end_edge $spine_top] \
   [list $west_end_edge $lower_third $second_column $upper_third]] $top_west_end_modules
 
-# global placement of the spine's cells
+# global placement of the spine's cells, then the scan chains by location
 global_placement -timing_driven -density $top_place_density
+source $flow_dir/scan_stitch.tcl
+
+# The boxes guide global placement only. The legalizer keeps every cell that is not in a box
+# out of it, so port, repair, clock and hold buffers would pile up at the boxes' edges.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 
 # every switching port gets its own buffer, then slew, load and fanout repair

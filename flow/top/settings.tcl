@@ -36,6 +36,43 @@ set top_west_end_modules {
 }
 set top_station_half_width 8.0
 
+# scan
+set top_sync_first_stages {*_sync.meta*}
+set top_scan_enable_buffer BUFx4_ASAP7_75t_R
+set top_scan_enable_fanout 24
+set top_scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R
+set top_scan_enable_trunk_fanout 8
+set top_scan_link_buffer BUFx2_ASAP7_75t_R
+set top_scan_link_buffers 2
+
+# clock tree and repair after it
+set top_clock_min_layer M4
+set top_clock_wire_layer M5
+set top_clock_segment 160.0
+set top_clock_trunk_buffer BUFx16f_ASAP7_75t_R
+set top_clock_trunk_layers M6-M7
+set top_clock_root_buffer BUFx12_ASAP7_75t_R
+set top_clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set top_clock_max_skew 20
+set top_clock_delay_buffer BUFx2_ASAP7_75t_R
+set top_clock_gated_trees 1
+set top_clock_delay_step 22
+set top_clock_balance_rounds 12
+set top_setup_margin 20
+set top_hold_margin 10
+
+# routing
+set top_routing_adjustment 0.25
+set top_route_setup_margin 10
+set top_route_hold_margin 10
+set top_routed_hold_margin 5
+set top_fill_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
+
 # static drop estimate
 set top_supply_voltage 0.7
 set top_tile_power 0.020
