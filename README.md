@@ -18,45 +18,69 @@ edge at the bottom.
 
 ## Status
 
-The RTL, the reference model, the testbench and both levels' flows through
-placement exist. Neither level is routed yet, so nothing is signed off.
+Both levels are routed and streamed, and the sign-off command has run on
+each. The tile passes it (SIGNOFF PASS, run `tile-09`). The top, and so the
+design, is not signed off: `signoff/pending` lists every open item with its
+figure and cause.
 
 | Work | State |
 | --- | --- |
 | Specification, interface, design review table, verification plan | done |
 | Reference model and generated cases | done |
-| Tile and top RTL at full size, `HB_TAPS` = 31 | done |
-| Testbench, ten runs, both throughput figures | nine runs pass; the FIFO error run fails (see `signoff/pending`) |
-| Constraints of both levels in both modes | done; the early sign-off runs pass |
-| Tile flow: synthesis, floorplan, pins, grid, scan flop swap, placement, equivalence | done |
-| Top flow: synthesis with the tile as a black box, floorplan with eight tiles, pins, grid, placement | done |
-| Scan stitching, clock trees, routing, GDS, views, full sign-off, flat timing | open |
-| Coverage, scan shift simulation, RTL freeze | open |
+| Tile and top RTL at full size, `HB_TAPS` = 31 | done; RTL frozen (below) |
+| Testbench, ten runs, both throughput figures | all ten runs pass; coverage and mutants meet their bars |
+| Constraints of both levels in both modes | done |
+| Tile: synthesis to routed GDS and views | done; SIGNOFF PASS |
+| Top: synthesis to routed GDS with eight tiles | done (pictures of both routed levels in `doc/images/`); sign-off open on the items of `signoff/pending` |
+| Flat timing across both levels, both modes, SS and FF | done; one scan hold path at tile 7's boundary misses |
+| Scan shift simulation, targets check | done; both levels pass |
+| Rebudget from flat timing and reharden | open |
+
+## RTL freeze
+
+The RTL is frozen at the commit that carries this section. From here an RTL
+change needs a reason from a report, a review finding or a failing test.
+
+| Item | Value |
+| --- | --- |
+| `HB_TAPS` | 31 |
+| Tile cells at synthesis | 26,359 (estimate 26,000) |
+| Top's own cells at synthesis | 5,549 (estimate 12,000) |
+| All cells at synthesis | 216,421 (8 x 26,359 + 5,549; estimate 220,000) |
+| Tile outline | core 146.88 x 92.88 um, die 151.20 x 97.20 um; 51.8% utilization at routing |
+| Top die | 617.76 x 243.00 um: four tiles of 151.20 um and three channels of 4.32 um; two rows of 97.20 um and a spine of 48.60 um |
+| Spine-edge pin order | the interface description, "Spine-edge pin order" |
+
+The tile's width follows from its synthesized cell area with 30% growth to
+routing at 52% utilization, over a core height set by the alignment SRAM
+(tile constraints document, "Outline"); the routed tile came out at 51.8%.
 
 ## Targets and results
 
-Figures come from the RTL and flow of commit `84919af` plus the 31-tap
-package setting committed with this table; each names its run (records in
-`runs/`). Placement figures use placement parasitics and ideal clocks, and
-timing through the SRAMs rests on their typical-only views, so they are
-estimates until the levels are routed and extracted.
+Figures of the tile come from the sign-off command's whole run on the
+layout of commit `128f090` (`tile-09`, recorded in `runs/signoff.csv`, with
+an excerpt in `runs/excerpts/`); the bench figures from the same run. Power, IR drop and timing through the SRAMs rest on their
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Tile `sample_clk` setup at SS, 5% OCV, 30 ps | slack >= 0 at 1.0 ns | +66.5 ps at placement | `tile-05` |
-| Tile `fabric_clk` setup at SS | slack >= 0 at 2.5 ns | +602.5 ps at placement | `tile-05` |
-| Tile hold at FF, 10 ps | slack >= 0 | -0.1 ps on 4 SRAM data pins, before hold repair | `tile-05` |
-| Top setup and hold (own paths) | slack >= 0 | +125.1 ps setup at SS, +3.0 ps hold at FF | `top` placement at 31 taps |
-| Tile utilization | 52% | 49.3% placed, 52.2% planned at routing | `tile-05` |
-| SLVT share | at most 25% at each level | 0% tile, 0% top | `tile-05`, `top` |
-| Static IR drop, top share | at most 2.5% | 0.72% VDD, 0.64% VSS (estimate, 20 mW a tile assumed) | `top` placement at 31 taps |
+| Tile `sample_clk` setup at SS, 5% OCV, 30 ps | slack >= 0 at 1.0 ns | +51.2 ps | `tile-09` sign-off |
+| Tile hold at FF and SS, 10 ps | slack >= 0 | +8.0 ps | `tile-09` sign-off |
+| Tile shift mode at 10 ns | slack >= 0 | +379.6 ps setup, +8.0 ps hold | `tile-09` sign-off |
+| Tile clock | | 261 ps insertion at SS, 22 ps skew, 30 ps slew at TT | `tile-09` sign-off |
+| Tile utilization | 52% | 51.8% | `tile-09` sign-off |
+| Tile static IR drop | at most 0.5% (its share of 3%) | 0.42% (estimate) | `tile-09` sign-off |
+| Tile power, workload | | 24.2 mW (estimate) | `tile-09` sign-off |
+| Tile DRC and LVS | clean | 0 router violations, DRC and LVS pass | `tile-09` sign-off |
+| SLVT share | at most 25% at each level | 0% tile, 0% top | targets check |
+| Channels between tiles | at most 10 um | 4.32 um | targets check |
 | Ring egress | 250 beam samples/us | 250.00 | bench `workload` |
 | Lowest element rate | 31.25 MS/s | 31.25 | bench `workload` |
-| Tile cells (estimate 26,000) | sizing parameter | 26,361 at synthesis | `tile-05` |
-| Top's own cells (estimate 12,000) | | 5,549 at synthesis | `top` |
-| All cells (estimate 220,000) | | 216,437 at synthesis (8 x 26,361 + 5,549) | |
-| Tile outline, top die | plan: about 130 x 97 um, 560 x 245 um | 151.2 x 97.2 um, 617.8 x 243.0 um | `tile-05`, `top` |
-| Channels between tiles | at most 10 um | 4.32 um | `top` |
+| Top setup and hold, own paths with the tiles' views | slack >= 0 | TOPSETUP setup at SS, TOPHOLD hold at FF | `top` sign-off |
+| Top static IR drop | at most 2.5% (its share of 3%) | TOPIR (estimate) | `top` sign-off |
+| Flat timing, boundary paths of all eight tiles | slack >= 0 | setup +437.5 ps at SS; hold -14.4 ps at SS, -6.8 ps at FF on one scan path (tile 7 to the top's chain 16); ring hops +8.8 ps hold at FF | flat timing script |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches (tile); 99.8% and 99.2% (top) | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (tile); 27 of 30 and 16 of 20 (top) | sign-off |
 
 ## Layout of the repository
 
@@ -68,7 +92,7 @@ estimates until the levels are routed and extracted.
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | floorplan, grid, placement and check scripts of each level, and their make includes |
-| `scripts/` | the floorplan check, the CI driver and the layout picture |
+| `scripts/` | the floorplan and targets checks, the scan shift simulation, the CI and sign-off drivers, the layout picture |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits and the open items |
 | `runs/` | the table of runs and a record of each decisive one |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -85,8 +109,11 @@ the rest.
 
     make ci
 
-runs the model's tests, the sign-off command's lock, design and bench checks
-on both levels, the tile flow through placement with its checks and the
-equivalence proof, the floorplan check, and the early constraint runs of both
-levels. `make sim-verilator` runs the bench alone, and `make cases`
+runs the model's tests, the sign-off command's lock, design, bench, coverage
+and mutant checks on both levels, the tile flow through placement with its
+checks and the equivalence proof, the floorplan check, and the early
+constraint runs of both levels, in about 20 minutes. `make signoff` rebuilds
+both levels to GDS and runs the sign-off command and the project's own checks
+(scan shift simulation, targets check) outside CI; `make handoff` collects the
+hand-off views. `make sim-verilator` runs the bench alone, and `make cases`
 regenerates its cases from the model.
