@@ -6,7 +6,7 @@ that changed a single setting against the run before it. Timing is the setup
 WNS and TNS of ``sample_clk`` at SS and the hold WNS at FF, with placement
 parasitics and ideal clocks at the assumed 250 ps of latency. Overflow comes
 from a trial global route after placement, which the flow runs from
-``tile-03`` on. No run has been routed yet, so there is no DRC count. Area is
+``tile-03`` on. These runs were not routed, so they have no DRC count. Area is
 the standard-cell area with taps (LEF sizes); the macros add 1,639
 um\ :sup:`2`. ``fabric_clk`` kept more than 490 ps of slack in every run.
 
@@ -100,6 +100,74 @@ Vt flavours), ``tile-04.rst`` (setup margin at placement) and ``tile-05.rst``
 (half-band length from the first synthesis). ``checks.rst``
 shows each of the flow's checks failing on a bad input.
 
+Routed tile
+-----------
+
+From ``tile-06`` on the tile flow runs through the clock tree, routing, the
+GDS and the views. Timing is with extracted parasitics and propagated clocks:
+the setup WNS and TNS of ``sample_clk`` at SS, and the worst hold slack at FF
+over both clocks and both modes. Overflow is what the global route leaves
+after its last iteration, DRC the router's violations on the final database,
+and area the standard-cell area with taps, fillers left out. Trials ``06a``
+and ``06b`` changed the tree's cells alone, from the placement of an earlier
+pass. ``fabric_clk`` kept more than 590 ps of setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+   * - ``tile-06a`` (tree of BUFx4, BUFx8 and BUFx12)
+     - routed
+     - +36.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 5,420
+   * - ``tile-06b`` (every buffer size in the tree)
+     - routed
+     - +37.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,429
+   * - ``tile-06``
+     - GDS and views; sign-off stopped on the netlist's names
+     - +48.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 5,402
+   * - ``tile-07``
+     - GDS and views; sign-off failed on crossings and IR drop
+     - +48.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 5,402
+   * - ``tile-08``
+     - GDS and views; sign-off failed on the scan ports' budgets (sdc) and the missing record row
+     - +44.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,425
+
+The records are ``tile-06.rst`` (the first routed tile, its clock tree and
+its first sign-off) and ``tile-07.rst`` (crossings and the IR drop beside the
+weight register file, which led to ``tile-08``).
+
 Top
 ---
 
@@ -109,6 +177,17 @@ placement with ideal clocks; overflow is the global route's excess over the
 capacity left after a 25% reserve. Area is the top's standard-cell area in
 um2. The records are ``top-01.rst`` (where the spine's logic
 goes) and ``top-04.rst`` (the west end's congestion).
+
+From ``top-07`` on the runs go on past placement, with the scan chains
+stitched, on the routed tile's views (but ``top-07``). Their slacks are those
+of the last stage reached: propagated clocks and placement parasitics after
+the clock tree, extracted parasitics once routed, setup WNS and TNS at SS and
+hold at FF over both modes. Overflow is that of the global route before the
+detailed route. The records are ``top-07.rst`` (the clock tree against the
+tile's insertion delay), ``top-09.rst`` (the detailed route at the west end's
+box), ``top-10.rst`` (hold after extraction), ``top-12.rst`` (the first
+sign-off run, whose DRC count is that of the rules beyond a stock block's) and
+``top-13.rst`` (flat timing with the eight tiles).
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +255,68 @@ goes) and ``top-04.rst`` (the west end's congestion).
      - 931 tracks on 833 edges
      - not routed
      - 1,410
+   * - ``top-07``
+     - top
+     - clock tree, not balanced (placed tile's view: clock pin 985 fF)
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - ``top-08``
+     - top
+     - clock tree and repair, gated trees not balanced
+     - -255.6
+     - -3,040
+     - -22.8
+     -
+     - not routed
+     - 1,708
+   * - ``top-09``
+     - top
+     - detailed route did not close (boxes kept through legalization)
+     - +42.1
+     - 0
+     - +11.5
+     - 2,003 edges, 3,703 tracks
+     - 5,289
+     - 1,780
+   * - ``top-10``
+     - top
+     - routed, extracted; hold missed on two fabric paths
+     - +57.7
+     - 0
+     - -2.0 (-12.2 at SS)
+     - 66 edges, 66 tracks
+     - 0
+     - not recorded
+   * - ``top-11``
+     - top
+     - routed, extracted, GDS with the eight tiles
+     - +59.9
+     - 0
+     - +10.5
+     - 84 edges, 91 tracks
+     - 0
+     - 1,658
+   * - ``top-12``
+     - top
+     - sign-off run on ``top-11``: FAIL (gatesim, structure, crossings, power,
+       ir, electrical, levels, record)
+     - +57.0
+     - 0
+     - +11.9
+     - 84 edges, 91 tracks
+     - 0
+     - 1,658
+   * - ``top-13``
+     - top
+     - routed, extracted, GDS; sign-off's structure, crossings and
+       electrical failures mended; flat timing passes (+44.5 and +7.7 ps flat)
+     - +43.1
+     - 0
+     - +13.6
+     - 87 edges, 92 tracks
+     - 0
+     - 1,672

@@ -192,10 +192,55 @@ proc tile_of {name tiles} {
 }
 
 set uncertainty [dict create max 30.0 min 10.0]
-set table [open $reports/flat_ports_$mode.csv w]
-puts $table "mode,corner,check,group,direction,clock,instance,budget_ps,measured_ps,margin_ps,slack_ps,startpoint,endpoint"
 set paths_file $reports/flat_paths_$mode.txt
 close [open $paths_file w]
+
+# One table row from a path, taken at once: a later search frees the paths of the one before.
+# Each path also goes to the report of paths.
+proc describe {end tile} {
+  global mode corner check group direction clock side budget period uncertainty mean paths_file
+  set points [get_property $end points]
+  set inside [lmap point $points { string match $tile/* [get_full_name [get_property $point pin]] }]
+  if {$direction eq "in"} {
+    set boundary [lsearch $inside 1]
+  } else {
+    set boundary [expr {[lsearch -start [lsearch $inside 1] $inside 0] - 1}]
+    if {$boundary < 0} {
+      set boundary [expr {[llength $inside] - 1}]
+    }
+  }
+  set at [get_property [lindex $points $boundary] arrival]
+  set last [get_property [lindex $points end] arrival]
+  set slack [get_property $end slack]
+  set required [expr {$last + ($side eq "max" ? $slack : -$slack)}]
+  set point_required [expr {$required - ($last - $at)}]
+  set tile_mean $mean($tile,$clock,$corner)
+  set margin_unc [dict get $uncertainty $side]
+  if {$direction eq "in"} {
+    set measured [expr {$at - $tile_mean}]
+  } elseif {$side eq "max"} {
+    set measured [expr {$period + $tile_mean - $margin_unc - $point_required}]
+  } else {
+    set measured [expr {$tile_mean + $margin_unc - $point_required}]
+  }
+  # a budget holds when the outside takes no more than it (max) or gives at least it (min)
+  if {$budget eq ""} {
+    set margin ""
+  } else {
+    set margin [format %.1f [expr {$side eq "max" ? $budget - $measured : $measured - $budget}]]
+  }
+  set heading [open $paths_file a]
+  puts $heading "\n$mode $corner $check $group $tile"
+  close $heading
+  sta::redirect_file_append_begin $paths_file
+  sta::report_path_end $end
+  sta::redirect_file_end
+  list $mode $corner $check $group $direction $clock $tile $budget [format %.1f $measured] $margin \
+    [format %.1f $slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+}
+
+set table [open $reports/flat_ports_$mode.csv w]
+puts $table "mode,corner,check,group,direction,clock,instance,budget_ps,measured_ps,margin_ps,slack_ps,startpoint,endpoint"
 set worst [dict create]
 set failing 0
 foreach {group direction clock patterns} $groups {
@@ -206,64 +251,33 @@ foreach {group direction clock patterns} $groups {
     set kind [expr {$direction eq "in" ? "input" : "output"}]
     set budget [budget $delays $kind $side [lindex $patterns 0]]
     set per_end [expr {$direction eq "in" ? 1 : [llength $tiles]}]
-    set found [dict create]
+    set rows [dict create]
     foreach end [find_timing_paths -through $pins -path_delay $side -scenes $corner -sort_by_slack \
         -group_path_count 1000000 -endpoint_path_count $per_end] {
       set inside [expr {$direction eq "in" ? [get_property $end endpoint] : [get_property $end startpoint]}]
       set tile [tile_of [get_full_name $inside] $tiles]
-      if {$tile eq "" || [dict exists $found $tile]} continue
-      dict set found $tile $end
-      if {[dict size $found] == [llength $tiles]} break
+      if {$tile eq "" || [dict exists $rows $tile]} continue
+      dict set rows $tile [describe $end $tile]
+      if {[dict size $rows] == [llength $tiles]} break
     }
     # a tile whose paths share their ends with other tiles' worse ones gets a search of its own
     foreach tile $tiles {
-      if {[dict exists $found $tile]} continue
+      if {[dict exists $rows $tile]} continue
       set tile_pins [get_pins [lmap pattern $patterns { string cat $tile/ $pattern }]]
       set ends [find_timing_paths -through $tile_pins -path_delay $side -scenes $corner -group_path_count 1 \
         -endpoint_path_count 1 -sort_by_slack]
       if {[llength $ends]} {
-        dict set found $tile [lindex $ends 0]
+        dict set rows $tile [describe [lindex $ends 0] $tile]
       }
     }
     foreach tile $tiles {
-      if {![dict exists $found $tile]} {
+      if {![dict exists $rows $tile]} {
         puts $table [join [list $mode $corner $check $group $direction $clock $tile $budget "" "" "" "no path" ""] ,]
         continue
       }
-      set end [dict get $found $tile]
-      set points [get_property $end points]
-      set inside [lmap point $points { string match $tile/* [get_full_name [get_property $point pin]] }]
-      if {$direction eq "in"} {
-        set boundary [lsearch $inside 1]
-      } else {
-        set boundary [expr {[lsearch -start [lsearch $inside 1] $inside 0] - 1}]
-        if {$boundary < 0} {
-          set boundary [expr {[llength $inside] - 1}]
-        }
-      }
-      set at [get_property [lindex $points $boundary] arrival]
-      set last [get_property [lindex $points end] arrival]
-      set slack [get_property $end slack]
-      set required [expr {$last + ($side eq "max" ? $slack : -$slack)}]
-      set point_required [expr {$required - ($last - $at)}]
-      set tile_mean $mean($tile,$clock,$corner)
-      set margin_unc [dict get $uncertainty $side]
-      if {$direction eq "in"} {
-        set measured [expr {$at - $tile_mean}]
-      } elseif {$side eq "max"} {
-        set measured [expr {$period + $tile_mean - $margin_unc - $point_required}]
-      } else {
-        set measured [expr {$tile_mean + $margin_unc - $point_required}]
-      }
-      # a budget holds when the outside takes no more than it (max) or gives at least it (min)
-      if {$budget eq ""} {
-        set margin ""
-      } else {
-        set margin [expr {$side eq "max" ? $budget - $measured : $measured - $budget}]
-      }
-      puts $table [join [list $mode $corner $check $group $direction $clock $tile $budget \
-        [format %.1f $measured] [expr {$margin eq "" ? "" : [format %.1f $margin]}] [format %.1f $slack] \
-        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]] ,]
+      set row [dict get $rows $tile]
+      puts $table [join $row ,]
+      set slack [lindex $row 10]
       if {$slack < 0} {
         incr failing
       }
@@ -271,12 +285,6 @@ foreach {group direction clock patterns} $groups {
       if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
         dict set worst $key [list $slack $group $tile]
       }
-      set heading [open $paths_file a]
-      puts $heading "\n$mode $corner $check $group $tile"
-      close $heading
-      sta::redirect_file_append_begin $paths_file
-      sta::report_path_end $end
-      sta::redirect_file_end
     }
   }
 }

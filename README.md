@@ -32,7 +32,7 @@ figure and cause.
 | Constraints of both levels in both modes | done |
 | Tile: synthesis to routed GDS and views | done; SIGNOFF PASS |
 | Top: synthesis to routed GDS with eight tiles | done (pictures of both routed levels in `doc/images/`); sign-off open on the items of `signoff/pending` |
-| Flat timing across both levels, both modes, SS and FF | done; one scan hold path at tile 7's boundary misses |
+| Flat timing across both levels, both modes, SS and FF | done; every boundary path of the eight tiles meets |
 | Scan shift simulation, targets check | done; both levels pass |
 | Rebudget from flat timing and reharden | open |
 
@@ -76,9 +76,9 @@ typical-only views and are estimates.
 | Channels between tiles | at most 10 um | 4.32 um | targets check |
 | Ring egress | 250 beam samples/us | 250.00 | bench `workload` |
 | Lowest element rate | 31.25 MS/s | 31.25 | bench `workload` |
-| Top setup and hold, own paths with the tiles' views | slack >= 0 | TOPSETUP setup at SS, TOPHOLD hold at FF | `top` sign-off |
-| Top static IR drop | at most 2.5% (its share of 3%) | TOPIR (estimate) | `top` sign-off |
-| Flat timing, boundary paths of all eight tiles | slack >= 0 | setup +437.5 ps at SS; hold -14.4 ps at SS, -6.8 ps at FF on one scan path (tile 7 to the top's chain 16); ring hops +8.8 ps hold at FF | flat timing script |
+| Top setup and hold, own paths with the tiles' views | slack >= 0 | +39.8 ps setup at SS, +13.3 ps hold at FF | `top-13` sign-off |
+| Top static IR drop | at most 2.5% (its share of 3%) | 1.58% VDD, 1.37% VSS (estimate: tiles at 24.2 mW from their own run) | `top-13` sign-off |
+| Flat timing across both levels, all eight tiles, both modes | slack >= 0 | +44.5 ps setup at SS, +7.7 ps hold at FF overall; worst boundary path +8.1 ps hold at FF (tile 0's ring out to station 1), +431.6 ps setup at SS | flat timing script on `top-13` |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches (tile); 99.8% and 99.2% (top) | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (tile); 27 of 30 and 16 of 20 (top) | sign-off |
 
