@@ -34,6 +34,7 @@ figure and cause.
 | Top: synthesis to routed GDS with eight tiles | done (pictures of both routed levels in `doc/images/`); sign-off open on the items of `signoff/pending` |
 | Flat timing across both levels, both modes, SS and FF | done; every boundary path of the eight tiles meets |
 | Scan shift simulation, targets check | done; both levels pass |
+| Hand-off views | tile complete; the top's LEF and Liberty open |
 | Rebudget from flat timing and reharden | open |
 
 ## RTL freeze
@@ -115,5 +116,7 @@ checks and the equivalence proof, the floorplan check, and the early
 constraint runs of both levels, in about 20 minutes. `make signoff` rebuilds
 both levels to GDS and runs the sign-off command and the project's own checks
 (scan shift simulation, targets check) outside CI; `make handoff` collects the
-hand-off views. `make sim-verilator` runs the bench alone, and `make cases`
+hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of
+the tile, and GDS, netlist, SPEF and SDC of the top. The top's own LEF and
+Liberty are not written yet. `make sim-verilator` runs the bench alone, and `make cases`
 regenerates its cases from the model.
