@@ -163,10 +163,19 @@ pass. ``fabric_clk`` kept more than 590 ps of setup slack.
      - 0
      - 0
      - 5,425
+   * - ``tile-09``
+     - GDS and views; whole sign-off run: SIGNOFF PASS
+     - +51.2 (sign-off)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,425
 
 The records are ``tile-06.rst`` (the first routed tile, its clock tree and
-its first sign-off) and ``tile-07.rst`` (crossings and the IR drop beside the
-weight register file, which led to ``tile-08``).
+its first sign-off), ``tile-07.rst`` (crossings and the IR drop beside the
+weight register file, which led to ``tile-08``) and ``tile-09.rst`` (the
+first whole sign-off pass).
 
 Top
 ---
@@ -317,6 +326,16 @@ sign-off run, whose DRC count is that of the rules beyond a stock block's) and
      - +43.1
      - 0
      - +13.6
+     - 87 edges, 92 tracks
+     - 0
+     - 1,672
+   * - ``top-14``
+     - top
+     - whole sign-off run on ``top-13``: every check that failed in ``top-12``
+       passes; DRC and mutants unfinished
+     - +39.8
+     - 0
+     - +13.3
      - 87 edges, 92 tracks
      - 0
      - 1,672

@@ -77,8 +77,8 @@ typical-only views and are estimates.
 | Channels between tiles | at most 10 um | 4.32 um | targets check |
 | Ring egress | 250 beam samples/us | 250.00 | bench `workload` |
 | Lowest element rate | 31.25 MS/s | 31.25 | bench `workload` |
-| Top setup and hold, own paths with the tiles' views | slack >= 0 | +39.8 ps setup at SS, +13.3 ps hold at FF | `top-13` sign-off |
-| Top static IR drop | at most 2.5% (its share of 3%) | 1.58% VDD, 1.37% VSS (estimate: tiles at 24.2 mW from their own run) | `top-13` sign-off |
+| Top setup and hold, own paths with the tiles' views | slack >= 0 | +39.8 ps setup at SS, +13.3 ps hold at FF | `top-14` sign-off |
+| Top static IR drop | at most 2.5% (its share of 3%) | 1.58% VDD, 1.37% VSS (estimate: tiles at 24.2 mW from their own run) | `top-14` sign-off |
 | Flat timing across both levels, all eight tiles, both modes | slack >= 0 | +44.5 ps setup at SS, +7.7 ps hold at FF overall; worst boundary path +8.1 ps hold at FF (tile 0's ring out to station 1), +431.6 ps setup at SS | flat timing script on `top-13` |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches (tile); 99.8% and 99.2% (top) | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (tile); 27 of 30 and 16 of 20 (top) | sign-off |
