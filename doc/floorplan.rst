@@ -323,8 +323,10 @@ Within a chain the flops behind each clock gate form one stretch, so that few
 links join registers on different branches of the clock tree, where skew
 would ask for hold buffers. Chain 17 then runs east along the upper half of
 the spine and back west along the lower half, so both its ends lie at the
-west edge. Chain 16 leaves tile 7's pins for the west end. No chain ends on a
-synchronizer's first stage: such a flop is moved off the end of the chain.
+west edge. Chain 16 leaves tile 7's pins for the west end, through two BUFx2
+buffers in front of the first top flop, because the tile's timing view reads
+hold on that link about 20 ps better than flat timing does. No chain ends on
+a synchronizer's first stage: such a flop is moved off the end of the chain.
 Every flop's scan output is its inverting ``QN``, so each link inverts. The
 order is written to ``reports/3_place.scan_chains.txt``.
 
