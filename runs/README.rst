@@ -332,7 +332,7 @@ sign-off run, whose DRC count is that of the rules beyond a stock block's) and
    * - ``top-14``
      - top
      - whole sign-off run on ``top-13``: every check that failed in ``top-12``
-       passes; DRC and mutants unfinished
+       passes, mutants too; DRC unfinished
      - +39.8
      - 0
      - +13.3

@@ -17,6 +17,7 @@ failed there (gatesim, structure, crossings, power, IR, electrical) now pass.
    PASS  gatesim      20 of 20 items passed
    PASS  lvs          7 of 7 items passed
    PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +39,7 @@ failed there (gatesim, structure, crossings, power, IR, electrical) now pass.
      - see below
 
 The gate-level runs pass since the RTL's assertions wait for the first
-reset. The DRC deck and the mutants were still running when this record was
-written, over 310 windows of the top's GDS at about six windows a minute, so
-their verdict, and with it the levels and record checks, are not part of this
+reset. The DRC deck was still running when this record was written, at 140
+of 310 windows of the top's GDS, so its verdict, and with it the levels and record checks, are not part of this
 record; ``top-12`` passed DRC on the layout before the mend. The top has not
 had a run with ``--record``, so its record row stays open.
