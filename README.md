@@ -60,7 +60,9 @@ routing at 52% utilization, over a core height set by the alignment SRAM
 
 Figures of the tile come from the sign-off command's whole run on the
 layout of commit `128f090` (`tile-09`, recorded in `runs/signoff.csv`, with
-an excerpt in `runs/excerpts/`); the bench figures from the same run. Power, IR drop and timing through the SRAMs rest on their
+an excerpt in `runs/excerpts/`); the bench figures from the same run. The
+top's figures come from its whole run `top-14` and the flat timing script, on
+the layout that the flow of commit `b190480` builds. Power, IR drop and timing through the SRAMs rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
