@@ -382,31 +382,31 @@ registers stand at the pin arrival plus the view's delay):
      - Tiles' registers
      - Tiles against top registers
    * - ``sample_clk``, SS
-     - 589.0
-     - 31.6
-     - 325.3 to 331.4
-     - 582.0 to 588.4
-     - -7.0 to -0.6
+     - 597.2
+     - 34.9
+     - 327.6 to 338.3
+     - 584.3 to 595.2
+     - -12.9 to -2.0
    * - ``sample_clk``, FF
-     - 341.5
-     - 25.0
-     - 201.7 to 206.6
-     - 343.7 to 348.7
-     - +2.2 to +7.2
+     - 346.4
+     - 26.8
+     - 203.1 to 211.5
+     - 345.1 to 353.6
+     - -1.2 to +7.2
    * - ``fabric_clk``, SS
-     - 559.7
-     - 82.5
-     - 375.0 to 390.1
-     - 513.1 to 528.3
-     - -46.6 to -31.4
+     - 554.5
+     - 80.7
+     - 371.3 to 377.4
+     - 509.4 to 515.6
+     - -45.1 to -38.8
    * - ``fabric_clk``, FF
-     - 297.7
-     - 26.5
-     - 222.5 to 223.7
-     - 295.5 to 296.9
-     - -2.1 to -0.8
+     - 296.5
+     - 21.1
+     - 213.4 to 218.3
+     - 286.4 to 291.5
+     - -10.1 to -5.0
 
-The columns' register means lie within 12.5 ps of their tiles at both
+The columns' register means lie within 10.3 ps of their tiles at both
 corners. The view's midpoint of the earliest and latest register stands about
 12 ps after the tile's mean register arrival that flat timing measures, so
 the tiles' registers actually lead the top's by that much more at SS.

@@ -195,8 +195,9 @@ hold at FF over both modes. Overflow is that of the global route before the
 detailed route. The records are ``top-07.rst`` (the clock tree against the
 tile's insertion delay), ``top-09.rst`` (the detailed route at the west end's
 box), ``top-10.rst`` (hold after extraction), ``top-12.rst`` (the first
-sign-off run, whose DRC count is that of the rules beyond a stock block's) and
-``top-13.rst`` (flat timing with the eight tiles).
+sign-off run, whose DRC count is that of the rules beyond a stock block's),
+``top-13.rst`` (flat timing with the eight tiles), ``top-14.rst`` (the sign-off
+run on the mended top) and ``top-15.rst`` (the recorded run).
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +334,16 @@ sign-off run, whose DRC count is that of the rules beyond a stock block's) and
      - top
      - whole sign-off run on ``top-13``: every check that failed in ``top-12``
        passes, mutants too; DRC unfinished
+     - +39.8
+     - 0
+     - +13.3
+     - 87 edges, 92 tracks
+     - 0
+     - 1,672
+   * - ``top-15``
+     - top
+     - whole sign-off run on ``top-13`` with ``--record``: 29 checks pass,
+       DRC too; record fails on its stale open item alone
      - +39.8
      - 0
      - +13.3

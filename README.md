@@ -19,9 +19,10 @@ edge at the bottom.
 ## Status
 
 Both levels are routed and streamed, and the sign-off command has run on
-each. The tile passes it (SIGNOFF PASS, run `tile-09`). The top, and so the
-design, is not signed off: `signoff/pending` lists every open item with its
-figure and cause.
+each. The tile passes it (SIGNOFF PASS, run `tile-09`). The top's recorded whole run (`top-15`) passed
+all 29 of its checks, DRC included, and failed only on a pending row that had
+become stale; that row is now removed, but the verdict has not been rerun, so
+the design is not yet signed off. `signoff/pending` lists what stays open.
 
 | Work | State |
 | --- | --- |
