@@ -124,6 +124,20 @@ foreach iterm $loads {
     $iterm connect $nets($best,registers)
   }
 }
+# A column with no clock gate nearest to it leaves its gates buffer without a load: it goes,
+# since a driver of nothing only adds load and a net without parasitics.
+set kept {}
+foreach buffer $hand_built {
+  set net [[$buffer findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    puts "clock buffer without loads taken out: [$buffer getName]"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  } else {
+    lappend kept $buffer
+  }
+}
+set hand_built $kept
 
 # fabric_clk has its own root at the west end, with one buffer for the tiles' tree, one for the
 # plain registers' and one for the clock gates
