@@ -30,23 +30,40 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Port budgets: the outside's share of each path, counted from the tile's mean register
+# arrival. They were revised once from flat timing of the eight placed tiles, by the rule
+# of the tile constraints document (section "Port budgets"), which scripts/rebudget.py
+# checks against these lines.
+
 # sample domain ports, chains 0 and 1
 set sample_outside [at_mean_arrival sample_clk]
-set sample_inputs [get_ports {sample_data* sample_valid ring_in_* sync_tick sync_apply sample_rst_n scan_in[0] scan_in[1]}]
-set_input_delay {*}$sample_outside -max 4000 $sample_inputs
-set_input_delay {*}$sample_outside -min 20 $sample_inputs
-set sample_outputs [get_ports {ring_out_* scan_out[0] scan_out[1]}]
-set_output_delay {*}$sample_outside -max 4000 $sample_outputs
-set_output_delay {*}$sample_outside -min 0 $sample_outputs
+set_input_delay {*}$sample_outside -max 4000 [get_ports {sample_data* sample_valid}]
+set_input_delay {*}$sample_outside -min 15 [get_ports {sample_data* sample_valid}]
+set_input_delay {*}$sample_outside -max 4000 [get_ports {ring_in_*}]
+set_input_delay {*}$sample_outside -min 15 [get_ports {ring_in_*}]
+set_input_delay {*}$sample_outside -max 4000 [get_ports {sync_tick sync_apply}]
+set_input_delay {*}$sample_outside -min 15 [get_ports {sync_tick sync_apply}]
+set_input_delay {*}$sample_outside -max 4000 [get_ports {sample_rst_n}]
+set_input_delay {*}$sample_outside -min 15 [get_ports {sample_rst_n}]
+set_input_delay {*}$sample_outside -max 4600 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$sample_outside -min 30 [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}$sample_outside -max 4000 [get_ports {ring_out_*}]
+set_output_delay {*}$sample_outside -min -55 [get_ports {ring_out_*}]
+set_output_delay {*}$sample_outside -max 4550 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$sample_outside -min 60 [get_ports {scan_out[0] scan_out[1]}]
 
 # fabric domain ports, chain 2
 set fabric_outside [at_mean_arrival fabric_clk]
-set fabric_inputs [get_ports {cfg_sel cfg_write cfg_addr* cfg_wdata* fabric_rst_n scan_in[2]}]
-set_input_delay {*}$fabric_outside -max 4000 $fabric_inputs
-set_input_delay {*}$fabric_outside -min 20 $fabric_inputs
-set fabric_outputs [get_ports {cfg_rdata* scan_out[2]}]
-set_output_delay {*}$fabric_outside -max 4000 $fabric_outputs
-set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+set_input_delay {*}$fabric_outside -max 4000 [get_ports {cfg_sel cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$fabric_outside -min 55 [get_ports {cfg_sel cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$fabric_outside -max 4000 [get_ports {fabric_rst_n}]
+set_input_delay {*}$fabric_outside -min 45 [get_ports {fabric_rst_n}]
+set_input_delay {*}$fabric_outside -max 4000 [get_ports {scan_in[2]}]
+set_input_delay {*}$fabric_outside -min 20 [get_ports {scan_in[2]}]
+set_output_delay {*}$fabric_outside -max 4000 [get_ports {cfg_rdata*}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {cfg_rdata*}]
+set_output_delay {*}$fabric_outside -max 4000 [get_ports {scan_out[2]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[2]}]
 
 # crossings
 # no chain mixes the clocks, and functional crossings carry nothing while shifting; they keep

@@ -238,9 +238,18 @@ Port budgets
 Port delays count from the mean clock arrival at the tile's registers
 (``at_mean_arrival``), which is where the top's tree puts the hop stations'
 clock too. An input delay is the time that the outside takes from that edge,
-an output delay the time that the outside needs before the next one.
+an output delay the time that the outside needs before the next one. A
+minimum input delay is the least time that the outside gives a hold path;
+a negative minimum output delay asks the tile to hold its output that long
+past the edge.
 
-.. list-table::
+The tile was first hardened with the budgets derived below (the first set).
+Flat timing of the eight placed tiles then measured what the outside of each
+port really takes, and the budgets were revised once from it (the rebudget
+below) and the tile hardened again. Both constraint sets give the revised
+numbers, one line for each group of ports.
+
+.. list-table:: First set (ps)
    :header-rows: 1
 
    * - Ports
@@ -270,9 +279,9 @@ an output delay the time that the outside needs before the next one.
      -
      - 1500 / 0
 
-In shift mode every budget is 4000 ps (max) with the same minimums. Inputs
-are driven by a BUFx4 and every output has a load of 4 fF, which is a spine
-repeater within about 20 um of the pin.
+In shift mode every budget of the first set was 4000 ps (max) with the same
+minimums. Inputs are driven by a BUFx4 and every output has a load of 4 fF,
+which is a spine repeater within about 20 um of the pin.
 
 **Ring hop.** Each hop is one cycle from a tile's out-port register to the
 station and one more from the station to the next tile's in-port register.
@@ -317,6 +326,128 @@ stations around it, which the budgets count from. Tile 0 takes its ring input
 from the FIFO's output register and tile 7 drives the egress register, both
 placed at the spine like a station. So every context sees the same budgets
 and the hop lengths above.
+
+Rebudget from flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing (the top's and the tile's final netlists, the tile's parasitics
+read once for each instance, both modes at SS and FF) measures, for every
+port group of every instance, the delay of the outside on the worst path
+through it, counted from that tile's own mean register arrival as the budgets
+are. Against the first set it showed three things (flat run of ``top-13``'s
+layout, the table ``runs/flat/ports_func_before.csv`` and its shift twin):
+
+- the setup budgets of the functional mode were generous: the outside took
+  at most 394 ps of 600 (samples), 334 (ring in), 287 (ring out), 222 (tick
+  and apply), 208 of 500 (sample reset), 1,011 of 1,500 (configuration) and
+  667 of 1,500 (read data);
+- ``ring_out`` broke its hold budget: the stations need the tile's ring
+  output held up to 11 ps (FF) and 36 ps (SS) past the tile's mean arrival,
+  where the budget gave none. Every path still met, on the tile's own
+  clock-to-output;
+- in the shift mode the tiles' sample scan ports took 4,197 to 4,550 ps
+  outside the tile against 4,000, since the top's own scan ports take 40% of
+  the period before the wire to the far tiles.
+
+The revised budgets follow one rule, which ``scripts/rebudget.py`` applies to
+those tables and checks against both constraint sets (``check``):
+
+- maximum: the worst outside delay over all eight instances and both corners,
+  plus a guard of 50 ps, rounded up to 50 ps. In the shift mode a maximum
+  moves only where flat timing breaks it or leaves it less than the guard,
+  since the shift clock's period is 10 ns and the tile's own shift paths keep
+  more than 5 ns;
+- minimum: the least outside delay over all eight instances and both
+  corners, less a guard of 10 ps, rounded down to 5 ps;
+- a group that flat timing found no path for keeps its budget (the scan ports'
+  setup in the functional mode, which the top takes off, and the fabric chain
+  and read data in the shift mode, whose registers sit behind clock gates that
+  the shift mode leaves untimed).
+
+.. list-table:: Revised budgets (ps), functional mode, max / min
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - First set
+     - Flat, worst max / least min
+     - Revised
+   * - samples
+     - ``sample_data*``, ``sample_valid``
+     - 600 / 20
+     - 394.4 / 23.6
+     - 450 / 10
+   * - ring in
+     - ``ring_in_*``
+     - 600 / 20
+     - 334.0 / 23.8
+     - 400 / 10
+   * - tick and apply
+     - ``sync_tick``, ``sync_apply``
+     - 600 / 20
+     - 222.1 / 23.9
+     - 300 / 10
+   * - sample reset
+     - ``sample_rst_n``
+     - 500 / 20
+     - 208.0 / 25.5
+     - 300 / 15
+   * - sample scan in
+     - ``scan_in[1:0]``
+     - 600 / 20
+     - no path / 42.5
+     - 600 / 30
+   * - ring out
+     - ``ring_out_*``
+     - 600 / 0
+     - 287.2 / -36.1
+     - 350 / -50
+   * - sample scan out
+     - ``scan_out[1:0]``
+     - 600 / 0
+     - no path / 73.3
+     - 600 / 60
+   * - configuration
+     - ``cfg_sel``, ``cfg_write``, ``cfg_addr*``, ``cfg_wdata*``
+     - 1500 / 20
+     - 1011.0 / 87.0
+     - 1100 / 75
+   * - fabric reset
+     - ``fabric_rst_n``
+     - 1500 / 20
+     - 241.5 / 56.9
+     - 300 / 45
+   * - fabric scan in
+     - ``scan_in[2]``
+     - 1500 / 20
+     - no path / 43.6
+     - 1500 / 30
+   * - read data
+     - ``cfg_rdata*``
+     - 1500 / 0
+     - 666.5 / 20.0
+     - 750 / 10
+   * - fabric scan out
+     - ``scan_out[2]``
+     - 1500 / 0
+     - no path / 1.2
+     - 1500 / -10
+
+In the shift mode the maximums stay 4,000 ps except the sample scan ports
+(4,600 in, 4,550 out), and the minimums follow the same rule from the shift
+run: 15 for samples, ring in, tick and apply and sample reset, 30 and 60 for
+the sample scan ports, 55 for configuration, 45 for fabric reset and -55 for
+ring out; the fabric chain and read data keep 20 and 0. The sign-off
+configuration of the tile lists the same numbers for each group.
+
+The rebudget gives the tile more of the period where the outside needs less
+(the ring, samples and configuration paths), and asks it to hold its ring
+outputs 50 ps (55 in shift) past its mean arrival, which the hold repair
+meets with delay cells on those outputs. The tile was hardened again from
+synthesis against the revised set, the top rebuilt on its new views, and
+flat timing run once more; the per-port table of all eight instances before
+and after the rebudget is ``runs/flat/rebudget.csv``, summed up in the runs
+table.
 
 Scan chains
 -----------

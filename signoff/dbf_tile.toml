@@ -27,52 +27,178 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
 
-# port budgets, derived in the tile constraints document; they hold in all eight places
+# port budgets after the rebudget from flat timing, as the tile constraints document derives
+# them; the constraint sets give the same numbers, which hold in all eight places
+
 [[timing.port]]
-name = ["sample_data*", "sample_valid", "ring_in_*", "sync_tick", "sync_apply"]
+name = ["sample_data*", "sample_valid"]
 modes = ["func"]
-input_ns = [0.02, 0.6]
+input_ns = [0.01, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["func"]
+input_ns = [0.01, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["sync_tick", "sync_apply"]
+modes = ["func"]
+input_ns = [0.01, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = ["sample_rst_n"]
 modes = ["func"]
-input_ns = [0.02, 0.5]
+input_ns = [0.015, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]"]
+modes = ["func"]
+input_ns = [0.03, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = ["ring_out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.05, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["cfg_*", "fabric_rst_n"]
+name = ["scan_out[0]", "scan_out[1]"]
 modes = ["func"]
-input_ns = [0.02, 1.5]
-output_ns = [0.0, 1.5]
+output_ns = [0.06, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"]
+name = ["cfg_sel", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.02, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.075, 1.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["scan_in[2]", "scan_out[2]"]
+name = ["fabric_rst_n"]
 modes = ["func"]
-input_ns = [0.02, 1.5]
-output_ns = [0.0, 1.5]
+input_ns = [0.045, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+[[timing.port]]
+name = ["scan_in[2]"]
+modes = ["func"]
+input_ns = [0.03, 1.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.01, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out[2]"]
+modes = ["func"]
+output_ns = [-0.01, 1.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["sample_data*", "sample_valid"]
+modes = ["shift"]
+input_ns = [0.015, 4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift"]
+input_ns = [0.015, 4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["sync_tick", "sync_apply"]
+modes = ["shift"]
+input_ns = [0.015, 4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["sample_rst_n"]
+modes = ["shift"]
+input_ns = [0.015, 4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]"]
+modes = ["shift"]
+input_ns = [0.03, 4.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_ns = [-0.055, 4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]"]
+modes = ["shift"]
+output_ns = [0.06, 4.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["cfg_sel", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["shift"]
+input_ns = [0.055, 4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["fabric_rst_n"]
+modes = ["shift"]
+input_ns = [0.045, 4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in[2]"]
+modes = ["shift"]
+input_ns = [0.02, 4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["cfg_rdata*"]
+modes = ["shift"]
+output_ns = [0, 4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out[2]"]
+modes = ["shift"]
+output_ns = [0, 4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# every other port
 [[timing.port]]
 name = ["*"]
 input_ns = [0.02, 4.0]
