@@ -49,7 +49,7 @@ pictures: $(BUILD)/tile/3_place.def
 HANDOFF = $(BUILD)/handoff
 
 .PHONY: handoff signoff
-handoff: tile-final tile-views top-final
+handoff: tile-final tile-views top-final top-views
 	mkdir -p $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top
 	cp $(BUILD)/tile/6_final.gds $(HANDOFF)/dbf_tile/dbf_tile.gds
 	cp $(BUILD)/tile/views/dbf_tile.lef $(BUILD)/tile/views/dbf_tile_*.lib $(HANDOFF)/dbf_tile/
@@ -58,6 +58,7 @@ handoff: tile-final tile-views top-final
 	cp $(BUILD)/top/6_final.gds $(HANDOFF)/dbf_top/dbf_top.gds
 	cp $(BUILD)/top/6_final.v $(HANDOFF)/dbf_top/dbf_top.v
 	cp $(BUILD)/top/6_final.spef $(HANDOFF)/dbf_top/dbf_top.spef
+	cp $(BUILD)/top/views/dbf_top.lef $(BUILD)/top/views/dbf_top_*.lib $(HANDOFF)/dbf_top/
 	cp constraints/dbf_top.sdc constraints/dbf_top_shift.sdc $(HANDOFF)/dbf_top/
 	ls -l $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top
 

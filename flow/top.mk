@@ -122,6 +122,24 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TILE_GDS) flow/top/gds.py
 	  || { tail -n 5 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
 	cat $(TOP_BUILD)/logs/6_gds.log
 
+# hand-off views of the top: its abstract and one Liberty view a corner, each written in its own
+# session from the routed top, with the tiles' views at the same corner; the LEF comes last, so
+# that a failed view leaves the target out of date
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEW_CORNERS = SS TT FF
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/dbf_top.lef
+
+$(TOP_VIEWS)/dbf_top.lef: $(TOP_BUILD)/6_final.odb $(TILE_LEF) $(TOP_SDC) flow/top/views.tcl
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)
+	for corner in $(TOP_VIEW_CORNERS) ""; do \
+	  TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) TILE_VIEW_DIR=$(TILE_ROUTED_VIEWS) TOP_VIEW_CORNER=$$corner \
+	    $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/7_views$$corner.log) || exit 1; \
+	done
+	ls $(TOP_VIEWS)
+
 # Flat timing: both levels' final netlists, the tile's parasitics once per instance, in each mode
 # at SS and FF, with a table of each tile port group against its budget.
 FLAT_TOP_SDC_func = $(TOP_SDC)
