@@ -11,7 +11,7 @@ SCAN_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
 SCAN_TOP_CHAINS ?= $(TOP_BUILD)/reports/3_place.scan_chains.txt
 SCAN_TOP_FOLDER ?= $(CHECKS_BUILD)/top_scan
 
-.PHONY: tile-scan-shift top-scan-shift targets-check checks-negative
+.PHONY: tile-scan-shift top-scan-shift targets-check scan-exception-check checks-negative
 
 # $(call scan_shift,FOLDER,ARGUMENTS): trace the chains, then shift through them in the
 # four-state simulator. A fault of the trace fails the target only after the simulation has
@@ -39,6 +39,12 @@ TARGETS_ARGUMENTS = --tile-def $(TILE_BUILD)/6_final.def --tile-placed-def $(TIL
 targets-check:
 	python3 scripts/check_targets.py $(TARGETS_ARGUMENTS)
 
+# the structural proof behind the top's functional false paths through the tiles' scan pins
+SCAN_EXCEPTION_ARGUMENTS = --tile $(SCAN_TILE_NETLIST) --top $(SCAN_TOP_NETLIST)
+
+scan-exception-check:
+	python3 scripts/check_scan_exception.py $(SCAN_EXCEPTION_ARGUMENTS)
+
 # each check on inputs made to fail it; the target passes when every one of them fails
 NEGATIVE = $(CHECKS_BUILD)/negative
 NEGATIVE_TARGET_ITEMS = 'tile: utilization' 'tile: SLVT' 'tile: [0-9]+ signal pins' 'tile: signal wires' 'top: SLVT' \
@@ -60,3 +66,8 @@ checks-negative:
 	python3 tests/cases/floorplan_open_chain.py $(TILE_BUILD)/3_place.def $(NEGATIVE)/open_chain.def
 	! python3 scripts/check_floorplan.py --def $(NEGATIVE)/open_chain.def --settings flow/tile/settings.tcl > $(NEGATIVE)/floorplan.log
 	grep '^FAIL scan chains' $(NEGATIVE)/floorplan.log
+	python3 tests/cases/scan_exception_bad.py --top $(SCAN_TOP_NETLIST) --tile $(SCAN_TILE_NETLIST) --out $(NEGATIVE)
+	! python3 scripts/check_scan_exception.py --tile $(SCAN_TILE_NETLIST) --top $(NEGATIVE)/bad_top.v > $(NEGATIVE)/scan_exception_top.log
+	grep "^FAIL top: a tile's scan output reaches" $(NEGATIVE)/scan_exception_top.log
+	! python3 scripts/check_scan_exception.py --tile $(NEGATIVE)/bad_tile.v --top $(SCAN_TOP_NETLIST) > $(NEGATIVE)/scan_exception_tile.log
+	grep "^FAIL tile: SE of the" $(NEGATIVE)/scan_exception_tile.log
