@@ -4,10 +4,12 @@ Ironbridge-DBF layout checks
 Every register of both levels is a scan flop. The tile has three scan chains,
 and the top has eighteen, seventeen of which pass through the tiles. Both
 levels are laid out against the floorplan targets of the specification. Sign-off judges timing in shift mode,
-the layout rules and most targets. Two scripts of the project cover the rest:
-a scan shift simulation of the routed netlists, and a check of the targets
-that sign-off does not measure. Both read what the tile and top flows wrote,
-build nothing, and fail when an input is missing or can't be read.
+the layout rules and most targets. Three scripts of the project cover the
+rest: a scan shift simulation of the routed netlists, a check of the targets
+that sign-off does not measure, and the structural proof behind the top's
+false paths through the tiles' scan pins. All three read what the tile and
+top flows wrote, build nothing, and fail when an input is missing or can't be
+read.
 
 Scan chains
 -----------
@@ -206,6 +208,31 @@ those buffers. On a placed DEF in which ``tests/cases/floorplan_open_chain.py``
 moved the first flop's connection from ``SI`` to ``D``, it reported two chains
 instead of three.
 
+Scan exception proof
+--------------------
+
+The top's functional constraints take setup off every path through a tile's
+``scan_in`` or ``scan_out`` pin, because the tiles' timing views keep the
+arcs of those pins whatever ``scan_en`` holds. The exception stands inside
+one clock, so ``scripts/check_scan_exception.py`` proves it on the final
+netlists of both levels. With ``scan_en`` at 0 every scan flop takes its D
+input, so a value that reaches only SI pins is never stored; and the top's
+``scan_out`` ports carry the chains in the shift mode alone (the interface's
+scan ports). The script shows, through buffers and inverters:
+
+- in the tile, each ``scan_in`` bit reaches the SI pin of one flop and nothing
+  else;
+- in the top, each ``scan_out`` bit of each of the eight tiles reaches only SI
+  pins, another tile's ``scan_in`` or a top ``scan_out`` port;
+- the SE pin of each of those flops, and the ``scan_en`` pin of each tile, is
+  driven from the ``scan_en`` port through buffers alone, so that all of them
+  are 0 in the functional mode.
+
+Any other load, a pin it does not know or a netlist that does not parse fails
+the check. ``tests/cases/scan_exception_bad.py`` breaks each of the first two
+claims in a copy of the netlists, and ``make checks-negative`` expects both
+failures.
+
 Running
 -------
 
@@ -220,6 +247,8 @@ Running
      - traces and shifts the top's chains, in ``build/checks/top_scan``
    * - ``make targets-check``
      - judges both levels' layouts against the targets above
+   * - ``make scan-exception-check``
+     - proves the top's false paths through the tiles' scan pins on the final netlists
    * - ``make checks-negative``
      - runs each check on its bad inputs, in ``build/checks/negative``
 

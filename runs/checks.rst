@@ -57,3 +57,36 @@ it failed with exit 1::
    cell fakeram_256x128 has no layout and stays empty
    cell fakeregfile_64x64 has no layout and stays empty
    no layout for 69 cells: AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L ...
+
+Rebudget script
+---------------
+
+``scripts/rebudget.py check`` compares the tile's constraint sets with the
+budgets that its rule gives from the flat timing tables before the rebudget.
+With the functional maximum of the sample ports set back to 600 ps in a copy
+of the constraints it failed with exit 1::
+
+   rebudget: func samples max is 600 in the constraints, the rule gives 450
+   rebudget: 1 of 48 budgets differ from the rule
+
+Given a functional table cut after its first 99 rows, ``propose`` stopped
+with exit 1 on the first missing row
+(``no row for sample_scan_in setup SS u_tile_0``). The committed constraints
+give 0 of 48 differences. The ``table`` command exits 1 when a row after the
+rebudget misses its budget or its slack, which it does on the tables of
+``top-16`` (13 rows; see ``top-16.rst``).
+
+Scan exception proof
+--------------------
+
+``tests/cases/scan_exception_bad.py`` writes two broken copies of the final
+netlists of ``tile-10`` and ``top-16``: in the top, the D pin of the first
+register takes the net of ``u_tile_0``'s scan output; in the tile, the SE pin
+of the flop at ``scan_in[0]`` takes that flop's D net. ``make checks-negative``
+runs ``scripts/check_scan_exception.py`` on each, and each failed with exit 1::
+
+   FAIL top: a tile's scan output reaches \g_tile_feed[0].u_fabric_reset_pipe.stage[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+   FAIL top: u_tile_0 scan_out[2] reaches 2 scan input(s) or scan_out port(s) and nothing else
+   FAIL tile: SE of the 3 flop(s) behind the scan inputs comes from scan_en (not: ['\\u_ring.port_sum[16]$_DFF_P_'])
+
+The good netlists pass 46 of 46 items.
