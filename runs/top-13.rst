@@ -140,6 +140,11 @@ before the wire to the far tiles. These figures are the input to the rebudget.
 
 The tile instances' scan enable nets carry no parasitics (about 1,300
 drivers), because the tile's SPEF names each of them like the buffer that
-drives it, which the reader takes for a pin. In the shift mode the registers
+drives it, which the reader takes for a pin. (Corrected in ``top-16``: that
+cause was wrong. The list of unannotated drivers, read out in full there,
+holds only outputs whose nets have no load: unused carry and sum outputs of
+adder cells and the 32 unused read-data bits of each tile's register file,
+which have no wire to extract, and three clock buffers of the top's tree
+that drove nothing. The scan enable nets are annotated.) In the shift mode the registers
 behind clock gates are untimed, as the gates' test enable is held at 1, so
 the fabric chain's boundary paths show no path there.

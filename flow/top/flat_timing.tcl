@@ -45,7 +45,42 @@ foreach tile $tiles {
   read_spef -name flat -path $tile $::env(FLAT_TILE_SPEF)
 }
 read_spef -name flat $::env(FLAT_TOP_SPEF)
-report_parasitic_annotation -name flat > $reports/flat_$mode.annotation.txt
+report_parasitic_annotation -name flat -report_unannotated > $reports/flat_$mode.annotation.txt
+
+# An unannotated driver whose net has a load is a gap in the parasitics; one whose net has no
+# load (an unused adder output, an unread memory bit) has no wire to extract.
+proc unannotated_drivers {path} {
+  set input [open $path]
+  set section 0
+  set drivers {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section 1
+    } elseif {[regexp {^Found} $line]} {
+      set section 0
+    } elseif {$section && [string trim $line] ne ""} {
+      lappend drivers [string trim $line]
+    }
+  }
+  close $input
+  return $drivers
+}
+set loaded_gaps {}
+set unloaded 0
+foreach name [unannotated_drivers $reports/flat_$mode.annotation.txt] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    # a driver that can't be found again is counted as a gap
+    lappend loaded_gaps $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend loaded_gaps $name
+  } else {
+    incr unloaded
+  }
+}
 
 set_mode $mode
 foreach corner $corners {
@@ -304,9 +339,11 @@ foreach {side corner} {max SS min SS max FF min FF} {
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
   }
 }
+puts $summary "$mode: unannotated drivers: $unloaded without a load, [llength $loaded_gaps] with loads\
+[expr {[llength $loaded_gaps] ? " ([join [lrange $loaded_gaps 0 9] {, }])" : ""}]"
 puts $summary "$mode: $failing of the worst boundary paths fail"
 close $summary
-if {$failing} {
-  puts "flat timing, $mode: $failing boundary paths fail"
+if {$failing || [llength $loaded_gaps]} {
+  puts "flat timing, $mode: $failing boundary paths fail, [llength $loaded_gaps] loaded drivers lack parasitics"
   exit 1
 }
