@@ -68,7 +68,9 @@ set_input_delay {*}$fabric -min 0 [get_ports scan_en] -add_delay
 # The chains shift in the shift mode alone. With scan_en at 0 no scan input reaches a register
 # and nothing reads a scan output, but the tiles' timing views keep the arcs of their scan
 # ports whatever scan_en holds, so paths through those ports take no setup check here. Hold
-# stays, and the top's own scan flops lose their scan paths to the case analysis.
+# stays, and the top's own scan flops lose their scan paths to the case analysis. The layout
+# checks' scan exception proof shows on the final netlists that these pins reach only scan
+# inputs and scan outputs, behind enables driven from scan_en alone.
 set_false_path -setup -through [get_pins u_tile_*/scan_in*]
 # as above, for the tiles' scan outputs
 set_false_path -setup -through [get_pins u_tile_*/scan_out*]

@@ -315,6 +315,20 @@ foreach iterm [enable_pins $enable] {
   $iterm connect $enable
   lassign [pin_centre $iterm] x y
   set y [expr {min(max($y, $spine_low + [$buffer_master getHeight]), $spine_high - [$buffer_master getHeight])}]
+  # A tile's enable pin gets a buffer of its own beside its pin field: in a cluster of flops its
+  # pin and wire slowed the cluster's edge past the slew limit of the tile's view.
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set name scan_enable_[[$iterm getInst] getName]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $enable
+    set iterm [$buffer findITerm A]
+  }
   lappend loads [list $iterm $x $y]
 }
 set level 0
