@@ -181,7 +181,9 @@ rails beside a macro end at its keep-out and are fed from one side only.
 
 The routed tile gives the following insertion delays, with extracted
 parasitics, taken midway between the early and the late arrival (5% derates).
-Earliest, latest and spread are over the flops of each clock.
+Earliest, latest and spread are over the flops of each clock. The figures are
+those of ``tile-10``, the tile hardened on the revised budgets (the flow's
+clock report).
 
 .. list-table::
    :header-rows: 1
@@ -195,42 +197,45 @@ Earliest, latest and spread are over the flops of each clock.
      - SRAM clock pins (ps)
    * - ``sample_clk``
      - SS
-     - 261
-     - 249
-     - 272
-     - 22
-     - 278, 278
+     - 237
+     - 220
+     - 253
+     - 33
+     - 237, 241
    * - ``sample_clk``
      - FF
-     - 140
+     - 126
+     - 116
      - 133
-     - 146
-     - 13
-     - 152, 156
+     - 17
+     - 130, 134
    * - ``fabric_clk``
      - SS
-     - 145
-     - 131
-     - 147
+     - 154
+     - 141
+     - 157
      - 16
-     - 193
+     - 200
    * - ``fabric_clk``
      - FF
-     - 76
-     - 69
-     - 78
+     - 81
+     - 75
+     - 84
      - 9
-     - 117
+     - 119
 
-The latency of the constraints is the SS mean of a routed pass, rounded. The
-tree moves that mean by about 10 ps from one pass of the flow to the next,
-which matters only before the tree is built. The SRAM pins of
-``sample_clk`` are clocked 17 ps after the mean of the flops, and the fabric
-side of the weight register file 48 ps after the fabric flops, because those
-flops stand some 75 um away, near the configuration pins. At 2.5 ns this
-costs only the hold buffers on its write inputs. Every flop is within 14 ps
-of its clock's mean, well inside the sign-off's limit for the port registers
-(5% of the period or 30 ps, whichever is larger: 50 ps for ``sample_clk``).
+The latency of the constraints (250 ps on ``sample_clk``, 147 ps on
+``fabric_clk``) is the SS mean of an earlier routed pass, rounded; it matters
+only before the tree is built, since the constraints are read again on the
+propagated clocks once it is. The tree moves that mean by 10 to 25 ps from one
+pass of the flow to the next: ``tile-09`` had 261 ps on ``sample_clk``,
+``tile-10`` has 237. The SRAM pins of ``sample_clk`` are clocked within 4 ps
+of the flops' mean, and the fabric side of the weight register file 46 ps
+after the fabric flops, because those flops stand some 75 um away, near the
+configuration pins. At 2.5 ns this costs only the hold buffers on its write
+inputs. Every flop is within 18 ps of its clock's mean, well inside the
+sign-off's limit for the port registers (5% of the period or 30 ps, whichever
+is larger: 50 ps for ``sample_clk``); sign-off reads a port skew of 16 ps.
 
 Port budgets
 ------------
