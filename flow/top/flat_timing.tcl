@@ -68,7 +68,10 @@ proc unannotated_drivers {path} {
 set loaded_gaps {}
 set unloaded 0
 foreach name [unannotated_drivers $reports/flat_$mode.annotation.txt] {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
   if {[llength $pin] != 1} {
     # a driver that can't be found again is counted as a gap
     lappend loaded_gaps $name
