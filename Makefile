@@ -41,9 +41,13 @@ ci-early-top: top-synth
 
 # layout pictures for the documents
 .PHONY: pictures
-pictures: $(BUILD)/tile/3_place.def
+pictures: $(BUILD)/tile/3_place.def $(BUILD)/tile/6_final.odb $(BUILD)/top/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/tile/3_place.def LAYOUT_PNG=doc/images/dbf_tile_placed.png \
 	  LAYOUT_LEFS= LAYOUT_RESOLUTION=0.25 openroad -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/tile/6_final.def LAYOUT_PNG=doc/images/dbf_tile_routed.png \
+	  LAYOUT_LEFS= LAYOUT_RESOLUTION=0.25 openroad -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/top/6_final.def LAYOUT_PNG=doc/images/dbf_top_routed.png \
+	  LAYOUT_LEFS=$(TILE_LEF) LAYOUT_RESOLUTION=1.0 openroad -exit scripts/layout_picture.tcl
 
 # hand-off views of both levels, copied into one folder
 HANDOFF = $(BUILD)/handoff

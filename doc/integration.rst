@@ -74,3 +74,42 @@ but the sample path keeps running on the settings it had. Automatic applies
 stop until the host's next apply, and weight writes are dropped for the first
 four fabric cycles after the reset. The host must program the registers again
 before its next apply.
+
+Hand-off views
+--------------
+
+``make handoff`` rebuilds both levels and collects their views in
+``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``dbf_tile``
+     - ``dbf_top``
+   * - layout
+     - GDS of the routed tile (the SRAM models stay empty cells, since the kit
+       ships no layout for them)
+     - GDS with the eight tiles merged in
+   * - abstract
+     - LEF of the routed tile
+     - LEF of the routed top
+   * - timing
+     - Liberty at SS, TT and FF
+     - Liberty at SS, TT and FF
+   * - netlist and parasitics
+     - final netlist and SPEF
+     - final netlist and SPEF (the tiles as instances)
+   * - constraints
+     - functional and shift SDC
+     - functional and shift SDC
+
+Each Liberty view is written in a session of its own, with one corner loaded,
+from the routed database and its extracted parasitics, and from a copy of the
+functional constraints without the driving cells, so that an arc starts at
+the pin. The top's views time the tiles by the tiles' own views at the same
+corner. The writer leaves out exceptions given with ``-through`` or ``-to``,
+so the top's views keep setup arcs through the tiles' scan pins that its
+functional constraints take off: they are tighter than the constraints there,
+never looser. Paths through the SRAMs rest on their typical-only views, so
+those arcs are estimates at SS and FF.
