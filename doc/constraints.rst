@@ -61,9 +61,11 @@ timing repair. The floorplan check therefore projects the placed cell area by
 points. Two points are about 250 um\ :sup:`2` of cells, the area of the 1,700
 scan hold buffers that the plan counts, which are the least certain part of
 the growth. Rounding the width moves utilization by at most 0.5 points. The
-placed tile reads 49.2%, projected to 52.9%. Routed, it reads 51.8%
-(fillers left out), because the tree, hold buffers and repair added 7% to the
-placed cell area, 3,300 hold buffers of it.
+placed tile of ``tile-09`` read 49.2%, projected to 52.9%. Routed, it read
+51.8% (fillers left out), because the tree, hold buffers and repair added 7%
+to the placed cell area, 3,300 hold buffers of it. The tile hardened on the
+revised budgets (``tile-10``) was smaller at synthesis and reads 48.4% placed
+and 51.5% routed, with 3,629 hold buffers; the outline stays as frozen.
 
 Macros
 ------

@@ -171,11 +171,20 @@ pass. ``fabric_clk`` kept more than 590 ps of setup slack.
      - 0
      - 0
      - 5,425
+   * - ``tile-10`` (rebudget from flat timing)
+     - from synthesis to GDS and views on the revised port budgets
+     - +39.1 (flow)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5,386
 
 The records are ``tile-06.rst`` (the first routed tile, its clock tree and
 its first sign-off), ``tile-07.rst`` (crossings and the IR drop beside the
-weight register file, which led to ``tile-08``) and ``tile-09.rst`` (the
-first whole sign-off pass).
+weight register file, which led to ``tile-08``), ``tile-09.rst`` (the
+first whole sign-off pass) and ``tile-10.rst`` (the tile hardened again on
+the budgets revised from flat timing).
 
 Top
 ---
@@ -197,7 +206,8 @@ tile's insertion delay), ``top-09.rst`` (the detailed route at the west end's
 box), ``top-10.rst`` (hold after extraction), ``top-12.rst`` (the first
 sign-off run, whose DRC count is that of the rules beyond a stock block's),
 ``top-13.rst`` (flat timing with the eight tiles), ``top-14.rst`` (the sign-off
-run on the mended top) and ``top-15.rst`` (the recorded run).
+run on the mended top), ``top-15.rst`` (the recorded run) and ``top-16.rst``
+(the top on the rehardened tile, flat timing after the rebudget).
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +360,14 @@ run on the mended top) and ``top-15.rst`` (the recorded run).
      - 87 edges, 92 tracks
      - 0
      - 1,672
+   * - ``top-16``
+     - top
+     - routed again on the views of ``tile-10``; flat timing after the
+       rebudget; the top's own LEF and Liberty views; whole sign-off run with
+       ``--record``: SIGNOFF PASS
+     - +56.2 (sign-off)
+     - 0
+     - +10.1
+     - 73 edges, 76 tracks
+     - 0
+     - 1,613
