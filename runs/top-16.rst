@@ -156,11 +156,14 @@ tile 0's sample scan input, fed from the top's ``scan_in`` port, with +12.0 ps
 (functional) and +10.2 ps (shift) of hold at FF. Over the whole flat design,
 setup is met by 39.3 ps at SS (inside tile 0, the half-band's even tap) and
 hold by 4.2 ps at FF in the functional mode and 2.4 ps in the shift mode, on
-a top input (``sample_data[297]``) into the first register of tile 6's sample
-pipe. The top's own timing with the tiles' views reads +13.4 ps on that
-path's kind: the flat run counts the input's delay from the mean arrival of
-every register of the flat design, the tiles' too, which comes about 10 ps
-later than that of the top's registers alone.
+a top input (``sample_data[297]``) into the first register of the top's
+sample pipe that feeds tile 6. The top's own timing with the tiles' views
+reads +13.4 ps at worst on its own paths (sign-off +10.1 ps). The flat run
+takes the input delay's reference from the mean clock arrival over every
+register of the flat design, the tiles' included, where the top's own run
+sees the tiles only by their views; at FF the tiles' registers sit up to 8 ps
+before the top's, which moves that reference earlier. The rest of the
+difference was not analysed.
 
 Every driver without parasitics is an output whose net has no load: 1,136
 unused carry outputs and 16 sum outputs of adder cells, and 256 unread
