@@ -25,6 +25,11 @@ the tile (SIGNOFF PASS, run `tile-10`) and the top with its eight tiles
 and the tile hardened again on them; flat timing after the rebudget meets on
 every path, and 14 of the 768 rows of its per-port table miss their revised
 budget with their paths still met, which `signoff/pending` lists.
+`make signoff` in a fresh clone of commit `6120b7d` rebuilt both levels
+bit-identical to these layouts and ended with SIGNOFF PASS at both levels,
+each run's figures within the 2% of `runs/signoff.csv` that the record check
+allows, the scan shift of all 3 and 18 chains, the targets check (16 of 16)
+and the scan exception proof (46 of 46), in 2 h 41 min.
 
 | Work | State |
 | --- | --- |
