@@ -13,8 +13,9 @@ EQUIV_WALL_S ?= 1800
 # $(call synthesize,LOG): tools/synth.tcl, with its settings in SYNTH_* variables of the recipe
 synthesize = SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl > $(1) 2>&1
 
-# $(call place_and_route,SCRIPT,LOG): one layout script in batch
-place_and_route = $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null 2>&1
+# $(call place_and_route,SCRIPT,LOG): one layout script in batch; PNR_HOOKS names the procedures
+# that the layout scripts take from this folder
+place_and_route = PNR_HOOKS=$(abspath tools/pnr_hooks.tcl) $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null 2>&1
 
 # $(call equivalence_reference,LOG): the RTL as reference and the job file, from tools/synth.tcl
 equivalence_reference = SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_EQUIV_WALL_S=$(EQUIV_WALL_S) $(GATESYN) tools/synth.tcl > $(1) 2>&1

@@ -1,0 +1,14 @@
+# The routed-database repair of the layout scripts, in the place-and-route tool's own command:
+# extraction, repair and incremental routing in rounds, until timing holds or nothing gains.
+# Slew and load repair run only where asked, because the command's design repair also buffers
+# against crosstalk, which no limit asks for.
+proc routed_timing_repair {rules layers hold_margin setup_margin repair_limits} {
+  lassign [split $layers -] bottom top
+  set options [list -hold_margin $hold_margin -setup_margin $setup_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]]
+  if {!$repair_limits} {
+    lappend options -skip_design
+  }
+  repair_routed_timing {*}$options
+}
