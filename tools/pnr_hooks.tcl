@@ -12,3 +12,11 @@ proc routed_timing_repair {rules layers hold_margin setup_margin repair_limits} 
   }
   repair_routed_timing {*}$options
 }
+
+# Estimates of wire delay from the extraction rules, at every stage before extraction. The
+# placement estimate from set_wire_rc put the top's fabric clock at the tile pins 50 ps later
+# than extraction did at SS, and the global-route estimate 81 ps later, so the tree was balanced
+# and hold repaired against delays that the routed top never had.
+proc estimate_from_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
