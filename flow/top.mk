@@ -5,9 +5,9 @@ TOP_PACKAGES = rtl/dbf_pkg.sv rtl/dbf_tables_pkg.sv
 TOP_RTL ?= $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES) rtl/dbf_tile.sv,$(wildcard rtl/*.sv))
 TOP_COMMON = flow/common/kit.tcl flow/common/load.tcl flow/top/settings.tcl flow/top/setup.tcl
 TOP_FLOORPLAN_TCL = $(addprefix flow/top/,floorplan.tcl pins.tcl pdn.tcl) flow/tile/scan_swap.tcl
-TOP_PLACE_TCL = $(addprefix flow/top/,place.tcl scan_stitch.tcl report.tcl ir.tcl)
-TOP_CTS_TCL = $(addprefix flow/top/,cts.tcl clock_report.tcl stage_report.tcl)
-TOP_ROUTE_TCL = $(addprefix flow/top/,route.tcl stage_report.tcl)
+TOP_PLACE_TCL = $(addprefix flow/top/,place.tcl scan_stitch.tcl report.tcl ir.tcl) tools/pnr_hooks.tcl
+TOP_CTS_TCL = $(addprefix flow/top/,cts.tcl clock_report.tcl stage_report.tcl) tools/pnr_hooks.tcl
+TOP_ROUTE_TCL = $(addprefix flow/top/,route.tcl stage_report.tcl) tools/pnr_hooks.tcl
 TOP_FINAL_TCL = $(addprefix flow/top/,final.tcl clock_report.tcl stage_report.tcl)
 
 # The tile as the top sees it: its LEF and a timing view at each corner. They come from the routed
@@ -32,6 +32,29 @@ endif
 TOP_SHIFT_SDC = constraints/dbf_top_shift.sdc
 TOP_LAYOUT_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TILE_LEF=$(TILE_LEF) \
   TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF)
+
+# Placement, the tree, routing and the ECO time the tile pins against the budgets that the tile
+# was hardened on, so that their repair closes every path across a tile edge to its budget. The
+# final reports, the views and sign-off read the tile's measured views. The budget views take the
+# top's derates and uncertainties back out, since the budgets count neither.
+TILE_BUDGET_VIEWS = $(TOP_BUILD)/budget
+TILE_CLOCK_REPORT = $(BUILD)/tile/reports/6_final.clock_tree.txt
+TILE_BUDGET_ARGS = --derate-late 1.05 --derate-early 0.95 --uncertainty-setup 30 --uncertainty-hold 10
+ifeq ($(TILE_ABSTRACT_FROM),routed)
+TOP_IMPLEMENT_LIB_SS = $(TILE_BUDGET_VIEWS)/dbf_tile_SS.lib
+TOP_IMPLEMENT_LIB_FF = $(TILE_BUDGET_VIEWS)/dbf_tile_FF.lib
+else
+TOP_IMPLEMENT_LIB_SS = $(TILE_LIB_SS)
+TOP_IMPLEMENT_LIB_FF = $(TILE_LIB_FF)
+endif
+TOP_IMPLEMENT_ENV = $(TOP_LAYOUT_ENV) TILE_LIB_SS=$(TOP_IMPLEMENT_LIB_SS) TILE_LIB_FF=$(TOP_IMPLEMENT_LIB_FF)
+TOP_IMPLEMENT_LIBS = $(TOP_IMPLEMENT_LIB_SS) $(TOP_IMPLEMENT_LIB_FF)
+
+$(TILE_BUDGET_VIEWS)/dbf_tile_%.lib: $(TILE_ROUTED_VIEWS)/dbf_tile_%.lib $(TILE_CLOCK_REPORT) $(TILE_SDC_func) \
+    $(TILE_SDC_shift) flow/top/budget_view.py scripts/rebudget.py
+	mkdir -p $(TILE_BUDGET_VIEWS)
+	python3 flow/top/budget_view.py --view $< --corner $* --clock-report $(TILE_CLOCK_REPORT) --sdc $(TILE_SDC_func) \
+	  --shift-sdc $(TILE_SDC_shift) $(TILE_BUDGET_ARGS) --out $@
 
 $(TOP_BUILD)/%: SYNTH_THREADS = $(TOP_THREADS)
 $(TOP_BUILD)/%: PNR_THREADS = $(TOP_THREADS)
@@ -84,20 +107,20 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TILE_LEF) $(TOP_SDC) $(TO
 top-place: $(TOP_BUILD)/3_place.odb
 	cat $(TOP_BUILD)/reports/3_place.summary.txt
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_PLACE_TCL)
-	$(TOP_LAYOUT_ENV) $(call place_and_route,flow/top/place.tcl,$(TOP_BUILD)/logs/3_place.log)
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_PLACE_TCL) $(TOP_IMPLEMENT_LIBS)
+	$(TOP_IMPLEMENT_ENV) $(call place_and_route,flow/top/place.tcl,$(TOP_BUILD)/logs/3_place.log)
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 	cat $(TOP_BUILD)/reports/4_cts.clock_tree.txt $(TOP_BUILD)/reports/4_cts.summary.txt
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_CTS_TCL)
-	$(TOP_LAYOUT_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_BUILD)/logs/4_cts.log)
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_CTS_TCL) $(TOP_IMPLEMENT_LIBS)
+	$(TOP_IMPLEMENT_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_BUILD)/logs/4_cts.log)
 
 top-route: $(TOP_BUILD)/5_route.odb
 	cat $(TOP_BUILD)/reports/5_global_route_repaired.summary.txt
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE_TCL)
-	$(TOP_LAYOUT_ENV) $(call place_and_route,flow/top/route.tcl,$(TOP_BUILD)/logs/5_route.log)
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE_TCL) $(TOP_IMPLEMENT_LIBS)
+	$(TOP_IMPLEMENT_ENV) $(call place_and_route,flow/top/route.tcl,$(TOP_BUILD)/logs/5_route.log)
 
 # extracted timing in both modes; the functional run writes the final database, netlist and SPEF
 

@@ -5,12 +5,10 @@ source $flow_dir/stage_report.tcl
 read_db $build/3_place.odb
 read_sdc $::env(TOP_SDC)
 source $kit_rc_tcl
+source $::env(PNR_HOOKS)
+estimate_from_extraction_rules $kit_rc_rules
 set_dont_use $kit_dont_use
 set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_clock_min_layer-$top_max_layer
-
-# The tree's wires go on the upper layers, so the estimate takes them as such. The platform's
-# clock value is over twice the resistance of M5.
-set_wire_rc -clock -layer $top_clock_wire_layer
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -3,6 +3,8 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 read_db $build/2_floorplan.odb
 read_sdc $::env(TOP_SDC)
 source $kit_rc_tcl
+source $::env(PNR_HOOKS)
+estimate_from_extraction_rules $kit_rc_rules
 set_dont_use $kit_dont_use
 
 set block [ord::get_db_block]

@@ -6,6 +6,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $kit_rc_tcl
+source $::env(PNR_HOOKS)
+estimate_from_extraction_rules $kit_rc_rules
 set_dont_use $kit_dont_use
 set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_clock_min_layer-$top_max_layer
 set_global_routing_layer_adjustment $top_min_layer-$top_max_layer $top_routing_adjustment
@@ -46,10 +48,9 @@ detailed_route -output_drc $reports/5_route.drc.rpt {*}$route_args -verbose 1
 # up to 10 ps after extraction where the global routes had met it with 20 ps to spare. The
 # repair leaves slew and load alone, since its design repair also buffers against crosstalk,
 # which no limit asks for, and it took 700 buffers.
-set extract_args [list -ext_model_file $kit_rc_rules]
-repair_routed_timing -skip_design -hold_margin $top_routed_hold_margin -extract_args $extract_args -route_args $route_args
+routed_timing_repair $kit_rc_rules $top_min_layer-$top_max_layer $top_routed_hold_margin 0 0
 read_sdc $::env(TOP_SHIFT_SDC)
-repair_routed_timing -skip_design -hold_margin $top_routed_hold_margin -extract_args $extract_args -route_args $route_args
+routed_timing_repair $kit_rc_rules $top_min_layer-$top_max_layer $top_routed_hold_margin 0 0
 read_sdc $::env(TOP_SDC)
 check_placement
 detailed_route -check_only -output_drc $reports/5_route.drc.rpt {*}$route_args

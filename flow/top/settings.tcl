@@ -47,7 +47,6 @@ set top_scan_link_buffers 2
 
 # clock tree and repair after it
 set top_clock_min_layer M4
-set top_clock_wire_layer M5
 set top_clock_segment 160.0
 set top_clock_trunk_buffer BUFx16f_ASAP7_75t_R
 set top_clock_trunk_layers M6-M7
