@@ -16,9 +16,10 @@ TILE_FLOORPLAN_TCL = $(addprefix flow/tile/,floorplan.tcl macros.tcl pins.tcl pd
 TILE_PLACE_TCL = $(addprefix flow/tile/,place.tcl scan_stitch.tcl report.tcl)
 TILE_CTS_TCL = $(addprefix flow/tile/,cts.tcl report.tcl)
 TILE_ROUTE_TCL = $(addprefix flow/tile/,route.tcl report.tcl)
+TILE_ECO_TCL = $(addprefix flow/tile/,eco.tcl report.tcl) tools/pnr_hooks.tcl
 TILE_LAYOUT_ENV = TILE_BUILD=$(TILE_BUILD) TILE_SDC=$(TILE_SDC)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-equiv tile-check tile-cts tile-route tile-final tile-views
+.PHONY: tile-synth tile-floorplan tile-place tile-equiv tile-check tile-cts tile-route tile-eco tile-final tile-views
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
@@ -52,8 +53,15 @@ $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_SDC) $(TILE_COMMON) $(
 tile-route: $(TILE_BUILD)/reports/6_final.func.summary.txt $(TILE_BUILD)/reports/6_final.shift.summary.txt
 	cat $(TILE_BUILD)/reports/6_final.clock_tree.txt $^
 
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/4_cts.odb $(TILE_SDC) $(TILE_COMMON) $(TILE_ROUTE_TCL)
+$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/4_cts.odb $(TILE_SDC) $(TILE_COMMON) $(TILE_ROUTE_TCL)
 	$(TILE_LAYOUT_ENV) $(call place_and_route,flow/tile/route.tcl,$(TILE_BUILD)/logs/5_route.log)
+
+# the ECO on the routed tile: whatever still misses on extracted parasitics, in both modes
+tile-eco: $(TILE_BUILD)/6_final.odb
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb $(TILE_SDC_func) $(TILE_SDC_shift) $(TILE_COMMON) $(TILE_ECO_TCL)
+	$(TILE_LAYOUT_ENV) TILE_SHIFT_SDC=$(TILE_SDC_shift) $(call place_and_route,flow/tile/eco.tcl,$(TILE_BUILD)/logs/5_eco.log)
+	grep '^eco' $(TILE_BUILD)/logs/5_eco.log
 
 # timing of the routed tile with extracted parasitics, in each mode
 $(TILE_BUILD)/reports/6_final.%.summary.txt: $(TILE_BUILD)/6_final.odb $(TILE_SDC_func) $(TILE_SDC_shift) \

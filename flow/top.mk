@@ -8,6 +8,7 @@ TOP_FLOORPLAN_TCL = $(addprefix flow/top/,floorplan.tcl pins.tcl pdn.tcl) flow/t
 TOP_PLACE_TCL = $(addprefix flow/top/,place.tcl scan_stitch.tcl report.tcl ir.tcl) tools/pnr_hooks.tcl
 TOP_CTS_TCL = $(addprefix flow/top/,cts.tcl clock_report.tcl stage_report.tcl) tools/pnr_hooks.tcl
 TOP_ROUTE_TCL = $(addprefix flow/top/,route.tcl stage_report.tcl) tools/pnr_hooks.tcl
+TOP_ECO_TCL = $(addprefix flow/top/,eco.tcl stage_report.tcl) tools/pnr_hooks.tcl
 TOP_FINAL_TCL = $(addprefix flow/top/,final.tcl clock_report.tcl stage_report.tcl)
 
 # The tile as the top sees it: its LEF and a timing view at each corner. They come from the routed
@@ -59,7 +60,7 @@ $(TILE_BUDGET_VIEWS)/dbf_tile_%.lib: $(TILE_ROUTED_VIEWS)/dbf_tile_%.lib $(TILE_
 $(TOP_BUILD)/%: SYNTH_THREADS = $(TOP_THREADS)
 $(TOP_BUILD)/%: PNR_THREADS = $(TOP_THREADS)
 
-.PHONY: tile-abstract top-synth top-floorplan top-place top-cts top-route top-final top-flat
+.PHONY: tile-abstract top-synth top-floorplan top-place top-cts top-route top-eco top-final top-flat
 
 tile-abstract: $(TILE_ABSTRACT)/dbf_tile.lef
 
@@ -122,9 +123,17 @@ top-route: $(TOP_BUILD)/5_route.odb
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE_TCL) $(TOP_IMPLEMENT_LIBS)
 	$(TOP_IMPLEMENT_ENV) $(call place_and_route,flow/top/route.tcl,$(TOP_BUILD)/logs/5_route.log)
 
+# the ECO on the routed top: whatever still misses on extracted parasitics, the tile budgets included
+top-eco: $(TOP_BUILD)/5_eco.odb
+	cat $(TOP_BUILD)/reports/5_eco.summary.txt
+
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_ECO_TCL) $(TOP_IMPLEMENT_LIBS)
+	$(TOP_IMPLEMENT_ENV) $(call place_and_route,flow/top/eco.tcl,$(TOP_BUILD)/logs/5_eco.log)
+	grep '^eco' $(TOP_BUILD)/logs/5_eco.log
+
 # extracted timing in both modes; the functional run writes the final database, netlist and SPEF
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_FINAL_TCL)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_eco.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_FINAL_TCL)
 	$(TOP_LAYOUT_ENV) TOP_MODE=func $(call place_and_route,flow/top/final.tcl,$(TOP_BUILD)/logs/6_final_func.log)
 	$(TOP_LAYOUT_ENV) TOP_MODE=shift TOP_SDC=$(TOP_SHIFT_SDC) \
 	  $(call place_and_route,flow/top/final.tcl,$(TOP_BUILD)/logs/6_final_shift.log)

@@ -39,13 +39,9 @@ detailed_route -output_drc $reports/5_route.drc.rpt -bottom_routing_layer $tile_
   -top_routing_layer $tile_max_layer -verbose 1
 check_antennas -report_file $reports/5_route.antenna.txt
 
-write_db $build/5_route.odb
-write_def $build/5_route.def
-
 # fill every gap in the rows; the kit's fillers hold only the rails
 filler_placement $tile_fill_cells
 global_connect
 check_placement
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+write_db $build/5_route.odb
+write_def $build/5_route.def

@@ -49,6 +49,10 @@ set tile_routing_adjustment 0.25
 set tile_route_setup_margin 10
 set tile_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
+# eco on the routed tile
+set tile_eco_setup_margin 0
+set tile_eco_hold_margin 0
+
 # scan
 set tile_scan_chains 3
 set tile_scan_stitched 1

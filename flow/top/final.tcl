@@ -3,7 +3,7 @@ source $flow_dir/stage_report.tcl
 source $flow_dir/clock_report.tcl
 set mode $::env(TOP_MODE)
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_clock_min_layer-$top_max_layer
 
 # the database and DEF are written before extraction, which drops the router's patches

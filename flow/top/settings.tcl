@@ -65,6 +65,10 @@ set top_routing_adjustment 0.25
 set top_route_setup_margin 10
 set top_route_hold_margin 10
 set top_routed_hold_margin 5
+
+# eco on the routed top
+set top_eco_setup_margin 5
+set top_eco_hold_margin 5
 set top_fill_cells {
   DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
