@@ -94,19 +94,20 @@ Spine height
 
 Three needs set the spine height, and the pins at its west end bind.
 
-* Pins. The west end of the spine carries 440 signal pins (ring ingress and
-  egress, AHB-Lite, clocks, resets, scan, and the sample words of tiles 0, 1,
-  6 and 7). The pin placer puts them on M4 at two tracks (0.096 um), which
-  takes 440 x 0.096 = 42.2 um, plus 0.5 um clear of each tile corner. The
-  spine is 48.6 um high, so every pin group keeps about 12% of spare edge.
-* Routing. About 850 nets cross the spine where the west-end logic ends
-  (x = 155.5 um): the sample words of tiles 1 and 6, the read data of six
-  tiles back to the AHB slave, the configuration broadcast, the ring hops and
-  the reset, tick and scan lines. M4 and M6 give 36.4 horizontal tracks per
-  um, or 1,770 tracks over 48.6 um, so that cut uses 48% of them, and M2 is
-  left for local wiring. A global route of the placed design finishes with
-  no gcell edge over its full capacity, and about 40 edges exceed the
-  capacity left after the usual 25% reserve.
+* Pins. The west end of the spine carries 342 signal pins (ring ingress and
+  egress, AHB-Lite, clocks, resets, scan, and the sample words of tiles 0 and
+  7). The pin placer puts them on M4 at two tracks (0.096 um), which takes
+  342 x 0.096 = 32.8 um, plus 0.5 um clear of each tile corner. The spine is
+  48.6 um high, so every pin group keeps about 30% of spare edge. The east
+  end carries six sample words, 294 pins in 28.2 um.
+* Routing. About 650 nets cross the spine where the west-end logic ends
+  (x = 155.5 um): the read data of six tiles back to the AHB slave, the
+  configuration broadcast, the ring hops and the reset, tick and scan lines.
+  M4 and M6 give 36.4 horizontal tracks per um, or 1,770 tracks over 48.6 um,
+  so that cut uses 37% of them, and M2 is left for local wiring. The global
+  route before the detailed route finishes with no gcell edge over its full
+  capacity, and 36 edges exceed the capacity left after the usual 25%
+  reserve, at the east edge of the west end's box and at station 7.
 * Cells. The FIFO, egress, AHB slave, counters and their crossings are about
   1,790 cells and 610 um2 of the top's 1,410 um2 after placement. With 40%
   more for the clock tree, hold buffers and repair they need 850 um2, which
@@ -178,51 +179,52 @@ the bits rise with y.
    * - west
      - sample word of tile 0 (``sample_data[47:0]``, ``sample_valid[0]``)
      - 49
-     - 140.0 to 145.3
-   * - west
-     - sample word of tile 1
-     - 49
-     - 134.7 to 140.0
+     - 138.5 to 145.3
    * - west
      - ring ingress (``ring_in_*``)
      - 53
-     - 129.0 to 134.7
+     - 131.1 to 138.5
    * - west
      - AHB-Lite inputs
      - 63
-     - 122.2 to 129.0
+     - 122.3 to 131.1
    * - west
      - ``sample_rst_n``, ``sample_clk``, ``fabric_clk``, ``fabric_rst_n``
      - 4
-     - 121.7 to 122.2
+     - 121.8 to 122.3
    * - west
      - AHB-Lite outputs
      - 34
-     - 118.0 to 121.7
+     - 117.1 to 121.8
    * - west
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 37
-     - 114.0 to 118.0
+     - 111.9 to 117.1
    * - west
      - ring egress (``ring_out_*``)
      - 53
-     - 108.3 to 114.0
-   * - west
-     - sample word of tile 6
-     - 49
-     - 103.0 to 108.3
+     - 104.5 to 111.9
    * - west
      - sample word of tile 7
      - 49
-     - 97.7 to 103.0
+     - 97.7 to 104.5
    * - east
-     - sample words of tiles 3, 2, 5 and 4
-     - 4 x 49
-     - 133.4 to 145.3, 121.5 to 133.4, 109.6 to 121.5, 97.7 to 109.6
+     - sample words of tiles 3, 2 and 1
+     - 3 x 49
+     - 137.4 to 145.3, 129.4 to 137.4, 121.5 to 129.4
+   * - east
+     - sample words of tiles 6, 5 and 4
+     - 3 x 49
+     - 113.6 to 121.5, 105.6 to 113.6, 97.7 to 105.6
 
-The nearer tile of each pair takes the outer stretch, so the sample words of
-the two tiles do not cross on their way to the pin fields. The clocks enter in
-the middle of the west edge, where the clock trunk starts.
+The sample words of tiles 1 and 6 enter at the east edge, about 310 um from
+their pin fields against 290 um from the west edge. From the west they ran
+along the spine's outer rows through the west end's logic, past the pin
+fields of tiles 0 and 7 and their stations, where the global route overflowed
+the reserved capacity on 73 gcell edges. The nearer tile of each group takes
+the outer stretch, so the sample words do not cross on their way to the pin
+fields. The clocks enter in the middle of the west edge, where the clock
+trunk starts.
 
 Power grid
 ----------
@@ -340,7 +342,7 @@ library's limit of 320 ps.
 Clock plan
 ----------
 
-``sample_clk`` enters in the middle of the spine's west edge (y = 121.9 um).
+``sample_clk`` enters in the middle of the spine's west edge (y = 122.1 um).
 A root buffer at the pin drives a trunk along the middle of the spine to its
 centre (x = 308.9 um), with one buffer every 160 um or less. From the centre a
 balanced tree of two levels reaches one tap for each column of two tiles, in

@@ -18,9 +18,9 @@ set ahb_in [concat ahb_hsel [bits ahb_haddr 16] [bits ahb_htrans 2] ahb_hwrite [
 set ahb_out [concat [bits ahb_hrdata 32] ahb_hreadyout ahb_hresp]
 set clocks {sample_rst_n sample_clk fabric_clk fabric_rst_n}
 set scan [concat scan_en [bits scan_in 18] [bits scan_out 18]]
-set west_groups [list [sample_word 0] [sample_word 1] $ring_in $ahb_in $clocks $ahb_out $scan \
-  $ring_out [sample_word 6] [sample_word 7]]
-set east_groups [list [sample_word 3] [sample_word 2] [sample_word 5] [sample_word 4]]
+set west_groups [list [sample_word 0] $ring_in $ahb_in $clocks $ahb_out $scan $ring_out [sample_word 7]]
+set east_groups [list [sample_word 3] [sample_word 2] [sample_word 1] [sample_word 6] [sample_word 5] \
+  [sample_word 4]]
 
 # each group gets a stretch of the edge in proportion to its pins
 set pin_margin 0.5
