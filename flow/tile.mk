@@ -60,8 +60,13 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/4_cts.odb $(TILE_SDC) $(TILE_COMMON) $(
 tile-eco: $(TILE_BUILD)/6_final.odb
 
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb $(TILE_SDC_func) $(TILE_SDC_shift) $(TILE_COMMON) $(TILE_ECO_TCL)
-	$(TILE_LAYOUT_ENV) TILE_SHIFT_SDC=$(TILE_SDC_shift) $(call place_and_route,flow/tile/eco.tcl,$(TILE_BUILD)/logs/5_eco.log)
-	grep '^eco' $(TILE_BUILD)/logs/5_eco.log
+	mkdir -p $(TILE_BUILD)/eco
+	$(TILE_LAYOUT_ENV) TILE_ECO_MODE=func TILE_ECO_INPUT=$(TILE_BUILD)/5_route.odb TILE_ECO_OUTPUT=$(TILE_BUILD)/eco/func.odb \
+	  $(call place_and_route,flow/tile/eco.tcl,$(TILE_BUILD)/logs/5_eco_func.log)
+	$(TILE_LAYOUT_ENV) TILE_SDC=$(TILE_SDC_shift) TILE_ECO_MODE=shift TILE_ECO_INPUT=$(TILE_BUILD)/eco/func.odb \
+	  TILE_ECO_OUTPUT=$@ $(call place_and_route,flow/tile/eco.tcl,$(TILE_BUILD)/logs/5_eco_shift.log)
+	$(TILE_LAYOUT_ENV) TILE_ECO_MODE=func TILE_ECO_INPUT=$@ $(call place_and_route,flow/tile/eco.tcl,$(TILE_BUILD)/logs/5_eco_check.log)
+	grep -h '^eco' $(TILE_BUILD)/logs/5_eco_func.log $(TILE_BUILD)/logs/5_eco_shift.log $(TILE_BUILD)/logs/5_eco_check.log
 
 # timing of the routed tile with extracted parasitics, in each mode
 $(TILE_BUILD)/reports/6_final.%.summary.txt: $(TILE_BUILD)/6_final.odb $(TILE_SDC_func) $(TILE_SDC_shift) \

@@ -125,11 +125,17 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_
 
 # the ECO on the routed top: whatever still misses on extracted parasitics, the tile budgets included
 top-eco: $(TOP_BUILD)/5_eco.odb
-	cat $(TOP_BUILD)/reports/5_eco.summary.txt
+	cat $(TOP_BUILD)/reports/5_eco.shift.summary.txt
 
+# the ECO on the routed top, one mode a session, then a count of what the functional mode still misses
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_ECO_TCL) $(TOP_IMPLEMENT_LIBS)
-	$(TOP_IMPLEMENT_ENV) $(call place_and_route,flow/top/eco.tcl,$(TOP_BUILD)/logs/5_eco.log)
-	grep '^eco' $(TOP_BUILD)/logs/5_eco.log
+	mkdir -p $(TOP_BUILD)/eco
+	$(TOP_IMPLEMENT_ENV) TOP_ECO_MODE=func TOP_ECO_INPUT=$(TOP_BUILD)/5_route.odb TOP_ECO_OUTPUT=$(TOP_BUILD)/eco/func.odb \
+	  $(call place_and_route,flow/top/eco.tcl,$(TOP_BUILD)/logs/5_eco_func.log)
+	$(TOP_IMPLEMENT_ENV) TOP_SDC=$(TOP_SHIFT_SDC) TOP_ECO_MODE=shift TOP_ECO_INPUT=$(TOP_BUILD)/eco/func.odb \
+	  TOP_ECO_OUTPUT=$@ $(call place_and_route,flow/top/eco.tcl,$(TOP_BUILD)/logs/5_eco_shift.log)
+	$(TOP_IMPLEMENT_ENV) TOP_ECO_MODE=func TOP_ECO_INPUT=$@ $(call place_and_route,flow/top/eco.tcl,$(TOP_BUILD)/logs/5_eco_check.log)
+	grep -h '^eco' $(TOP_BUILD)/logs/5_eco_func.log $(TOP_BUILD)/logs/5_eco_shift.log $(TOP_BUILD)/logs/5_eco_check.log
 
 # extracted timing in both modes; the functional run writes the final database, netlist and SPEF
 

@@ -16,7 +16,11 @@ GROUP_CLOCK = {
 }
 # The top times setup through the tile scan pins in the shift mode alone (its functional mode
 # has a false path there), so these groups take their late limits from the shift mode.
-SHIFT_SETUP_GROUPS = {"sample_scan_in", "sample_scan_out", "fabric_scan_in", "fabric_scan_out"}
+SHIFT_SETUP_GROUPS = {"sample_scan_in", "sample_scan_out"}
+# The fabric chain runs from tile to tile with no register of the top between them, and no split
+# of the period between two tiles' maximums describes such a link. These pins keep the measured
+# late arcs; their minimums add up along a link and stay.
+MEASURED_LATE_GROUPS = {"fabric_scan_in", "fabric_scan_out"}
 OUTPUT_TRANSITION = 20.0
 
 
@@ -124,12 +128,19 @@ def main():
         body = text[match.end():end - 1]
         direction = re.search(r"direction : (\w+);", body).group(1)
         clock = GROUP_CLOCK[group]
+        measured_late = group in MEASURED_LATE_GROUPS
         kept = []
         cursor = 0
         for arc in re.finditer(r"^      timing\(\) \{", body, re.M):
             kept.append(body[cursor:arc.start()])
             cursor = block_end(body, arc.start())
+            text_of_arc = body[arc.start():cursor]
+            if measured_late and ("setup_rising" in text_of_arc
+                                  or "rising_edge" in text_of_arc and "sdf_cond" not in text_of_arc):
+                kept.append(text_of_arc)
             if body[cursor:cursor + 1] == "\n":
+                if measured_late and kept[-1] is text_of_arc:
+                    kept.append("\n")
                 cursor += 1
         kept.append(body[cursor:])
         kept = "".join(kept).rstrip(" ")
@@ -142,11 +153,13 @@ def main():
         # counted from the tile's mean register arrival. An output gets an early and a late
         # clock-to-output arc that leave the top exactly the outside's share.
         if direction == "input":
-            arcs = (check_arc(clock, "setup_rising", late - inside - high)
-                    + check_arc(clock, "hold_rising", inside + low - args.uncertainty_hold))
+            arcs = check_arc(clock, "hold_rising", inside + low - args.uncertainty_hold)
+            if not measured_late:
+                arcs = check_arc(clock, "setup_rising", late - inside - high) + arcs
         elif direction == "output":
-            arcs = (output_arc(clock, (inside - low + args.uncertainty_hold) / args.derate_early, True)
-                    + output_arc(clock, (inside + late - high) / args.derate_late, False))
+            arcs = output_arc(clock, (inside - low + args.uncertainty_hold) / args.derate_early, True)
+            if not measured_late:
+                arcs += output_arc(clock, (inside + late - high) / args.derate_late, False)
         else:
             fail(f"{port} is {direction}")
         pieces.append(text[position:match.end()])
