@@ -12,6 +12,7 @@ include flow/tile.mk
 include flow/top.mk
 include tb/sim.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # continuous integration: each step below runs alone and the summary counts them
 CI_STEPS = ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top
@@ -49,22 +50,33 @@ pictures: $(BUILD)/tile/3_place.def $(BUILD)/tile/6_final.odb $(BUILD)/top/6_fin
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/top/6_final.def LAYOUT_PNG=doc/images/dbf_top_routed.png \
 	  LAYOUT_LEFS=$(TILE_LEF) LAYOUT_RESOLUTION=1.0 openroad -exit scripts/layout_picture.tcl
 
+# the committed excerpt of flat timing, from the reports of the last flat run; FLAT_RUN names it
+FLAT_RUN ?= top-19
+.PHONY: flat-excerpt
+flat-excerpt: top-flat
+	python3 scripts/flat_excerpt.py --reports $(BUILD)/top/reports --run $(FLAT_RUN) --out runs/flat/worst_paths.txt
+
 # hand-off views of both levels, copied into one folder
 HANDOFF = $(BUILD)/handoff
 
 .PHONY: handoff signoff
-handoff: tile-final tile-views top-final top-views
-	mkdir -p $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top
+# The constraints handed off are those written from the routed databases, with plain numbers,
+# once the clean-session check has shown that they give the flow's slacks.
+handoff: tile-final tile-views top-final top-views handoff-sdc-check top-flat
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top $(HANDOFF)/flat
 	cp $(BUILD)/tile/6_final.gds $(HANDOFF)/dbf_tile/dbf_tile.gds
 	cp $(BUILD)/tile/views/dbf_tile.lef $(BUILD)/tile/views/dbf_tile_*.lib $(HANDOFF)/dbf_tile/
 	cp $(BUILD)/tile/views/dbf_tile.v $(BUILD)/tile/views/dbf_tile.spef $(HANDOFF)/dbf_tile/
-	cp constraints/dbf_tile.sdc constraints/dbf_tile_shift.sdc $(HANDOFF)/dbf_tile/
+	cp $(TILE_HANDOFF)/dbf_tile_func.sdc $(TILE_HANDOFF)/dbf_tile_shift.sdc $(HANDOFF)/dbf_tile/
 	cp $(BUILD)/top/6_final.gds $(HANDOFF)/dbf_top/dbf_top.gds
 	cp $(BUILD)/top/6_final.v $(HANDOFF)/dbf_top/dbf_top.v
 	cp $(BUILD)/top/6_final.spef $(HANDOFF)/dbf_top/dbf_top.spef
 	cp $(BUILD)/top/views/dbf_top.lef $(BUILD)/top/views/dbf_top_*.lib $(HANDOFF)/dbf_top/
-	cp constraints/dbf_top.sdc constraints/dbf_top_shift.sdc $(HANDOFF)/dbf_top/
-	ls -l $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top
+	cp $(TOP_HANDOFF)/dbf_top_func.sdc $(TOP_HANDOFF)/dbf_top_shift.sdc $(HANDOFF)/dbf_top/
+	cp $(BUILD)/top/reports/flat_*.summary.txt $(BUILD)/top/reports/flat_paths_*.txt $(HANDOFF)/flat/
+	cp $(BUILD)/top/reports/flat_ports_*.csv runs/flat/rebudget.csv runs/flat/ports_*_before.csv $(HANDOFF)/flat/
+	ls -l $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top $(HANDOFF)/flat
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
 signoff: handoff top-flat
