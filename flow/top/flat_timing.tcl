@@ -340,6 +340,12 @@ foreach {side corner} {max SS min SS max FF min FF} {
     set end [lindex $ends 0]
     puts $summary [format "%-5s %-5s %-6s worst slack %8.1f ps, %s to %s" $mode $check $corner [get_property $end slack] \
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    set heading [open $paths_file a]
+    puts $heading "\n$mode $corner $check overall worst path"
+    close $heading
+    sta::redirect_file_append_begin $paths_file
+    sta::report_path_end $end
+    sta::redirect_file_end
   }
 }
 puts $summary "$mode: unannotated drivers: $unloaded without a load, [llength $loaded_gaps] with loads\
