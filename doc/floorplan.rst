@@ -106,8 +106,9 @@ Three needs set the spine height, and the pins at its west end bind.
   M4 and M6 give 36.4 horizontal tracks per um, or 1,770 tracks over 48.6 um,
   so that cut uses 37% of them, and M2 is left for local wiring. The global
   route before the detailed route finishes with no gcell edge over its full
-  capacity, and 36 edges exceed the capacity left after the usual 25%
-  reserve, at the east edge of the west end's box and at station 7.
+  capacity, and 21 edges exceed the capacity left after the usual 25%
+  reserve by one track each (``top-19``), at the east edge of the west end's
+  box and in front of station 7.
 * Cells. The FIFO, egress, AHB slave, counters and their crossings are about
   1,790 cells and 610 um2 of the top's 1,410 um2 after placement. With 40%
   more for the clock tree, hold buffers and repair they need 850 um2, which

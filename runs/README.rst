@@ -179,12 +179,23 @@ pass. ``fabric_clk`` kept more than 590 ps of setup slack.
      - 0
      - 0
      - 5,386
+   * - ``tile-11``
+     - ECO stage on the routed tile (nothing to repair, layout unchanged);
+       whole sign-off run with ``--record`` and the die-area goal:
+       SIGNOFF PASS
+     - +50.6 (sign-off)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,386
 
 The records are ``tile-06.rst`` (the first routed tile, its clock tree and
 its first sign-off), ``tile-07.rst`` (crossings and the IR drop beside the
 weight register file, which led to ``tile-08``), ``tile-09.rst`` (the
-first whole sign-off pass) and ``tile-10.rst`` (the tile hardened again on
-the budgets revised from flat timing).
+first whole sign-off pass), ``tile-10.rst`` (the tile hardened again on
+the budgets revised from flat timing) and ``tile-11.rst`` (the ECO stage and
+the sign-off run on the die-area goal).
 
 Top
 ---
@@ -206,8 +217,11 @@ tile's insertion delay), ``top-09.rst`` (the detailed route at the west end's
 box), ``top-10.rst`` (hold after extraction), ``top-12.rst`` (the first
 sign-off run, whose DRC count is that of the rules beyond a stock block's),
 ``top-13.rst`` (flat timing with the eight tiles), ``top-14.rst`` (the sign-off
-run on the mended top), ``top-15.rst`` (the recorded run) and ``top-16.rst``
-(the top on the rehardened tile, flat timing after the rebudget).
+run on the mended top), ``top-15.rst`` (the recorded run), ``top-16.rst``
+(the top on the rehardened tile, flat timing after the rebudget),
+``top-17.rst`` (the top timed against the tile budgets), ``top-18.rst``
+(estimates from the extraction rules) and ``top-19.rst`` (every budget held,
+the ECO, the global route's overflow).
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +385,33 @@ run on the mended top), ``top-15.rst`` (the recorded run) and ``top-16.rst``
      - 73 edges, 76 tracks
      - 0
      - 1,613
+   * - ``top-17``
+     - top
+     - from placement on the tile's budget views; ECO left seven
+       ``fabric_rst_n`` paths 43.6 ps over their setup budget
+     - -43.6 (budget)
+     - -154
+     - +14.1
+     - 51 edges, 53 tracks
+     - 0
+     - 1,842
+   * - ``top-18``
+     - top
+     - estimates from the extraction rules; ECO: nothing to repair; flat
+       timing: four shift scan rows miss
+     - +65.1 (flow)
+     - 0
+     - +13.5
+     - 81 edges, 85 tracks
+     - 0
+     - 1,683
+   * - ``top-19``
+     - top
+     - sample words of tiles 1 and 6 from the east; ECO in each mode;
+       flat timing: every row holds its budget
+     - +66.8 (flow)
+     - 0
+     - +14.0
+     - 21 edges, 21 tracks
+     - 0
+     - 1,708

@@ -28,7 +28,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
 
 # port budgets after the rebudget from flat timing, as the tile constraints document derives
-# them; the constraint sets give the same numbers, which hold in all eight places
+# them; the constraint sets give the same numbers, and flat timing of top-19 holds every one
+# of them in all eight places, in both modes at SS and FF
 
 [[timing.port]]
 name = ["sample_data*", "sample_valid"]
