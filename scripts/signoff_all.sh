@@ -4,10 +4,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 status=0
+jobs=${SIGNOFF_JOBS:-6}
 
 # the tile's run keeps its default folder, because the top's configuration reads its report
-signoff run signoff/dbf_tile.toml -j 4 || status=1
-signoff run signoff/dbf_top.toml -j 4 || status=1
+signoff run signoff/dbf_tile.toml -j "$jobs" || status=1
+signoff run signoff/dbf_top.toml -j "$jobs" || status=1
 make tile-scan-shift top-scan-shift targets-check scan-exception-check || status=1
 
 exit $status
