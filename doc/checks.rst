@@ -109,6 +109,9 @@ error. The run passes when every chain returns its whole pattern.
        chain 16, 2,245 on chain 17)
      - 56 s
 
+These results were recorded on the first routed netlists of both levels,
+before the rebudget. No result on ``top-19`` is recorded yet.
+
 The check was seen to fail on a copy of the tile's netlist in which
 ``tests/cases/scan_cut.py`` left open the scan input of the middle flop of
 chain 1 (``u_ddc.u_cic.delay1[2][23]``, flop 2,046 of 4,091). The trace
@@ -166,7 +169,12 @@ the placed tile in CI.
        vias counted at their upper layer. The tile's supply wires stay at or
        below M6, and the top has supply wires on M8 and M9.
 
-The top's own utilization has no target and is only reported.
+The top's own utilization has no target and is only reported. The figures
+below were read on the first routed layouts of both levels, before the
+rebudget, and no result on ``top-19`` is recorded yet. The tile of
+``tile-11`` carries 5,386 um\ :sup:`2` of cells and taps, or 51.5%, and the
+top of ``top-19`` 11,798 cells of its own, none of them SLVT (its final
+report).
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +241,19 @@ the check. ``tests/cases/scan_exception_bad.py`` breaks each of the first two
 claims in a copy of the netlists, and ``make checks-negative`` expects both
 failures.
 
+Hand-off constraints
+--------------------
+
+``scripts/check_handoff_sdc.py`` times the constraints written for the
+hand-off in a clean session of the place-and-route tool, on the hand-off
+netlist, SPEF and Liberty, one corner a session. It fails when one of its 17
+figures a corner (worst and total slacks, and the worst slack of each path
+group and of its inputs and outputs) is more than 1 ps from the flow's final
+report or can't be read. OpenSTA times the same files for information only.
+On ``tile-11`` and ``top-19`` all 136 figures matched, and a copy of the top's
+constraints with one input delay raised by 20 ps failed six of them
+(``handoff-sdc``).
+
 Running
 -------
 
@@ -251,6 +272,9 @@ Running
      - proves the top's false paths through the tiles' scan pins on the final netlists
    * - ``make checks-negative``
      - runs each check on its bad inputs, in ``build/checks/negative``
+   * - ``make handoff-sdc-check``
+     - writes the hand-off constraints of both levels and times them in a
+       clean session
 
 The netlists and reports can be changed with ``SCAN_TILE_NETLIST``,
 ``SCAN_TILE_CHAINS``, ``SCAN_TOP_NETLIST`` and ``SCAN_TOP_CHAINS``. The

@@ -7,6 +7,15 @@ all eight places: ``constraints/dbf_tile.sdc`` in functional mode and
 ``constraints/dbf_tile_shift.sdc`` in scan shift. Both give times in ps and
 loads in fF, the units of the kit's Liberty files.
 
+These source files call the sign-off command's procedures (``at_mean_arrival``
+below), so they can't be read on their own and are not handed off. The
+constraints handed off are written by the place-and-route tool from the routed
+database of each level and mode, with plain numbers and every port delay on
+its reference register (``flow/handoff.mk``). In a clean session on the
+hand-off netlist, SPEF and Liberty they give the same worst and total slacks
+as the flow's final report, in all 136 figures of ``tile-11`` and ``top-19``
+to the printed 0.001 ps (``handoff-sdc``).
+
 Outline
 -------
 
@@ -92,7 +101,7 @@ Pins
 ----
 
 All 241 pins sit on the south edge, alternately on M3 and M5, evenly spaced
-from 2 um inside each corner (0.577 um apart at this width). The order from
+from 2 um inside each corner (0.613 um apart at this width). The order from
 west to east is the following, with the two clocks in the middle of the field.
 
 .. list-table::
@@ -185,7 +194,7 @@ The routed tile gives the following insertion delays, with extracted
 parasitics, taken midway between the early and the late arrival (5% derates).
 Earliest, latest and spread are over the flops of each clock. The figures are
 those of ``tile-10``, the tile hardened on the revised budgets (the flow's
-clock report).
+clock report), whose layout ``tile-11`` keeps unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -292,13 +301,13 @@ which is a spine repeater within about 20 um of the pin.
 
 **Ring hop.** Each hop is one cycle from a tile's out-port register to the
 station and one more from the station to the next tile's in-port register.
-The ring pins lie in the west 63 um of the tile, and each station stands in
+The ring pins lie in the west 66 um of the tile, and each station stands in
 the spine below or above the 4.32 um channel between the two tiles that it
-joins. In the upper row the ring runs west to east, so the out pins are 82 to
-112 um from the station and the station is 4 to 34 um from the next tile's in
-pins. In the lower row it runs east to west, which gives 35 to 65 um and 113
-to 143 um. Across the spine a route adds at most half its 48.6 um height, so
-no hop wire is longer than about 170 um. At SS such a wire with one repeater
+joins. In the upper row the ring runs west to east, so the out pins are 87 to
+119 um from the station and the station is 4 to 36 um from the next tile's in
+pins. In the lower row it runs east to west, which gives 37 to 69 um and 119
+to 151 um. Across the spine a route adds at most half its 48.6 um height, so
+no hop wire is longer than about 175 um. At SS such a wire with one repeater
 takes about 110 ps, the station's clock-to-output and setup about 80 ps, and
 the spread of clock arrival between a tile and a station about 50 ps. That is
 about 240 ps of the 600 ps outside budget in either direction. The tile keeps
@@ -451,10 +460,27 @@ The rebudget gives the tile more of the period where the outside needs less
 (the ring, samples and configuration paths), and asks it to hold its ring
 outputs 50 ps (55 in shift) past its mean arrival, which the hold repair
 meets with delay cells on those outputs. The tile was hardened again from
-synthesis against the revised set, the top rebuilt on its new views, and
-flat timing run once more; the per-port table of all eight instances before
-and after the rebudget is ``runs/flat/rebudget.csv``, summed up in the runs
-table.
+synthesis against the revised set (``tile-10``) and the top rebuilt on its new
+views. The per-port table of all eight instances before and after the
+rebudget is ``runs/flat/rebudget.csv``.
+
+The first top on the revised views (``top-16``) left 14 rows over their
+revised budget, with every path met, because its flow repaired against the
+tile's measured views, which leave far more room than the budgets. The top's
+placement, clock tree, routing and ECO therefore time the tile pins against a
+budget view of the tile at each corner (``flow/top/budget_view.py``). It is
+the measured view with the arcs of every budgeted pin replaced, so that the
+outside gets exactly its budget, counted from the tile's mean register
+arrival at that corner. The sample scan pins take their late limits from
+the shift mode, where the top times them. The fabric chain runs from tile to
+tile with no register of the top between, so its pins keep the measured late
+arcs and take only their minimums from the budgets. The final reports, the
+hand-off views and sign-off read the measured views.
+
+Flat timing of ``top-19`` holds every one of the 608 timed rows of the table
+to its revised budget, the least margin +6.1 ps (``fabric_rst_n`` setup into
+tile 5 at SS). The other 160 rows have no path, for the reasons given in the
+rule above.
 
 Scan chains
 -----------
@@ -507,6 +533,17 @@ repair after the clock tree with the functional clocks and ``scan_en`` left
 free. Without that no path through a scan input would be timed, since the
 functional constraints hold ``scan_en`` at 0. About 2,000 of the 8,412 scan
 inputs get hold buffers.
+
+ECO
+---
+
+Routing ends at the filled ``5_route`` database. The ECO stage (``make
+tile-eco``, ``flow/tile/eco.tcl``) reads it in one session a mode, because a
+second SDC read into a session adds to the first. It extracts, counts what
+the sign-off constraints still miss (setup at SS, hold at SS and FF, slew and
+load), repairs only that, and counts the functional mode again in a last
+session before it writes ``6_final``. On the layout of ``tile-10`` nothing
+missed, and the final DEF and netlist of ``tile-11`` are bit-identical to it.
 
 Checks
 ------

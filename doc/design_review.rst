@@ -86,7 +86,8 @@ verification document.
        buffers and repair push it to 55 to 61% utilization.
      - serious
      - The outline is fixed from the routed tile of the first full pass, and
-       the die is planned at about 560 um.
+       the die is planned at about 560 um. The routed tile then set it at
+       617.76 um.
      - utilization check on the routed tile of the first full pass
    * - DR-10
      - One half-band multiplier cannot give an output every 4 cycles for

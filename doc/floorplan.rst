@@ -288,16 +288,16 @@ resistance, so both take 0.01 kohm/um in the analysis, as in sign-off.
      - Static drop, placement estimate
      - Share of 0.7 V
    * - VDD
-     - 4.0 mV
-     - 0.57%
+     - 3.4 mV
+     - 0.48%
    * - VSS
-     - 4.6 mV
-     - 0.66%
+     - 3.9 mV
+     - 0.56%
 
-The estimate takes each tile as 20 mW at its M6 pins and the top's cells at
-the powers that timing analysis gives them (4 mW in all, 164 mW with the
-tiles). The estimate rests on the tile's abstract, so the drop inside the
-tile is not in it.
+The figures are those of the placed ``top-19``. The estimate takes each tile
+as 20 mW at its M6 pins and the top's cells at the powers that timing
+analysis gives them (4 mW in all, 164 mW with the tiles). The estimate
+rests on the tile's abstract, so the drop inside the tile is not in it.
 
 Scan chains
 -----------
@@ -358,11 +358,11 @@ Each tap drives three buffers: one for the sample clock pins of its two tiles,
 and one for the column's clock gates. The tree builder then builds the trees
 below the register buffer and below each clock gate. The tile's timing view
 gives its insertion delay, the midpoint of its earliest and latest register
-arrival at the slew seen at the pin (257 ps at SS and 142 ps at FF for the
-routed tile). The script then puts BUFx2 delay buffers in front of the tile
-buffer, the register buffer and each clock gate, until each tile's registers
-(its pin plus the view's delay) and every group of the top's registers lie
-within half a buffer delay of the latest branch. Hop stations and tile port
+arrival at the slew seen at the pin (229 ps at SS and 123 ps at FF for the
+tile of ``tile-11``). The script then puts BUFx2 delay buffers in front of
+the tile buffer, the register buffer and each clock gate, until each tile's
+registers (its pin plus the view's delay) and every group of the top's
+registers lie within half a buffer delay of the latest branch. Hop stations and tile port
 registers therefore see the same mean arrival, which the tile's port budgets
 assume.
 
@@ -372,8 +372,9 @@ registers of the west end and one buffer for the clock gates. The same
 balancing aligns them. The two clocks are not balanced against each other,
 since they are asynchronous.
 
-Insertion and skew after routing, from extracted parasitics (ps; the tiles'
-registers stand at the pin arrival plus the view's delay):
+The flow's clock report gives the insertion and skew of the routed ``top-19``
+with extracted parasitics, in ps. The tiles' registers stand at the pin
+arrival plus the view's delay.
 
 .. list-table::
    :header-rows: 1
@@ -385,41 +386,50 @@ registers stand at the pin arrival plus the view's delay):
      - Tiles' registers
      - Tiles against top registers
    * - ``sample_clk``, SS
-     - 597.2
-     - 34.9
-     - 327.6 to 338.3
-     - 584.3 to 595.2
-     - -12.9 to -2.0
+     - 568.5
+     - 31.5
+     - 332.8 to 337.8
+     - 562.1 to 567.5
+     - -6.4 to -1.0
    * - ``sample_clk``, FF
-     - 346.4
-     - 26.8
-     - 203.1 to 211.5
-     - 345.1 to 353.6
-     - -1.2 to +7.2
+     - 329.8
+     - 17.6
+     - 206.8 to 210.6
+     - 329.4 to 333.4
+     - -0.4 to +3.6
    * - ``fabric_clk``, SS
-     - 554.5
-     - 80.7
-     - 371.3 to 377.4
-     - 509.4 to 515.6
-     - -45.1 to -38.8
+     - 559.2
+     - 20.4
+     - 398.1 to 400.2
+     - 540.6 to 543.3
+     - -18.6 to -15.9
    * - ``fabric_clk``, FF
-     - 296.5
-     - 21.1
-     - 213.4 to 218.3
-     - 286.4 to 291.5
-     - -10.1 to -5.0
+     - 299.2
+     - 26.8
+     - 235.0 to 236.0
+     - 312.0 to 313.4
+     - +12.8 to +14.1
 
-The columns' register means lie within 10.3 ps of their tiles at both
-corners. The view's midpoint of the earliest and latest register stands about
-12 ps after the tile's mean register arrival that flat timing measures, so
-the tiles' registers actually lead the top's by that much more at SS.
-The delay buffers of the ``fabric_clk`` gates are long strings of small cells
-whose delay grows faster from FF to SS than the trees', so that clock spreads
-further at SS. Its paths have over 500 ps of setup slack.
+The register means of columns 0, 1 and 3 lie within 4.4 ps of their tiles at
+both corners, and those of column 2 stand 22.3 ps after its tiles at SS and
+8.3 ps at FF. The view's midpoint of the earliest and latest register stands
+about 11 ps after the tile's mean register arrival that flat timing measures,
+so the tiles' registers actually lead the top's by that much more at SS.
+``fabric_clk`` paths keep over 500 ps of setup slack against the tiles'
+measured views.
+
+Placement, the tree, global routing and the ECO of the top estimate wires
+from the extraction rules. The tree's estimate of ``fabric_clk`` at SS then
+lies within 5 ps of extraction (``top-18``). The estimate before had put the
+tile pins 50 ps late and drawn needless hold buffers onto the
+``fabric_rst_n`` paths (``top-17``).
 
 Estimates
 ---------
 
-The tile's outline and timing views come from the routed tile. The drop
-estimate takes each tile as 20 mW at its supply pins and leaves the drop
-inside the tile out.
+The tile's outline and timing views come from the routed tile. From
+placement to the ECO the top reads budget views of the tile instead, which
+hold the tile pins to their port budgets (tile constraints document, "Rebudget
+from flat timing"). The final reports, the hand-off views and sign-off read
+the measured views. The drop estimate takes each tile as 20 mW at its supply
+pins and leaves the drop inside the tile out.

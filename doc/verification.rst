@@ -347,5 +347,6 @@ it, and an apply while no tick runs (no ingress outside chain-head mode) is
 not run, because the specification gives no tick to land on. An apply
 followed by tile accesses in every fabric cycle is not run: the RTL then
 commits after the accesses and lands the apply a tick later than the landing
-rule of the interface description allows. Gate-level runs,
-scan shift and timing are checked by sign-off.
+rule of the interface description allows. Gate-level runs and timing in
+both modes are checked by sign-off, and the scan chains by the scan shift
+simulation (layout checks document, "Scan shift simulation").

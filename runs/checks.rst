@@ -74,7 +74,7 @@ with exit 1 on the first missing row
 (``no row for sample_scan_in setup SS u_tile_0``). The committed constraints
 give 0 of 48 differences. The ``table`` command exits 1 when a row after the
 rebudget misses its budget or its slack, which it does on the tables of
-``top-16`` (13 rows; see ``top-16.rst``).
+``top-16`` (14 rows; see ``top-16.rst``), and exits 0 on those of ``top-19``.
 
 Scan exception proof
 --------------------

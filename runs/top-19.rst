@@ -15,16 +15,17 @@ This run rebuilt the top from its floorplan with three changes against
 Global route
 ------------
 
-Every edge over the reserve was horizontal, on M2, M4 and M6, inside the
-spine and 1 or 2 tracks over the capacity left after the 25% reserve. None
-was over its full capacity. From the west edge, the sample words of tiles 1
+On ``top-16`` every edge over the reserve was horizontal, on M2, M4 and M6,
+inside the spine and 1 or 2 tracks over the capacity left after the 25%
+reserve. None was over its full capacity. From the west edge, the sample
+words of tiles 1
 and 6 ran about 290 um along the spine's outer rows, through the west end's
 logic and past the pin fields and stations of tiles 0 and 7, where most of
 the edges lay. From the east edge they reach their pin fields over about
 310 um, and the words of the six east-entering tiles do not cross. The
 remaining edges sit where the west end's cells pile against the east edge
 of their placement box (x = 72 to 80 um, under tile 0's pin field) and in
-front of station 7 (x = 142 um). Five trials on the same flow did not
+front of station 7 (x = 142 um), one track over the reserve each. Five trials on the same flow did not
 reduce them further, and none was kept:
 
 .. list-table::
