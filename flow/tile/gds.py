@@ -57,5 +57,8 @@ for name in allowed:
 if missing:
     sys.exit(f"no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
 
-streamed.write(args.out)
+# no time stamps, so that the same layout streams to the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+streamed.write(args.out, options)
 print(f"wrote {args.out}: {sum(1 for _ in streamed.each_cell())} cells")

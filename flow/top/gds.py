@@ -78,7 +78,10 @@ def main():
     for instance in streamed.cell(args.top).each_inst():
         name = instance.cell.name
         placements[name] = placements.get(name, 0) + 1
-    streamed.write(args.out)
+    # no time stamps, so that the same layout streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    streamed.write(args.out, options)
     print(f"wrote {args.out}: {sum(1 for _ in streamed.each_cell())} cells")
     for path in args.gds:
         count = sum(placements.get(name, 0) for name in library_names[path])
