@@ -189,6 +189,15 @@ pass. ``fabric_clk`` kept more than 590 ps of setup slack.
      - 0
      - 0
      - 5,386
+   * - ``tile-12``
+     - the same layout, GDS streamed without time stamps; whole sign-off
+       run with ``--record``: SIGNOFF PASS
+     - +50.6 (sign-off)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,386
 
 The records are ``tile-06.rst`` (the first routed tile, its clock tree and
 its first sign-off), ``tile-07.rst`` (crossings and the IR drop beside the
@@ -408,10 +417,12 @@ the ECO, the global route's overflow).
    * - ``top-19``
      - top
      - sample words of tiles 1 and 6 from the east; ECO in each mode;
-       flat timing: every row holds its budget
-     - +66.8 (flow)
+       flat timing: every row holds its budget; whole sign-off run with
+       ``--record``: FAIL (levels, tile GDS streamed again), then SIGNOFF
+       PASS on ``tile-12``
+     - +77.2 (sign-off)
      - 0
-     - +14.0
+     - +13.3
      - 21 edges, 21 tracks
      - 0
      - 1,708

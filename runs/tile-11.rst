@@ -42,3 +42,16 @@ so ``signoff.csv`` did not change. The report is
 Power, the IR drop and the paths through the SRAMs rest on typical-only SRAM
 views and are estimates. The DRC deck ran on the windows that the command
 drew, not on the whole die.
+
+GDS without time stamps (``tile-12``)
+-------------------------------------
+
+The GDS was streamed again after this run, and the top's first whole run on
+``top-19`` then failed its levels check: the new file differed from the one
+judged here only in its header's time stamps. The GDS is now streamed
+without them, and the same layout gives the same bytes. The whole sign-off
+run on that GDS (``tile-12``, with ``--record``) took 17 minutes on twelve
+threads and passed every check with the same figures; its report is
+``excerpts/dbf_tile_signoff.txt``. A run with ``--release`` on the GDS
+before this change (``excerpts/dbf_tile_release.txt``) passed too,
+29 checks with the record check among them.

@@ -118,3 +118,63 @@ which passes no rising edge through a clock gate whose test enable is held
 at 1, so the registers behind the tiles' clock gates are untimed there: the
 fabric chain's links and the read data (96 rows). The sign-off command times
 the shift mode of each level with its gated registers, and both pass.
+
+Sign-off
+--------
+
+The first whole run on this top, with ``--record``, failed one check::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dbf_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+The tile's GDS had been streamed again after ``tile-11`` judged it, and the
+two files differed only in their header's time stamps. Without a judged tile
+the run counted no power of the tiles (6.1 mW against 199 mW). Both levels
+now stream their GDS without time stamps, the tile was judged again
+(``tile-12``), and the second whole run, with ``--record``, passed every
+check in 35 minutes on twelve threads. The report is
+``excerpts/dbf_top_signoff.txt``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 310 of the die's 1550 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   figures: synth_cells=5617 die_area_um2=1.5012e+05 cell_area_um2=1708.3 power_mw=199.14
+            setup_slack_ns=0.077165 hold_slack_ns=0.013292
+   SIGNOFF PASS dbf_top: 29 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ``top-16``
+     - ``top-19``
+   * - setup slack at SS, own paths with the tiles' views (ps)
+     - +56.2
+     - +77.2
+   * - hold slack at FF (ps)
+     - +10.1
+     - +13.3
+   * - shift-mode setup at SS (ps)
+     - +544.6
+     - +515.5
+   * - clock insertion at SS, skew, port skew (ps)
+     - 573, 89, 42
+     - 578, 38, 22
+   * - static IR drop, VDD / VSS (% of 0.7 V, estimate)
+     - 1.59 / 1.37
+     - 1.48 / 1.37
+   * - power, workload (mW, estimate)
+     - 198.9
+     - 199.1
+   * - top cell area (um\ :sup:`2`)
+     - 1,613
+     - 1,708
+
+Power, the IR drop and the paths through the SRAMs rest on typical-only
+SRAM views and are estimates. The DRC deck ran on the windows that the
+command drew, not on the whole die.
