@@ -364,20 +364,20 @@ for the top and 0.5% for each tile, because their drops add.
      - VSS
      - Limit
    * - ``dbf_top``
-     - ``top-16``
-     - 11.1 mV, 1.59%
+     - ``top-19``
+     - 10.3 mV, 1.48%
      - 9.57 mV, 1.37%
      - 2.5%
    * - ``dbf_tile``
-     - ``tile-11``
+     - ``tile-12``
      - 2.94 mV, 0.42%
      - 2.97 mV, 0.42%
      - 0.5%
 
 The top's run is the last recorded sign-off run of the top (its figures are in
 ``runs/signoff.csv``), and it counts each tile at 24.13 mW, the power of the
-tile's own run. The block draws 198.9 mW in the sustained workload at TT
-(``top-16``), about 284 mA at 0.7 V. Every figure here is an estimate,
+tile's own run. The block draws 199.1 mW in the sustained workload at TT
+(``top-19``), about 284 mA at 0.7 V. Every figure here is an estimate,
 because the SRAM views are typical only (Estimates and limits below).
 
 Scan chains
@@ -584,8 +584,8 @@ Every figure that passes through them is an estimate: timing at SS and FF
 each 256x128 and 1 mW for each 64x64, and the static drop.
 
 The DRC deck of the sign-off command ran on the windows that it drew, not on
-the whole die: 310 of the top's 1,550 windows (``top-16``) and 36 of the
-tile's 160 (``tile-11``). The kit has no LVS deck, so LVS traced the GDS's
+the whole die: 310 of the top's 1,550 windows (``top-19``) and 36 of the
+tile's 160 (``tile-12``). The kit has no LVS deck, so LVS traced the GDS's
 metal and vias to the cells' pins and extracted no device.
 
 OpenSTA reads the hand-off constraints differently from the place-and-route

@@ -10,26 +10,27 @@ ring. The top places the tiles on two rows around a central spine with the
 ring stations, the deskew FIFO, the egress, the pulse-timing counters and an
 AHB-Lite register slave.
 
-![Placed tile](doc/images/dbf_tile_placed.png)
+![Routed top](doc/images/dbf_top_routed.png)
 
-The placed tile (151.2 x 97.2 um): the alignment SRAM against the west edge,
-the weight register file at the north edge, and the pin field on the spine
-edge at the bottom.
+The routed top (617.76 x 243.00 um, run `top-19`): the eight tiles on two
+rows, the spine between them, and the pins at the spine's two ends.
 
-## Status
+## Release 1.0
 
-Both levels are routed and streamed, and both pass the sign-off command:
-the tile (SIGNOFF PASS, run `tile-10`) and the top with its eight tiles
-(SIGNOFF PASS, run `top-16`), each from a whole run recorded in
-`runs/signoff.csv`. The tile's port budgets were revised once from flat timing
-and the tile hardened again on them; flat timing after the rebudget meets on
-every path, and 14 of the 768 rows of its per-port table miss their revised
-budget with their paths still met, which `signoff/pending` lists.
-`make signoff` in a fresh clone of commit `6120b7d` rebuilt both levels
-bit-identical to these layouts and ended with SIGNOFF PASS at both levels,
-each run's figures within the 2% of `runs/signoff.csv` that the record check
-allows, the scan shift of all 3 and 18 chains, the targets check (16 of 16)
-and the scan exception proof (46 of 46), in 2 h 41 min.
+Release 1.0 is the commit tagged `v1.0`. Both levels are signed off, with
+SIGNOFF PASS in the whole runs `tile-12` and `top-19`. One item is open: the
+top's global route leaves some overflow over its reserve before the detailed
+route, which closes clean.
+
+Both levels are routed, streamed and pass the sign-off command: the tile
+(layout `tile-11`) in its whole run `tile-12` and the top with its eight
+tiles in its whole run `top-19`, each recorded with `--record` in
+`runs/signoff.csv`. The figures below come from those runs, on the layouts
+that the flows of commit `29e289c` build; later commits change documents,
+records, the hand-off collection, the sign-off driver and the GDS streaming
+(no time stamps) only. Flat timing across both levels
+holds every timed row of the tile's per-port budget table in all eight
+places, in both modes at SS and FF, with every path met.
 
 | Work | State |
 | --- | --- |
@@ -38,81 +39,89 @@ and the scan exception proof (46 of 46), in 2 h 41 min.
 | Tile and top RTL at full size, `HB_TAPS` = 31 | done; RTL frozen (below) |
 | Testbench, ten runs, both throughput figures | all ten runs pass; coverage and mutants meet their bars |
 | Constraints of both levels in both modes | done; the tile's port budgets revised once from flat timing |
-| Tile: synthesis to routed GDS and views | done; SIGNOFF PASS (`tile-10`) |
-| Top: synthesis to routed GDS with eight tiles | done; SIGNOFF PASS (`top-16`); pictures of both routed levels in `doc/images/` |
-| Flat timing across both levels, both modes, SS and FF | done; every path meets, every boundary path of the eight tiles too |
+| Tile: synthesis to routed GDS and views, with its ECO stage | done; SIGNOFF PASS (`tile-12`) |
+| Top: synthesis to routed GDS with eight tiles, timed against the tile budgets, with its ECO stage | done; SIGNOFF PASS (`top-19`) |
+| Flat timing across both levels, both modes, SS and FF | done; every path meets; all 608 timed rows of the per-port table hold their budget (`runs/flat/`) |
+| Rebudget from flat timing and reharden | done once; per-port table before and after in `runs/flat/rebudget.csv` |
 | Scan shift simulation, targets check, scan exception proof | done; both levels pass |
-| Hand-off views | done for both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| Rebudget from flat timing and reharden | done; per-port table before and after in `runs/flat/rebudget.csv`; 14 rows miss their revised budget (listed in `signoff/pending`) |
+| Hand-off | done: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDC of both levels, flat timing reports, rebudget record (`make handoff`); integration notes in `doc/integration.rst` |
+| Global route of the top before the detailed route | open: 21 tracks of overflow over the 25% reserve on 21 edges, none over full capacity; the detailed route closes with 0 violations (`signoff/pending`, `runs/top-19.rst`) |
+
+Open items stand in `signoff/pending`. Not run over the whole die: the DRC
+deck of the sign-off command ran on the windows that it drew (36 of the
+tile's 160, 310 of the top's 1,550). Both SRAM models have typical-only
+timing views and no layout in the kit, so their cells are empty in the GDS
+and every figure through them is an estimate. In the shift mode flat timing
+runs in OpenSTA, which leaves the registers behind the tiles' clock gates
+untimed (96 rows of the per-port table without a path); the sign-off command
+times them at each level.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that carries this section. From here an RTL
-change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen. From here an RTL change needs a reason from a report, a
+review finding or a failing test. The closure work changed no RTL.
 
 | Item | Value |
 | --- | --- |
 | `HB_TAPS` | 31 |
-| Tile cells at synthesis | 26,039 (estimate 26,000); 26,359 before the rebudget changed the tile's constraints |
+| Tile cells at synthesis | 26,039 (estimate 26,000) |
 | Top's own cells at synthesis | 5,617 (estimate 12,000) |
 | All cells at synthesis | 213,929 (8 x 26,039 + 5,617; estimate 220,000) |
-| Tile outline | core 146.88 x 92.88 um, die 151.20 x 97.20 um; 51.8% utilization at routing when frozen, 51.5% after the rebudget |
-| Top die | 617.76 x 243.00 um: four tiles of 151.20 um and three channels of 4.32 um; two rows of 97.20 um and a spine of 48.60 um |
-| Spine-edge pin order | the interface description, "Spine-edge pin order" |
-
-The tile's width follows from its synthesized cell area with 30% growth to
-routing at 52% utilization, over a core height set by the alignment SRAM
-(tile constraints document, "Outline"); the routed tile came out at 51.8%.
-The rebudget changed no RTL: the tile's revised constraints gave its
-synthesis more time on the sample ports, and it mapped 320 cells fewer.
+| Placed cells | 32,063 in each tile, 11,798 in the top's own logic; 268,302 (8 x 32,063 + 11,798) in all |
+| Tile outline | core 146.88 x 92.88 um, die 151.20 x 97.20 um (14,696.6 um2); 51.5% utilization at routing |
+| Top die | 617.76 x 243.00 um (150,115.7 um2): four tiles of 151.20 um and three channels of 4.32 um; two rows of 97.20 um and a spine of 48.60 um |
+| Pin order | tile: the interface description, "Spine-edge pin order"; top: the floorplan document, "Pins" |
 
 ## Targets and results
 
-Figures of the tile come from the sign-off command's whole run `tile-10`
-and those of the top from its whole run `top-16`, both recorded in
-`runs/signoff.csv` with report excerpts in `runs/excerpts/`, on the layouts
-that the flows of commit `6256528` build; flat timing is the project's
-script on the same layouts. The bench figures come from the same runs. Power,
-IR drop and timing through the SRAMs rest on their typical-only views and are
-estimates.
+Figures of the tile come from the sign-off command's whole run `tile-12`
+and those of the top from its whole run `top-19`, both recorded in
+`runs/signoff.csv` with report excerpts in `runs/excerpts/`. Flat timing is
+the project's script on the same layouts (`runs/flat/`). The bench figures
+come from the same runs. Power, IR drop and timing through the SRAMs rest on
+their typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Tile `sample_clk` setup at SS, 5% OCV, 30 ps | slack >= 0 at 1.0 ns | +50.6 ps | `tile-10` sign-off |
-| Tile hold at FF and SS, 10 ps | slack >= 0 | +8.2 ps | `tile-10` sign-off |
-| Tile shift mode at 10 ns | slack >= 0 | +282.6 ps setup, +8.2 ps hold | `tile-10` sign-off |
-| Tile clock | | 237 ps insertion at SS, 33 ps skew, 16 ps port skew, 30 ps slew at TT | `tile-10` sign-off |
-| Tile utilization | 52% | 51.5% | `tile-10` sign-off |
-| Tile static IR drop | at most 0.5% (its share of 3%) | 0.42% (estimate) | `tile-10` sign-off |
-| Tile power, workload | | 24.1 mW (estimate) | `tile-10` sign-off |
-| Tile DRC and LVS | clean | 0 router violations, DRC and LVS pass | `tile-10` sign-off |
-| SLVT share | at most 25% at each level | 0% tile, 0% top | targets check |
-| Channels between tiles | at most 10 um | 4.32 um | targets check |
+| Tile `sample_clk` setup at SS, 5% OCV, 30 ps | slack >= 0 at 1.0 ns | +50.6 ps | `tile-12` sign-off |
+| Tile hold at FF and SS, 10 ps | slack >= 0 | +8.2 ps | `tile-12` sign-off |
+| Tile shift mode at 10 ns | slack >= 0 | +282.6 ps setup, +8.2 ps hold | `tile-12` sign-off |
+| Tile clock | | 237 ps insertion at SS, 33 ps skew, 16 ps port skew | `tile-12` sign-off |
+| Tile utilization | 52% | 51.5% | `tile-12` sign-off |
+| Tile die area | at most 14,700 um2 | 14,696.6 um2 | `tile-12` sign-off |
+| Tile static IR drop | at most 0.5% (its share of 3%) | 0.42% (estimate) | `tile-12` sign-off |
+| Tile power, workload | | 24.1 mW (estimate) | `tile-12` sign-off |
+| Tile DRC and LVS | clean | 0 router violations; DRC (36 of 160 windows, as the command draws them) and LVS pass | `tile-12` sign-off |
+| SLVT share | at most 25% at each level | 0% tile, 0% top | flow reports of `tile-11` and `top-19` |
+| Channels between tiles | at most 10 um | 4.32 um | floorplan |
 | Ring egress | 250 beam samples/us | 250.00 | bench `workload` |
 | Lowest element rate | 31.25 MS/s | 31.25 | bench `workload` |
-| Top setup and hold, own paths with the tiles' views | slack >= 0 | +56.2 ps setup at SS, +10.1 ps hold at FF; shift +544.6 ps setup | `top-16` sign-off |
-| Top clock | | 573 ps insertion at SS, 89 ps skew, 42 ps port skew | `top-16` sign-off |
-| Top static IR drop | at most 2.5% (its share of 3%) | 1.59% VDD, 1.37% VSS (estimate: tiles at 24.1 mW from their own run) | `top-16` sign-off |
-| Top power, workload | | 198.9 mW (estimate) | `top-16` sign-off |
-| Top DRC and LVS | clean | 0 router violations; DRC (310 of 1,550 windows, as the command draws them) and LVS pass | `top-16` sign-off |
-| Flat timing across both levels, all eight tiles, both modes | slack >= 0 | +39.3 ps setup at SS, +4.2 ps hold at FF (functional), +2.4 ps hold at FF (shift); worst boundary path +10.2 ps hold at FF (tile 0's sample scan input, shift), +315.4 ps setup at SS | flat timing script on `top-16` |
-| Tile port budgets in all eight contexts | hold in every context | 754 of 768 rows hold after the rebudget; 14 miss by 1.8 to 59 ps with their paths met | `runs/flat/rebudget.csv`, `top-16` |
-| Coverage | 90% lines and branches | 100% lines, 100% branches (tile); 99.8% and 99.2% (top) | sign-off |
+| Top setup and hold, own paths with the tiles' views | slack >= 0 | +77.2 ps setup at SS, +13.3 ps hold at FF; shift +515.5 ps setup | `top-19` sign-off |
+| Top clock | | 578 ps insertion at SS, 38 ps skew, 22 ps port skew | `top-19` sign-off |
+| Top die area | at most 150,200 um2 | 150,115.7 um2 | `top-19` sign-off |
+| Top static IR drop | at most 2.5% (its share of 3%) | 1.48% VDD, 1.37% VSS (estimate: tiles at 24.1 mW from their own run) | `top-19` sign-off |
+| Top power, workload | | 199.1 mW (estimate) | `top-19` sign-off |
+| Top DRC and LVS | clean | 0 router violations; DRC (310 of 1,550 windows, as the command draws them) and LVS pass | `top-19` sign-off |
+| Flat timing across both levels, all eight tiles, both modes | slack >= 0 | +39.3 ps setup at SS; +6.7 ps hold at FF (functional), +8.6 ps (shift), both inside a tile; worst boundary path +61.1 ps hold at FF, +324.4 ps setup at SS | flat timing of `top-19` |
+| Tile port budgets in all eight places | hold in every place | 608 of 608 timed rows hold (least margin +6.1 ps); 160 rows have no path | `runs/flat/rebudget.csv`, `top-19` |
+| Top global route before the detailed route | no overflow | 21 tracks on 21 edges over the 25% reserve (open) | `top-19` flow |
+| Hand-off constraints in a clean session | the flow's slacks | 136 of 136 figures within 0.001 ps | `runs/handoff_sdc.rst` |
+| Coverage | 90% lines and branches | 100% lines, 100% branches (tile); 99.8% lines, 99.2% branches (top) | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (tile); 27 of 30 and 16 of 20 (top) | sign-off |
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, integration notes, constraints and floorplan derivations, design review, verification plan |
+| `doc/` | specification, interface, integration notes, constraints and floorplan derivations, design review, verification plan, checks |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds simulation models of the macros and the clock-gate cell |
 | `model/` | bit-exact reference model, case generator and table generator |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | floorplan, grid, placement and check scripts of each level, and their make includes |
-| `scripts/` | the floorplan and targets checks, the scan shift simulation, the CI and sign-off drivers, the layout picture |
+| `flow/` | floorplan, grid, placement, clock, routing, ECO, view and hand-off scripts of each level, the tile's budget view and flat timing, and their make includes |
+| `scripts/` | the floorplan, targets, scan exception and hand-off constraint checks, the rebudget and flat excerpt scripts, the scan shift simulation, the CI and sign-off drivers, the layout picture |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits and the open items |
-| `runs/` | the table of runs and a record of each decisive one |
+| `runs/` | the table of runs, a record of each decisive one, the flat timing tables and the sign-off excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
 ## Tools
@@ -130,11 +139,11 @@ the rest.
 runs the model's tests, the sign-off command's lock, design, bench, coverage
 and mutant checks on both levels, the tile flow through placement with its
 checks and the equivalence proof, the floorplan check, and the early
-constraint runs of both levels, in about 20 minutes. `make signoff` rebuilds
-both levels to GDS and runs the sign-off command and the project's own checks
-(scan shift simulation, targets check, scan exception proof) outside CI;
-`make top-flat` runs flat timing across both levels; `make handoff` collects
-the hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF and SDC. `make checks-negative` runs the project's own checks on
+constraint runs of both levels, in about 22 minutes. `make signoff` rebuilds
+both levels to GDS through their ECO stages, writes and checks the hand-off
+set, runs flat timing, and then runs the sign-off command on each level and
+the project's own checks (scan shift simulation, targets check, scan
+exception proof) outside CI. `make handoff` collects the hand-off set in
+`build/handoff`. `make checks-negative` runs the project's own checks on
 inputs broken on purpose. `make sim-verilator` runs the bench alone, and
 `make cases` regenerates its cases from the model.
