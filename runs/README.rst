@@ -230,7 +230,9 @@ run on the mended top), ``top-15.rst`` (the recorded run), ``top-16.rst``
 (the top on the rehardened tile, flat timing after the rebudget),
 ``top-17.rst`` (the top timed against the tile budgets), ``top-18.rst``
 (estimates from the extraction rules) and ``top-19.rst`` (every budget held,
-the ECO, the global route's overflow).
+the ECO, the global route's overflow). ``release-1.0.rst`` records
+``make signoff`` in a fresh clone of the release and the runs with
+``--release``.
 
 .. list-table::
    :header-rows: 1

@@ -17,10 +17,14 @@ rows, the spine between them, and the pins at the spine's two ends.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Both levels are signed off, with
-SIGNOFF PASS in the whole runs `tile-12` and `top-19`. One item is open: the
-top's global route leaves some overflow over its reserve before the detailed
-route, which closes clean.
+Release 1.0 is the commit tagged `v1.0` (`916b673`). Both levels are signed
+off, with SIGNOFF PASS in the whole runs `tile-12` and `top-19`, and again
+with `--release`. `make signoff` in a fresh clone of the release rebuilt both
+levels bit-identical (DEF, GDS and netlist) in 2 h 1 min and ended with
+SIGNOFF PASS at both levels, every figure equal to `runs/signoff.csv`, and
+all of the project's own checks passing (`runs/release-1.0.rst`). One item
+is open: the top's global route leaves some overflow over its reserve before
+the detailed route, which closes clean.
 
 Both levels are routed, streamed and pass the sign-off command: the tile
 (layout `tile-11`) in its whole run `tile-12` and the top with its eight
