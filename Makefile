@@ -13,6 +13,7 @@ include flow/top.mk
 include tb/sim.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # continuous integration: each step below runs alone and the summary counts them
 CI_STEPS = ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top
