@@ -43,42 +43,44 @@ ci-early-top: top-synth
 
 # layout pictures for the documents
 .PHONY: pictures
-pictures: $(BUILD)/tile/3_place.def $(BUILD)/tile/6_final.odb $(BUILD)/top/6_final.odb
+pictures: $(BUILD)/tile/3_place.def $(BUILD)/tile/6_final.odb $(ECO_TOP)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/tile/3_place.def LAYOUT_PNG=doc/images/dbf_tile_placed.png \
 	  LAYOUT_LEFS= LAYOUT_RESOLUTION=0.25 openroad -exit scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/tile/6_final.def LAYOUT_PNG=doc/images/dbf_tile_routed.png \
 	  LAYOUT_LEFS= LAYOUT_RESOLUTION=0.25 openroad -exit scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/top/6_final.def LAYOUT_PNG=doc/images/dbf_top_routed.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_TOP)/6_final.def LAYOUT_PNG=doc/images/dbf_top_routed.png \
 	  LAYOUT_LEFS=$(TILE_LEF) LAYOUT_RESOLUTION=1.0 openroad -exit scripts/layout_picture.tcl
 
 # the committed excerpt of flat timing, from the reports of the last flat run; FLAT_RUN names it
 FLAT_RUN ?= top-19
 .PHONY: flat-excerpt
-flat-excerpt: top-flat
-	python3 scripts/flat_excerpt.py --reports $(BUILD)/top/reports --run $(FLAT_RUN) --out runs/flat/worst_paths.txt
+flat-excerpt: eco-flat
+	python3 scripts/flat_excerpt.py --reports $(ECO_TOP)/reports --run $(FLAT_RUN) --out runs/flat/worst_paths.txt
 
-# hand-off views of both levels, copied into one folder
+# hand-off views of both levels, copied into one folder: the tile of release 1.0, which 1.1 keeps
+# byte for byte, and the top after the ECO of release 1.1
 HANDOFF = $(BUILD)/handoff
+HANDOFF_TOP = $(ECO_TOP)
 
 .PHONY: handoff signoff
 # The constraints handed off are those written from the routed databases, with plain numbers,
 # once the clean-session check has shown that they give the flow's slacks.
-handoff: tile-final tile-views top-final top-views handoff-sdc-check top-flat
+handoff: tile-final tile-views eco-final eco-views eco-handoff-sdc-check eco-flat
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top $(HANDOFF)/flat
 	cp $(BUILD)/tile/6_final.gds $(HANDOFF)/dbf_tile/dbf_tile.gds
 	cp $(BUILD)/tile/views/dbf_tile.lef $(BUILD)/tile/views/dbf_tile_*.lib $(HANDOFF)/dbf_tile/
 	cp $(BUILD)/tile/views/dbf_tile.v $(BUILD)/tile/views/dbf_tile.spef $(HANDOFF)/dbf_tile/
 	cp $(TILE_HANDOFF)/dbf_tile_func.sdc $(TILE_HANDOFF)/dbf_tile_shift.sdc $(HANDOFF)/dbf_tile/
-	cp $(BUILD)/top/6_final.gds $(HANDOFF)/dbf_top/dbf_top.gds
-	cp $(BUILD)/top/6_final.v $(HANDOFF)/dbf_top/dbf_top.v
-	cp $(BUILD)/top/6_final.spef $(HANDOFF)/dbf_top/dbf_top.spef
-	cp $(BUILD)/top/views/dbf_top.lef $(BUILD)/top/views/dbf_top_*.lib $(HANDOFF)/dbf_top/
-	cp $(TOP_HANDOFF)/dbf_top_func.sdc $(TOP_HANDOFF)/dbf_top_shift.sdc $(HANDOFF)/dbf_top/
-	cp $(BUILD)/top/reports/flat_*.summary.txt $(BUILD)/top/reports/flat_paths_*.txt $(HANDOFF)/flat/
-	cp $(BUILD)/top/reports/flat_ports_*.csv runs/flat/rebudget.csv runs/flat/ports_*_before.csv $(HANDOFF)/flat/
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/dbf_top/dbf_top.gds
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/dbf_top/dbf_top.v
+	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/dbf_top/dbf_top.spef
+	cp $(HANDOFF_TOP)/views/dbf_top.lef $(HANDOFF_TOP)/views/dbf_top_*.lib $(HANDOFF)/dbf_top/
+	cp $(HANDOFF_TOP)/handoff/dbf_top_func.sdc $(HANDOFF_TOP)/handoff/dbf_top_shift.sdc $(HANDOFF)/dbf_top/
+	cp $(HANDOFF_TOP)/reports/flat_*.summary.txt $(HANDOFF_TOP)/reports/flat_paths_*.txt $(HANDOFF)/flat/
+	cp $(HANDOFF_TOP)/reports/flat_ports_*.csv runs/flat/rebudget.csv runs/flat/ports_*_before.csv $(HANDOFF)/flat/
 	ls -l $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top $(HANDOFF)/flat
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
-signoff: handoff top-flat
+signoff: handoff eco-frozen
 	bash scripts/signoff_all.sh

@@ -105,3 +105,25 @@ eco-frozen-update: $(ECO_TOP)/frozen.toml
 $(ECO_TOP)/frozen.toml: $(ECO_TOP)/6_final.odb $(TOP_BUILD)/6_final.def flow/top/eco_frozen.py
 	python3 flow/top/eco_frozen.py --start $(TOP_BUILD)/6_final.def --final $(ECO_TOP)/6_final.def \
 	  --patch-report $(ECO_TOP)/eco_patch.report.txt --prefix $(ECO_PREFIX) --out $@
+
+# Views, hand-off constraints, flat timing and the project's checks of the ECO'd top come from
+# the top's own rules, run on the ECO's folder. The ECO's database is taken as it stands there.
+ECO_MAKE = $(MAKE) TOP_BUILD=$(ECO_TOP) -o $(ECO_TOP)/6_final.odb -o $(ECO_TOP)/5_eco.odb
+
+.PHONY: eco-views eco-handoff-sdc-check eco-flat eco-checks
+eco-views: $(ECO_TOP)/6_final.gds tile-views
+	$(ECO_MAKE) top-views
+
+eco-handoff-sdc-check: $(ECO_TOP)/6_final.gds tile-final tile-views
+	$(ECO_MAKE) handoff-sdc-check
+
+eco-flat: $(ECO_TOP)/6_final.gds tile-views
+	$(ECO_MAKE) top-flat
+
+# the chains are those of the released top, which the ECO leaves as they are
+eco-checks: $(ECO_TOP)/6_final.gds tile-final
+	$(MAKE) top-scan-shift scan-exception-check targets-check SCAN_TOP_NETLIST=$(ECO_TOP)/6_final.v \
+	  SCAN_TOP_CHAINS=$(TOP_BUILD)/reports/3_place.scan_chains.txt SCAN_TOP_FOLDER=$(CHECKS_BUILD)/eco_top_scan \
+	  TOP_BUILD=$(ECO_TOP) TARGETS_ARGUMENTS="--tile-def $(TILE_BUILD)/6_final.def \
+	  --tile-placed-def $(TILE_BUILD)/3_place.def --top-def $(ECO_TOP)/6_final.def \
+	  --top-placed-def $(TOP_BUILD)/3_place.def --tile-lef $(TILE_LEF)"

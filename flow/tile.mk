@@ -74,6 +74,9 @@ $(TILE_BUILD)/reports/6_final.%.summary.txt: $(TILE_BUILD)/6_final.odb $(TILE_SD
 	TILE_BUILD=$(TILE_BUILD) TILE_MODE=$* TILE_SDC=$(TILE_SDC_$*) \
 	  $(call place_and_route,flow/tile/final_report.tcl,$(TILE_BUILD)/logs/6_final_$*.log)
 
+# the tree report comes with the functional timing report, which a parallel make must know
+$(TILE_BUILD)/reports/6_final.clock_tree.txt: $(TILE_BUILD)/reports/6_final.func.summary.txt ;
+
 # GDS: the routed DEF with the kit's cell layouts merged in. The kit ships no layout for its
 # SRAM models, so their cells stay empty.
 TILE_KIT_DIR = $(FLOW_HOME)/platforms/asap7

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# the sign-off command on each level, then the project's own checks; every step runs, and any failure fails
+# the sign-off command on each level of the release, then the project's own checks; every step
+# runs, and any failure fails
 set -u
 cd "$(dirname "$0")/.."
 
@@ -8,7 +9,7 @@ jobs=${SIGNOFF_JOBS:-6}
 
 # the tile's run keeps its default folder, because the top's configuration reads its report
 signoff run signoff/dbf_tile.toml -j "$jobs" || status=1
-signoff run signoff/dbf_top.toml -j "$jobs" || status=1
-make tile-scan-shift top-scan-shift targets-check scan-exception-check || status=1
+signoff run signoff/dbf_top_eco.toml -j "$jobs" || status=1
+make tile-scan-shift eco-checks || status=1
 
 exit $status
