@@ -30,8 +30,8 @@ ci-model:
 ci-signoff-tile:
 	signoff run signoff/dbf_tile.toml --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_tile
 
-ci-signoff-top:
-	signoff run signoff/dbf_top.toml --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_top
+ci-signoff-top: eco-rtl
+	signoff run signoff/dbf_top_eco.toml --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_top
 
 ci-tile-flow: tile-place tile-check tile-equiv
 
