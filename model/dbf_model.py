@@ -309,6 +309,10 @@ OPEN_APPLY_FRAMES = 6
 REQUEST_SEEN = (1, CROSSING_AFTER)
 COMMIT_SEEN = (1, 20)
 
+# The commit never waits for the configuration bus, so the bounds above hold whatever the traffic.
+# A tile transfer that meets the commit waits instead, COMMIT_WAIT fabric cycles, once per apply.
+COMMIT_WAIT = 1
+
 # a write reaches the tile's configuration port this many fabric cycles after its address
 # phase, and the port drops every weight write in its first PORT_SETTLE cycles after a fabric reset
 PORT_LATENCY = (1, 2)
@@ -450,6 +454,7 @@ class Chip:
         self.sticky_events = {"overflow": [], "underflow": []}
 
         self.bus_free = 0
+        self.commit_windows = []
         self.transfers = deque()
         self.reads = []
 
@@ -584,7 +589,7 @@ class Chip:
             self.burst = command["count"]
         elif op in ("write", "read", "block", "storm", "sequence"):
             self.schedule_bus(command)
-        elif op in ("measure", "end", "chain"):
+        elif op in ("measure", "end", "chain", "landing"):
             pass
         else:
             raise ValueError(op)
@@ -641,7 +646,21 @@ class Chip:
             if offset is not None:
                 item["after_reset"] = offset + position
             self.transfers.append(item)
+        duration += COMMIT_WAIT * FABRIC_PERIOD * self.meets_commit(items)
         self.bus_free = int(start + duration) + 1
+
+    def meets_commit(self, items):
+        """Whether a tile transfer of one command may meet the commit of an
+        apply written before it or in the same command."""
+        tiles = []
+        for item in items:
+            if item.get("trans", 2) != 2:
+                continue
+            if item["write"] and item["addr"] == 0x010 and item["data"] & 1:
+                self.commit_windows.append((item["cycle"], item["cycle"] + COMMIT_SEEN[1]))
+            elif self.decode(item["addr"], item["size"])[0] == "tile":
+                tiles.append(item["cycle"])
+        return any(low <= cycle <= high for low, high in self.commit_windows for cycle in tiles)
 
     def process_transfers(self, cycle):
         while self.transfers and self.transfers[0]["process"] <= cycle:

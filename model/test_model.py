@@ -158,3 +158,58 @@ def test_apply_at_an_open_landing_is_refused():
     scenario.add(scenario.end - 8, "end")
     with pytest.raises(ValueError, match="landing tick is open"):
         gen_cases.run_model(scenario)
+
+
+def landing_ticks(scenario):
+    chip = gen_cases.run_model(scenario)
+    landings = [command for command in scenario.commands if command["op"] == "landing"]
+    for command in landings:
+        gen_cases.landing_expectation(command, chip)
+    return [command["tick"] for command in landings]
+
+
+def test_apply_lands_whatever_the_traffic():
+    busy = gen_cases.apply_traffic()
+    idle = gen_cases.apply_traffic()
+    for command in idle.commands:
+        if command["op"] == "sequence":
+            command["items"] = command["items"][:1]
+    ticks = landing_ticks(busy)
+    assert ticks == landing_ticks(idle)
+    rules = [command["rule"] for command in busy.commands if command["op"] == "landing"]
+    assert ticks == rules and len(ticks) == 13
+
+
+def staged_write_behind_an_apply(position):
+    scenario = gen_cases.Scenario("behind", 16)
+    steps = gen_cases.standard_stimulus(scenario)
+    landing = gen_cases.bring_up(scenario, model.aligned_delays(2), steps)
+    tick = scenario.tick_after(landing + 4 * model.FRAME)
+    items = [{"write": True, "addr": gen_cases.GLOBAL_APPLY, "data": 1}]
+    items += [{"write": True, "addr": gen_cases.weight_address(5, 0, 1, 1), "data": 0x12345678}] * 16
+    items[position] = {"write": True, "addr": gen_cases.tile_address(2, gen_cases.TILE_PHASE), "data": 0x0ABCDEF0}
+    scenario.add(tick + 1, "sequence", items=items, timed=True)
+    scenario.end = tick + 4 * model.FRAME
+    scenario.add(scenario.end - 8, "end")
+    return gen_cases.run_model(scenario)
+
+
+def test_staged_write_after_the_commit_bound_is_left_out():
+    # the commit bound holds with tile writes in every fabric cycle ahead of the staged write
+    chip = staged_write_behind_an_apply(12)
+    assert chip.tiles[2].staged[gen_cases.TILE_PHASE] == 0x0ABCDEF0
+    assert chip.committed["tiles"][2][gen_cases.TILE_PHASE] == 0
+    with pytest.raises(ValueError, match="commits"):
+        staged_write_behind_an_apply(9)
+
+
+def test_a_tile_transfer_that_meets_the_commit_frees_the_bus_later():
+    def bus_free(word):
+        chip = model.Chip(model.Stimulus(), [], 1000)
+        items = [{"write": True, "addr": gen_cases.GLOBAL_APPLY, "data": 1}]
+        items += [{"write": True, "addr": word, "data": 0}] * 8
+        chip.schedule_bus({"cycle": 100, "op": "sequence", "items": items})
+        return chip.bus_free
+
+    # one fabric cycle is 2.5 sample cycles
+    assert bus_free(gen_cases.weight_address(0, 0, 0, 0)) - bus_free(gen_cases.GLOBAL_BANK_ARM) in (2, 3)
