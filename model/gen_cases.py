@@ -1057,8 +1057,9 @@ def apply_window():
     steps = standard_stimulus(s)
     landing = bring_up(s, model.aligned_delays(2), steps)
 
-    # an idle bus, with the APPLY write at every offset from the tick that the landing rule covers
-    cycle = moving_applies(s, landing + 8 * FRAME, [(offset, "") for offset in range(10)])
+    # an idle bus, with the APPLY write 0 to 8 cycles after a tick, so that its address phase
+    # falls up to 12 cycles after it
+    cycle = moving_applies(s, landing + 8 * FRAME, [(offset, "") for offset in range(9)])
     finish(s, cycle + 8 * FRAME)
     return s
 
