@@ -3,9 +3,10 @@ Ironbridge-DBF design review
 
 The plan was reviewed against the requirements before any design work, by
 reviewers who worked concrete cases through it. A second reading of the plan
-later found five more cases, marked S. Every fix is in the specification.
-Runs named in the last column are testbench runs, described in the
-verification document.
+later found five more cases, marked S. Change requests after release 1.0
+are marked CR, with the run that fails on the release 1.0 RTL. Every fix is in
+the specification. Runs named in the last column are testbench runs,
+described in the verification document.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +146,14 @@ verification document.
      - serious
      - Markers ride in the frame bits of valid words.
      - ``markers``, ``chain_head``
+   * - CR-1
+     - An ``APPLY`` write followed by tile writes in every fabric cycle: the
+       copy of the committed set waits for a fabric cycle without a tile
+       access, so the apply lands one tick or more after the landing rule's
+       tick, and a host that streams weight writes for the next beam set can
+       hold a beam switch off for as long as it writes.
+     - serious
+     - The copy is made in the fabric cycle after the hold is seen, whatever
+       the traffic, and the one tile transfer that would meet it gets one wait
+       state, at most one for each apply.
+     - ``apply_traffic``

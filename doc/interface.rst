@@ -426,15 +426,18 @@ Requests that meet
        fabric side answers throughout.
    * - Apply during traffic
      - The committed set is copied in the third step of the handshake, within
-       20 sample cycles of the address phase of the ``APPLY`` write when the
-       configuration bus is idle, so a staged write in that time may or may
-       not be committed with it. The copy waits for a fabric cycle with no tile
-       access, so tile traffic right behind the ``APPLY`` write delays it. With
-       an idle bus, a write to ``APPLY`` whose address phase comes within 12
-       sample cycles after a tick lands with the second tick after that tick. An automatic apply
-       whose tick comes after the sample side has seen the request, and up to
-       the landing, is held off; within 12 sample cycles of the address phase
-       the order is free.
+       20 sample cycles of the address phase of the ``APPLY`` write, whatever
+       the traffic on the configuration bus, so a staged write in that time
+       may or may not be committed with it. A write to ``APPLY`` whose address
+       phase comes within 12 sample cycles after a tick lands with the second
+       tick after that tick, with or without tile transfers behind it. A tile
+       transfer whose address phase falls in the fabric cycle before the copy
+       gets one wait state (``HREADYOUT`` low, OKAY) ahead of its tile access,
+       so a tile write then takes one wait state and a tile read four. At most
+       one tile transfer for each apply is held in this way, and a global
+       transfer never is. An automatic apply whose tick comes after the sample
+       side has seen the request, and up to the landing, is held off; within
+       12 sample cycles of the address phase the order is free.
    * - Apply while the sample domain is in reset
      - The request waits for the end of the reset. The apply then lands at the
        first tick at least one frame after the commit, and it holds off the

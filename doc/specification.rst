@@ -273,16 +273,24 @@ never changes while the sample domain may load it:
 1. The fabric side sets ``busy`` and raises its request.
 2. The sample side sees the request through its synchronizer, stops every
    automatic apply and raises its hold acknowledge.
-3. The fabric side sees the hold and, in the first fabric cycle without a
-   tile access, copies every staged register of the top and of all tiles
-   into the committed set (the tiles' ``COMMIT`` word, written in all eight
-   tiles at once), then raises its commit flag.
+3. The fabric side sees the hold and, in the next fabric cycle, copies every
+   staged register of the top and of all tiles into the committed set (the
+   tiles' ``COMMIT`` word, written in all eight tiles at once), then raises
+   its commit flag.
 4. The sample side sees the commit flag, waits one frame and sets
    ``sync_apply`` together with the next tick. Every tile then loads its
    shadow registers from the committed set, and the NCO loads its step and
    its phase. The sample side then drops its hold and acknowledges.
 5. The fabric side sees the acknowledge, lowers its request and clears
    ``busy``.
+
+The copy takes the configuration bus to the tiles for one fabric cycle and
+never waits for it. A tile transfer that would use the bus in that cycle is
+held for one wait state instead, which is the only wait state that a write
+ever takes and the only one that a tile read takes beyond its three. Traffic
+on the bus therefore never moves an apply, which lands with the tick that the
+landing rule of the interface description gives ("Requests that meet"),
+whatever the transfers behind the ``APPLY`` write.
 
 A second apply write while ``busy`` is set is dropped and sets the sticky
 ``apply_dropped`` bit. An apply requested while the sample domain is in reset

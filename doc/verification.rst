@@ -242,9 +242,43 @@ Runs
      - Every run in the four-state simulator, so that the unknown-output
        check acts.
      - DR-8
+   * - ``apply_traffic``
+     - Thirteen applies, each written 0 to 2 cycles after a tick and followed
+       by tile transfers in every fabric cycle: weight writes to the bank not
+       in use, tile register reads, and the two mixed, with up to four idle
+       cycles ahead of them, so that a tile read and a tile write each fall
+       due in the fabric cycle before, at and after the commit. Each apply
+       moves the tick two cycles later, and the first egress frame on the new
+       grid gives its landing tick, which must be the one that the model gives
+       by the landing rule for an idle bus. The reads return the model's
+       values, the weights written are used once a marker switches the tiles
+       to that bank, and at most one tile transfer for each apply takes one
+       wait state more than its own.
+     - CR-1
+   * - ``apply_window``
+     - Nine applies on an idle bus, written 0 to 8 cycles after a tick, so that
+       their address phases fall 4 to 11 cycles after it, with the landing
+       checked as in ``apply_traffic``.
+     -
 
 Each run takes under a second in Verilator, and all ten take about 6 s. In
 the four-state simulator they take about 15 s together.
+
+Every run also holds each transfer to the slave's own wait states (none for a
+write, one for a global read or an ERROR, three for a tile read) and allows one
+more on a single tile transfer after each ``APPLY`` write. The project's own
+runs bind a checker into the AHB slave, which fails when the commit and a tile
+access share a fabric cycle and prints, for each commit, the tile accesses due
+in the cycles before, at and after it. The sign-off bench reaches no signal
+inside ``dut``, so it leaves the checker out.
+
+``apply_traffic`` and ``apply_window`` are not among the sign-off bench's runs,
+because the release 1.0 RTL fails them. ``make sim-verilator
+VERIF_EXTRA_RUNS="apply_traffic apply_window"`` adds them, and ``VERIF_RTL_DIR``
+points the build at another copy of the RTL, such as the release 1.1 one.
+``apply_traffic`` passes on release 1.1 in 0.6 s. ``apply_window`` fails on
+both releases, which land each apply whose address phase comes 8 to 11 cycles
+after the tick one tick after the landing rule's tick, and stays open.
 
 Running
 -------
@@ -344,9 +378,6 @@ ends early counts. An overflow while a release is in progress is not
 exercised. A sample reset of one cycle is not run, because the specification
 does not say whether words held in the hop stations as it acts go on after
 it, and an apply while no tick runs (no ingress outside chain-head mode) is
-not run, because the specification gives no tick to land on. An apply
-followed by tile accesses in every fabric cycle is not run: the RTL then
-commits after the accesses and lands the apply a tick later than the landing
-rule of the interface description allows. Gate-level runs and timing in
-both modes are checked by sign-off, and the scan chains by the scan shift
-simulation (layout checks document, "Scan shift simulation").
+not run, because the specification gives no tick to land on. Gate-level
+runs and timing in both modes are checked by sign-off, and the scan chains by
+the scan shift simulation (layout checks document, "Scan shift simulation").
