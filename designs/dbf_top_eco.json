@@ -82,7 +82,8 @@
       "+test=align",
       "+test=nco_phase",
       "+test=restart",
-      "+test=errors"
+      "+test=errors",
+      "+test=apply_traffic"
     ]
   },
   "macros": [

@@ -1,6 +1,6 @@
 # Written by flow/top/eco_frozen.py (make eco-frozen) from the release 1.0 layout and the
 # layout after the ECO; do not edit by hand.
-# cells added: 106, 103 of them the new
+# cells added: 110, 105 of them the new
 # cones (eco_cr1_*), the rest repair buffers; no flop is added and no start cell moves.
 
 [frozen]
@@ -8,7 +8,7 @@ start = "build/top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "change request CR-1 as an ECO on the routed top of release 1.0: the start cells listed were taken out, the old fan-in cones of the changed registers and the hold buffers that the timing repair took off setup paths"
 except = [
-  # old fan-in cones of the changed registers (62)
+  # old fan-in cones of the changed registers (63)
   "_07273_",
   "_07823_",
   "_07824_",
@@ -59,6 +59,7 @@ except = [
   "_09030_",
   "_09031_",
   "_09032_",
+  "_09033_",
   "_09212_",
   "_09339_",
   "_09345_",

@@ -158,7 +158,7 @@ detailed_placement
 # The new cones come from synthesis unbuffered, and some of their nets fan out across the spine.
 # Slew and load are repaired before routing, with the start cells still locked.
 estimate_parasitics -placement
-repair_design -slew_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"

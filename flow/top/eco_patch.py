@@ -3,8 +3,10 @@
 and the cells and connections that bring their new fan-in cones into the routed database.
 
 Both netlists are flat. Registers, ports and macro pins are matched by name; gate and net names
-of the two netlists are unrelated. Each register's fan-in cone is compared by bit-parallel
-random simulation over its named sources. The patch lists the new cone cells, the register
+of the two netlists are unrelated. Each register's fan-in cone is compared over its named
+sources, first by bit-parallel random simulation and then, where that finds no difference, by
+an SMT solver on the cones' exclusive or. Random simulation alone missed one state bit of the
+AHB slave, whose next state differs only for a tile transfer in the cycle before a commit. The patch lists the new cone cells, the register
 pins to reconnect and the old cells that no longer drive anything."""
 
 import argparse
@@ -13,6 +15,7 @@ import gzip
 import hashlib
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -82,6 +85,71 @@ def compile_function(expression):
     source = " ".join(joined)
     names = sorted({token for token in tokens if re.match(r"[A-Za-z_]", token) and token != "MASK"})
     return names, compile(source, expression, "eval")
+
+
+def function_sexpr(expression, operand):
+    """a Liberty function as an SMT-LIB Boolean term, with operand(pin) for each input"""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[()!&*|+^']|\b[01]\b", expression)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "(":
+            term = either()
+            if take() != ")":
+                raise ValueError(expression)
+        elif token == "!":
+            term = f"(not {primary()})"
+        elif token == "1":
+            term = "true"
+        elif token == "0":
+            term = "false"
+        elif re.match(r"[A-Za-z_]", token):
+            term = operand(token)
+        else:
+            raise ValueError(expression)
+        while peek() == "'":
+            take()
+            term = f"(not {term})"
+        return term
+
+    def conjunction():
+        terms = [primary()]
+        while peek() is not None and peek() not in (")", "|", "+", "^"):
+            if peek() in ("&", "*"):
+                take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else "(and " + " ".join(terms) + ")"
+
+    def exclusive():
+        terms = [conjunction()]
+        while peek() == "^":
+            take()
+            terms.append(conjunction())
+        term = terms[0]
+        for other in terms[1:]:
+            term = f"(xor {term} {other})"
+        return term
+
+    def either():
+        terms = [exclusive()]
+        while peek() in ("|", "+"):
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else "(or " + " ".join(terms) + ")"
+
+    term = either()
+    if position != len(tokens):
+        raise ValueError(expression)
+    return term
 
 
 # netlist: instances with master and pin connections, and the top ports
@@ -301,6 +369,34 @@ class Design:
                 if pin_direction(self.cells[self.netlist.insts[name][0]], pin) == "input":
                     stack.append(input_net)
 
+    def define(self, net, prefix, defined, lines):
+        """SMT-LIB definitions of a net and of its fan-in, leaves as shared constants"""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in defined:
+                stack.pop()
+                continue
+            key = self.source_key(current)
+            if key is not None:
+                defined[current] = leaf_term(key, lines)
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            master, connections = self.netlist.insts[name]
+            function = self.cells[master]["funcs"][pin]
+            inputs = sorted({token for token in re.findall(r"[A-Za-z_][A-Za-z0-9_]*", function)})
+            pending = [connections[input_pin] for input_pin in inputs if connections[input_pin] not in defined]
+            if pending:
+                stack.extend(pending)
+                continue
+            symbol = f"{prefix}{len(defined)}"
+            term = function_sexpr(function, lambda input_pin: defined[connections[input_pin]])
+            lines.append(f"(define-fun {symbol} () Bool {term})")
+            defined[current] = symbol
+            stack.pop()
+        return defined[net]
+
     def evaluate(self, net, values, compiled, memo):
         if net in memo:
             return memo[net]
@@ -330,6 +426,41 @@ class Design:
 
 
 MASK = (1 << WORDS) - 1
+
+
+LEAVES = {}
+
+
+def leaf_term(key, lines):
+    if key == "const:0":
+        return "false"
+    if key == "const:1":
+        return "true"
+    if key not in LEAVES:
+        LEAVES[key] = f"leaf{len(LEAVES)}"
+        lines.append(f"(declare-const {LEAVES[key]} Bool)")
+    return LEAVES[key]
+
+
+def prove_equal(pairs, base, new, solver):
+    """for each (base net, new net) pair: True where no input tells them apart, by SMT"""
+    lines = ["(set-logic QF_UF)"]
+    base_defined, new_defined = {}, {}
+    queries = []
+    for base_net, new_net in pairs:
+        base_term = base.define(base_net, "b", base_defined, lines)
+        new_term = new.define(new_net, "n", new_defined, lines)
+        queries.append((base_term, new_term))
+    for base_term, new_term in queries:
+        lines.append("(push 1)")
+        lines.append(f"(assert (xor {base_term} {new_term}))")
+        lines.append("(check-sat)")
+        lines.append("(pop 1)")
+    result = subprocess.run(solver, input="\n".join(lines) + "\n", capture_output=True, text=True)
+    answers = result.stdout.split()
+    if result.returncode not in (0, 1) or len(answers) != len(pairs) or any(a not in ("sat", "unsat") for a in answers):
+        sys.exit(f"solver failed ({result.returncode}): {result.stderr.strip()[:400]} {result.stdout.strip()[:400]}")
+    return [answer == "unsat" for answer in answers]
 
 
 def leaf_value(key, values):
@@ -365,6 +496,7 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--ignore", nargs="*", default=[],
                         help="sinks that only the routed database drives, as port/NAME or INSTANCE/PIN patterns")
+    parser.add_argument("--solver", nargs="+", default=["z3", "-in", "-smt2"])
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -394,6 +526,7 @@ def main():
     values = {}
     base_memo, new_memo = {}, {}
     changed = []
+    alike = []
     added = []
     for name, pin in sinks:
         if name == "port":
@@ -417,6 +550,13 @@ def main():
         base_value = base.evaluate(base_net, values, compiled, base_memo)
         if new_value != base_value:
             changed.append(((name, pin), base_sink, new_net, base_net))
+        else:
+            alike.append(((name, pin), base_sink, new_net, base_net))
+
+    # simulation shows a difference only where it is likely; the solver decides the rest
+    proofs = prove_equal([(item[3], item[2]) for item in alike], base, new, args.solver)
+    proved_changed = [item for item, equal in zip(alike, proofs) if not equal]
+    changed += proved_changed
 
     if added:
         sys.exit("registers without a match in the routed database: " + " ".join(added))
@@ -497,7 +637,8 @@ def main():
     with open(args.patch, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(args.report, "w") as handle:
-        handle.write(f"sinks compared {len(sinks)}, changed {len(changed)}, ignored {len(ignored)}\n")
+        handle.write(f"sinks compared {len(sinks)}, changed {len(changed)} ({len(proved_changed)} of them found by "
+                     f"the solver, {len(alike) - len(proved_changed)} proved alike), ignored {len(ignored)}\n")
         for name, pin in ignored:
             handle.write(f"ignored {name}/{pin}\n")
         for (name, pin), base_sink, _, _ in changed:
