@@ -109,10 +109,12 @@ Three needs set the spine height, and the pins at its west end bind.
   capacity, and 21 edges exceed the capacity left after the usual 25%
   reserve by one track each (``top-19``), at the east edge of the west end's
   box and in front of station 7.
-* Cells. The FIFO, egress, AHB slave, counters and their crossings are about
-  1,790 cells and 610 um2 of the top's 1,410 um2 after placement. With 40%
-  more for the clock tree, hold buffers and repair they need 850 um2, which
-  is 17% of the 4,850 um2 of spine given to them.
+* Cells. After placement the top's own logic is 7,947 cells and 1,340 um2,
+  of which 2,485 are registers and clock gates and 2,334 buffers, on 4.6% of
+  the spine's 29,356 um2 of rows. The tree, hold buffers and repair bring it
+  to 11,798 cells and 1,708 um2 at the end of routing (placement and final
+  reports of ``top-19``). Only registers keep their module's name after
+  synthesis, so no split by module is given.
 
 Spine contents
 --------------
@@ -360,11 +362,11 @@ below the register buffer and below each clock gate. The tile's timing view
 gives its insertion delay, the midpoint of its earliest and latest register
 arrival at the slew seen at the pin (229 ps at SS and 123 ps at FF for the
 tile of ``tile-11``). The script then puts BUFx2 delay buffers in front of
-the tile buffer, the register buffer and each clock gate, until each tile's
-registers (its pin plus the view's delay) and every group of the top's
-registers lie within half a buffer delay of the latest branch. Hop stations and tile port
-registers therefore see the same mean arrival, which the tile's port budgets
-assume.
+the tile buffer, the register buffer and each clock gate, to bring each
+tile's registers (its pin plus the view's delay) and every group of the top's
+registers up to the latest branch. Hop stations and tile port registers
+therefore see nearly the same mean arrival, which the tile's port budgets
+assume. What remains after routing is in the table below.
 
 ``fabric_clk`` enters beside ``sample_clk`` and has a root of its own with
 three branches: a tree to the eight tiles' pins, a tree to the plain

@@ -384,7 +384,9 @@ AHB-Lite slave
 The slave takes 32-bit word accesses on ``fabric_clk``. It leaves reset
 ``FABRIC_RESET_RELEASE`` fabric cycles after ``fabric_rst_n`` rises, and a
 transfer before that is answered OKAY with no effect and zero read data.
-Writes complete with no wait state. A global read takes one wait state and a
-tile read three. Global registers sit
+Writes complete with no wait state, except the one tile transfer of an apply
+that the copy of the committed set holds off (interface description,
+"Requests that meet"). A global read takes one wait state and a tile read
+three. Global registers sit
 at 0x0000 and tile ``t`` at 0x1000 + 0x200 t. Another size, an unaligned
 address or an unmapped address gets the two-cycle ERROR response.
