@@ -127,3 +127,14 @@ eco-checks: $(ECO_TOP)/6_final.gds tile-final
 	  TOP_BUILD=$(ECO_TOP) TARGETS_ARGUMENTS="--tile-def $(TILE_BUILD)/6_final.def \
 	  --tile-placed-def $(TILE_BUILD)/3_place.def --top-def $(ECO_TOP)/6_final.def \
 	  --top-placed-def $(TOP_BUILD)/3_place.def --tile-lef $(TILE_LEF)"
+
+# how far the top's timing views moved from release 1.0, for the integration notes
+.PHONY: eco-view-delta
+eco-view-delta: eco-views
+	$(MAKE) top-views
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  python3 scripts/view_delta.py --old $(TOP_BUILD)/views/dbf_top_$$corner.lib \
+	    --new $(ECO_TOP)/views/dbf_top_$$corner.lib > $(ECO_TOP)/reports/view_delta_$$corner.txt || exit 1; \
+	  echo "$$corner"; cat $(ECO_TOP)/reports/view_delta_$$corner.txt; \
+	done
+	cmp $(TOP_BUILD)/views/dbf_top.lef $(ECO_TOP)/views/dbf_top.lef && echo "abstract unchanged"
