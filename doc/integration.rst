@@ -515,6 +515,47 @@ stop until the host's next apply, and weight writes are dropped for the first
 four fabric cycles after the reset. The host must program the registers again
 before its next apply.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 makes one functional change, change request CR-1. An ``APPLY``
+now lands with the tick that the idle-bus landing rule gives, whatever tile
+traffic follows it on the configuration bus. The copy of the committed set
+is made in the fabric cycle after the hold is seen, and a tile transfer whose
+address phase falls in the cycle before the copy gets one wait state
+(``HREADYOUT`` low, OKAY). At most one tile transfer of each apply is held,
+and global transfers never are (interface description, "Requests that
+meet"). The host's driver needs no change, since every AHB-Lite master
+already honours wait states.
+
+The change is an ECO on the routed top of release 1.0, so the views move
+little. The tile is untouched, and its GDS, LEF, Liberty views, netlist and
+SPEF are those of release 1.0, byte for byte. The figures below compare the
+top of ``top-20`` with that of ``top-19``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View of the top
+     - Release 1.1 against 1.0
+   * - abstract (LEF)
+     - identical: die, pins, pin order and obstructions
+   * - layout, netlist, parasitics
+     - 110 cells added and 65 removed out of 11,798, none moved, 280 nets
+       rerouted; the clock tree and the scan chains are unchanged
+   * - timing views
+     - setup of ``ahb_hwrite`` 354 ps later at SS (from -118 to +236 ps) and
+       129 ps at FF, because it now also decides the wait state; every other
+       arc within 5 ps
+   * - hand-off constraints
+     - the same delays; some ``-reference_pin`` registers are other
+       registers of the same clock and branch
+
+The setup of ``ahb_hwrite`` stays inside the 1.1 ns that the specification
+gives the host. Figures come from the sign-off command's ``frozen`` check and
+from ``make eco-view-delta``, which compares the first entry of every delay
+and constraint table of the two releases' views at each corner.
+
 Hand-off views
 --------------
 
