@@ -187,3 +187,18 @@ close $summary
 
 stage_report 5_patch
 write_db $build/5_patch.odb
+
+# A full global route of the patched placement, for its overflow against the released top's.
+# It runs on the session's copy once the database is written, with the detailed wires taken
+# out, since the global router passes over routed nets.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::teeStringBegin
+global_route -congestion_report_file $reports/5_patch_global_route.congestion.rpt -verbose
+set routing [utl::teeStringEnd]
+set output [open $reports/5_patch_global_route.overflow.txt w]
+puts $output $routing
+close $output
