@@ -184,14 +184,18 @@ FLAT_TOP_SDC_func = $(TOP_SDC)
 FLAT_TOP_SDC_shift = $(TOP_SHIFT_SDC)
 FLAT_TILE_SDC_func = constraints/dbf_tile.sdc
 FLAT_TILE_SDC_shift = constraints/dbf_tile_shift.sdc
+# read after the mode's constraints, in flat timing alone
+FLAT_EXTRA_SDC_func =
+FLAT_EXTRA_SDC_shift = constraints/dbf_flat_shift.sdc
 
 top-flat: $(TOP_BUILD)/reports/flat_ports_func.csv $(TOP_BUILD)/reports/flat_ports_shift.csv
 	cat $(TOP_BUILD)/reports/flat_func.summary.txt $(TOP_BUILD)/reports/flat_shift.summary.txt
 
 $(TOP_BUILD)/reports/flat_ports_%.csv: $(TOP_BUILD)/6_final.odb $(TILE_LEF) $(FLAT_TOP_SDC_func) $(FLAT_TOP_SDC_shift) \
-    $(FLAT_TILE_SDC_func) $(FLAT_TILE_SDC_shift) flow/top/flat_timing.tcl
+    $(FLAT_TILE_SDC_func) $(FLAT_TILE_SDC_shift) $(FLAT_EXTRA_SDC_func) $(FLAT_EXTRA_SDC_shift) flow/top/flat_timing.tcl
 	FLAT_MODE=$* FLAT_REPORTS=$(TOP_BUILD)/reports FLAT_TOP_NETLIST=$(TOP_BUILD)/6_final.v \
 	FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef FLAT_TILE_NETLIST=$(TILE_ROUTED_VIEWS)/dbf_tile.v \
 	FLAT_TILE_SPEF=$(TILE_ROUTED_VIEWS)/dbf_tile.spef FLAT_TOP_SDC=$(FLAT_TOP_SDC_$*) FLAT_TILE_SDC=$(FLAT_TILE_SDC_$*) \
+	FLAT_EXTRA_SDC="$(FLAT_EXTRA_SDC_$*)" \
 	  sta -no_splash -threads $(TOP_THREADS) -exit flow/top/flat_timing.tcl > $(TOP_BUILD)/logs/7_flat_$*.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/7_flat_$*.log; exit 1; }

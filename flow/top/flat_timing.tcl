@@ -91,6 +91,13 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc -mode $mode $::env(FLAT_TOP_SDC)
+
+# flat-only additions to the mode's constraints
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+  foreach path $::env(FLAT_EXTRA_SDC) {
+    read_sdc -mode $mode $path
+  }
+}
 set_propagated_clock [all_clocks]
 
 # The tile's budgets, read from its own constraint file: it is run in an interpreter of its own
@@ -194,6 +201,13 @@ set groups {
 }
 set delays [tile_budgets $::env(FLAT_TILE_SDC)]
 
+# The functional constraints take setup off every path through the tile scan pins, so those
+# rows have no path. Any other row without one is a port left untimed, and fails.
+set untimed_by_design {}
+foreach group {sample_scan_in sample_scan_out fabric_scan_in fabric_scan_out} {
+  lappend untimed_by_design "func setup $group"
+}
+
 # each tile's mean register arrival by clock and corner
 set means [open $reports/flat_$mode.tile_arrival.txt w]
 foreach clock {sample_clk fabric_clk} {
@@ -281,6 +295,7 @@ set table [open $reports/flat_ports_$mode.csv w]
 puts $table "mode,corner,check,group,direction,clock,instance,budget_ps,measured_ps,margin_ps,slack_ps,startpoint,endpoint"
 set worst [dict create]
 set failing 0
+set untimed {}
 foreach {group direction clock patterns} $groups {
   set period [get_property [get_clocks $clock] period]
   set pins [get_pins [concat {*}[lmap tile $tiles { lmap pattern $patterns { string cat $tile/ $pattern } }]]]
@@ -311,6 +326,9 @@ foreach {group direction clock patterns} $groups {
     foreach tile $tiles {
       if {![dict exists $rows $tile]} {
         puts $table [join [list $mode $corner $check $group $direction $clock $tile $budget "" "" "" "no path" ""] ,]
+        if {"$mode $check $group" ni $untimed_by_design} {
+          lappend untimed "$group $check $corner $tile"
+        }
         continue
       }
       set row [dict get $rows $tile]
@@ -351,8 +369,11 @@ foreach {side corner} {max SS min SS max FF min FF} {
 puts $summary "$mode: unannotated drivers: $unloaded without a load, [llength $loaded_gaps] with loads\
 [expr {[llength $loaded_gaps] ? " ([join [lrange $loaded_gaps 0 9] {, }])" : ""}]"
 puts $summary "$mode: $failing of the worst boundary paths fail"
+puts $summary "$mode: [llength $untimed] rows without a path that the constraints do not explain\
+[expr {[llength $untimed] ? "([join [lrange $untimed 0 9] {, }])" : ""}]"
 close $summary
-if {$failing || [llength $loaded_gaps]} {
-  puts "flat timing, $mode: $failing boundary paths fail, [llength $loaded_gaps] loaded drivers lack parasitics"
+if {$failing || [llength $loaded_gaps] || [llength $untimed]} {
+  puts "flat timing, $mode: $failing boundary paths fail, [llength $loaded_gaps] loaded drivers lack parasitics,\
+    [llength $untimed] rows have no path"
   exit 1
 }
