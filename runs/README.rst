@@ -232,7 +232,9 @@ run on the mended top), ``top-15.rst`` (the recorded run), ``top-16.rst``
 (estimates from the extraction rules) and ``top-19.rst`` (every budget held,
 the ECO, the global route's overflow). ``release-1.0.rst`` records
 ``make signoff`` in a fresh clone of the release and the runs with
-``--release``.
+``--release``. ``flat-shift.rst`` repeats flat timing on the layouts of the
+release with the registers behind the tiles' clock gates timed in the shift
+mode.
 
 .. list-table::
    :header-rows: 1
