@@ -254,6 +254,43 @@ On ``tile-11`` and ``top-19`` all 136 figures matched, and a copy of the top's
 constraints with one input delay raised by 20 ps failed six of them
 (``handoff-sdc``).
 
+Flat timing
+-----------
+
+``flow/top/flat_timing.tcl`` (``make top-flat``) times both levels at once in
+OpenSTA, in each mode at SS and FF: the top's final netlist and SPEF, and the
+tile's netlist with its SPEF read once for each of the eight instances. For
+every port group of the tile and every instance it takes the worst setup and
+hold path through the group's pins and writes one row of the per-port table
+(``reports/flat_ports_func.csv``, ``reports/flat_ports_shift.csv``). A row
+gives the delay of the outside on that path, counted from the instance's mean
+register arrival as the budgets are, the budget from the tile's constraints
+of the same mode, the margin and the slack. The run fails on a boundary path
+with negative slack, on a driver with loads but no parasitics, and on a row
+without a path. The only rows without a path by design are the 64 functional
+setup rows of the four scan groups, whose paths the top's false paths through
+the tile scan pins remove. Margins are judged by ``scripts/rebudget.py
+table``, which exits 1 when a row misses its budget.
+
+The shift constraints of both levels hold ``scan_en`` at 1 on its port. The
+constant reaches the test enable of every clock gate, and OpenSTA then
+disables the gate's unconditional clock arc, so that no rising edge reaches
+the registers behind it (6,557 of the tile's 8,412 flops). In the shift
+mode flat timing therefore reads ``constraints/dbf_flat_shift.sdc`` after the
+top's shift constraints. It holds ``scan_en`` at 1 on the SE pins of the scan
+flops alone and takes every path from the port off, so the gates pass the
+clock and every register is timed. The constraints of the two levels are not
+changed.
+On the paths compared in run record "flat-shift", flat timing gives the
+tile's own shift slack inside a tile to 0.1 ps. On paths across the tile edge
+only the cell at the edge differs, by up to 11.5 ps, because it drives the
+top's wire instead of the port load that the tile assumes.
+
+The check was seen to fail on the layouts of release 1.0 when the shift mode
+ran without that file (``FLAT_EXTRA_SDC_shift`` empty)::
+
+   flat timing, shift: 0 boundary paths fail, 0 loaded drivers lack parasitics, 96 rows have no path
+
 Running
 -------
 
@@ -275,6 +312,8 @@ Running
    * - ``make handoff-sdc-check``
      - writes the hand-off constraints of both levels and times them in a
        clean session
+   * - ``make top-flat``
+     - flat timing of both levels in both modes, in ``build/top/reports``
 
 The netlists and reports can be changed with ``SCAN_TILE_NETLIST``,
 ``SCAN_TILE_CHAINS``, ``SCAN_TOP_NETLIST`` and ``SCAN_TOP_CHAINS``. The

@@ -598,6 +598,14 @@ behind a gate drop out. It does not add the delay that the place-and-route
 tool adds where several inputs of a cell switch together (about 8 ps on the
 tile's worst ``sample_clk`` input path at SS).
 
+The project's flat timing does not lose those registers. In the shift mode it
+reads ``constraints/dbf_flat_shift.sdc`` after the shift constraints, which
+holds ``scan_en`` at 1 on the scan flops' SE pins instead of the port and
+leaves the gates' test enables free, so that the clock passes every gate.
+Read after the tile's own shift constraints on the tile alone, the same file
+gives the place-and-route tool's shift slacks within 3.7 ps (run record
+"flat-shift").
+
 The Liberty writer leaves out exceptions given with ``-through`` or ``-to``.
 The top's views therefore keep setup arcs through the tiles' scan pins that
 its functional constraints remove. There they are tighter than the

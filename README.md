@@ -31,10 +31,11 @@ Both levels are routed, streamed and pass the sign-off command: the tile
 tiles in its whole run `top-19`, each recorded with `--record` in
 `runs/signoff.csv`. The figures below come from those runs, on the layouts
 that the flows of commit `29e289c` build; later commits change documents,
-records, the hand-off collection, the sign-off driver and the GDS streaming
-(no time stamps) only. Flat timing across both levels
-holds every timed row of the tile's per-port budget table in all eight
-places, in both modes at SS and FF, with every path met.
+records, the hand-off collection, the sign-off driver, the GDS streaming
+(no time stamps) and flat timing in the shift mode only. Flat timing across
+both levels meets every path in both modes at SS and FF. Every row of the
+tile's per-port budget table in all eight places holds its budget but two in
+the shift mode (below).
 
 | Work | State |
 | --- | --- |
@@ -45,7 +46,7 @@ places, in both modes at SS and FF, with every path met.
 | Constraints of both levels in both modes | done; the tile's port budgets revised once from flat timing |
 | Tile: synthesis to routed GDS and views, with its ECO stage | done; SIGNOFF PASS (`tile-12`) |
 | Top: synthesis to routed GDS with eight tiles, timed against the tile budgets, with its ECO stage | done; SIGNOFF PASS (`top-19`) |
-| Flat timing across both levels, both modes, SS and FF | done; every path meets; all 608 timed rows of the per-port table hold their budget (`runs/flat/`) |
+| Flat timing across both levels, both modes, SS and FF | done; every path meets; 702 of the 704 timed rows of the per-port table hold their budget (`runs/flat/`, `runs/flat-shift.rst`) |
 | Rebudget from flat timing and reharden | done once; per-port table before and after in `runs/flat/rebudget.csv` |
 | Scan shift simulation, targets check, scan exception proof | done; both levels pass |
 | Hand-off | done: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDC of both levels, flat timing reports, rebudget record (`make handoff`); integration notes in `doc/integration.rst` |
@@ -56,9 +57,11 @@ deck of the sign-off command ran on the windows that it drew (36 of the
 tile's 160, 310 of the top's 1,550). Both SRAM models have typical-only
 timing views and no layout in the kit, so their cells are empty in the GDS
 and every figure through them is an estimate. In the shift mode flat timing
-runs in OpenSTA, which leaves the registers behind the tiles' clock gates
-untimed (96 rows of the per-port table without a path); the sign-off command
-times them at each level.
+holds `scan_en` at 1 on the scan flops' select pins alone, so that OpenSTA
+times the registers behind the tiles' clock gates, and every shift row of the
+per-port table has a path. Two of them miss their budget: the fabric chain's
+input into `u_tile_0` takes 4,359.3 ps outside the tile against 4,000 at SS,
+with 5,493.5 ps of slack (`signoff/pending`, `runs/flat-shift.rst`).
 
 ## RTL freeze
 
@@ -106,8 +109,8 @@ their typical-only views and are estimates.
 | Top static IR drop | at most 2.5% (its share of 3%) | 1.48% VDD, 1.37% VSS (estimate: tiles at 24.1 mW from their own run) | `top-19` sign-off |
 | Top power, workload | | 199.1 mW (estimate) | `top-19` sign-off |
 | Top DRC and LVS | clean | 0 router violations; DRC (310 of 1,550 windows, as the command draws them) and LVS pass | `top-19` sign-off |
-| Flat timing across both levels, all eight tiles, both modes | slack >= 0 | +39.3 ps setup at SS; +6.7 ps hold at FF (functional), +8.6 ps (shift), both inside a tile; worst boundary path +61.1 ps hold at FF, +324.4 ps setup at SS | flat timing of `top-19` |
-| Tile port budgets in all eight places | hold in every place | 608 of 608 timed rows hold (least margin +6.1 ps); 160 rows have no path | `runs/flat/rebudget.csv`, `top-19` |
+| Flat timing across both levels, all eight tiles, both modes | slack >= 0 | +39.3 ps setup at SS; +6.7 ps hold at FF in both modes, inside a tile; worst boundary path +61.1 ps hold at FF, +324.4 ps setup at SS | flat timing of `top-19`, shift mode of `flat-shift` |
+| Tile port budgets in all eight places | hold in every place | 702 of 704 timed rows hold (least margin +6.1 ps); 2 shift rows miss, fabric scan in of `u_tile_0` by 359.3 ps (open); 64 functional scan rows have no path by design | `runs/flat/rebudget.csv`, `top-19`, `flat-shift` |
 | Top global route before the detailed route | no overflow | 21 tracks on 21 edges over the 25% reserve (open) | `top-19` flow |
 | Hand-off constraints in a clean session | the flow's slacks | 136 of 136 figures within 0.001 ps | `runs/handoff_sdc.rst` |
 | Coverage | 90% lines and branches | 100% lines, 100% branches (tile); 99.8% lines, 99.2% branches (top) | sign-off |
