@@ -82,7 +82,8 @@ Across the tile edge the outside differs by nature: the tile alone starts
 ``scan_in[2]`` at its budget and ends ``cfg_rdata`` at its budget, and flat
 timing starts the fabric chain's link in ``u_tile_2`` and ends the read data
 at the top's AHB read register. The part inside the tile agrees to 0.1 ps but
-for the cell at the edge. The input buffer is driven by another cell (1.2 ps),
+for the cell at the edge. The input buffer is driven by another cell (up to
+1.2 ps),
 and the output buffer drives the top's first buffer and wire instead of the
 4 fF port load that the tile assumes (11.5 ps at SS, 5.3 ps at FF, both
 faster in flat timing).
@@ -221,8 +222,8 @@ more than the tile's 4,000 ps budget for that pin::
         3.80 4946.29 ^ u_tile_0/u_config.weight_data[4]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
      5493.50   slack (MET)
 
-This is the case that moved the sample scan ports to 4,600 ps in the
-rebudget. The fabric scan port kept 4,000 ps then because the shift mode had
+This is the case that moved the sample scan ports' budgets to 4,600 ps (in)
+and 4,550 ps (out) in the rebudget. The fabric scan port kept 4,000 ps then because the shift mode had
 no path for it. The path meets by 5.5 ns. The budget is not changed, so
 ``scripts/rebudget.py table`` exits 1 with 2 rows, and the miss stands in
 ``signoff/pending``.
@@ -238,5 +239,7 @@ the same layouts failed, as it should::
 Not checked
 -----------
 
-The sign-off command's shift timing of each level was not compared path by
-path. The flat run takes about 8 minutes a mode on four threads.
+Only ``u_tile_3`` was compared path by path; the other seven instances share
+its netlist and SPEF. The sign-off command's shift timing of each level was
+not compared path by path. The flat run takes about 8 minutes a mode on four
+threads.
