@@ -3,7 +3,9 @@ Ironbridge-DBF design review
 
 The plan was reviewed against the requirements before any design work, by
 reviewers who worked concrete cases through it. A second reading of the plan
-later found five more cases, marked S. Every fix is in the specification.
+later found five more cases, marked S. The cases marked M were found when the
+testbench was extended: the plan left a behaviour open, so no test could hold
+the design to it. Every fix is in the specification.
 Runs named in the last column are testbench runs, described in the
 verification document.
 
@@ -145,3 +147,27 @@ verification document.
      - serious
      - Markers ride in the frame bits of valid words.
      - ``markers``, ``chain_head``
+   * - M1
+     - A sample reset shorter than eight cycles was outside the plan, yet the
+       feed register and the hop stations have no reset, so a single-cycle
+       reset leaves words in the ring and nothing said where they go.
+     - minor
+     - The words held by the feed register and the stations go on and leave
+       the egress with nothing added, every other word is lost, and such a
+       reset must not act next to a tick or while a frame start is held.
+     - ``reset_pulse``
+   * - M2
+     - The bits of an egress cycle without a valid word were not given, so a
+       stale beam number left after a short reset met the plan.
+     - minor
+     - The top sends zero words between frames, so such a cycle carries beam
+       and frame bits of zero.
+     - every run (idle egress check), ``reset_pulse``
+   * - M3
+     - Nothing said what an apply does when ``fabric_clk`` stops during its
+       handshake. A sample side that served the apply again while it waited
+       for the acknowledge met the plan.
+     - minor
+     - The fabric clock may stop between transfers, and an apply lands once,
+       at the tick at which it would have landed anyway.
+     - ``handshake``

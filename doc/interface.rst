@@ -443,6 +443,21 @@ Requests that meet
      - Dropped. The committed set keeps the values copied for the first
        apply, and ``apply_dropped`` is set. ``APPLY.busy`` is set from the
        first write until its apply has landed.
+   * - Apply while no tick runs
+     - With chain-head mode off and no ingress frame start taken, the apply
+       makes a tick of its own one frame after the sample side sees the
+       commit, and lands with it. Where that tick falls within the crossing
+       latency of the commit is open. This is how chain-head mode is first
+       entered.
+   * - Apply while ``fabric_clk`` is stopped
+     - An apply whose commit is made before the clock stops lands at its
+       usual tick and at no other. Its handshake ends, and ``APPLY.busy``
+       clears, once the clock runs again.
+   * - Sample reset of one cycle
+     - The words that the feed register in front of tile 0 and the seven hop
+       stations hold as the reset acts go on in their usual cycles, pass the
+       later tiles with nothing added and leave the egress. Every other word
+       in the ring is lost.
    * - FIFO full and FIFO empty
      - A word that arrives when the FIFO holds 16 words is dropped and sets
        ``fifo_overflow``. A tick with no frame start at the head sets

@@ -35,9 +35,27 @@ is synchronized once by a two-stage synchronizer on its own clock and reaches
 every tile through the same number of pipeline registers, so all tiles leave
 reset in the same cycle. The tile's reset ports are synchronous. A reset of one
 domain leaves the other domain running, and the ports of the domain in reset
-accept nothing. A reset must last at least eight cycles of its clock; a
-shorter pulse is outside this specification, and words held in the ring
-stations may then leave the egress.
+accept nothing. A fabric reset must last at least eight fabric cycles.
+
+A sample reset of any length resets every register that has a reset. The
+registers that only pass words along have none: the feed register in front of
+tile 0, the hop stations, and the pipelines that carry the sample words, the
+tick and the apply to the tiles. A sample reset of two cycles or more still
+clears the ring, because each station then takes a zero word from the tile
+before it. A sample reset that lasts a single cycle at the tiles leaves in the
+ring the word that the feed register and each hop station hold as it acts.
+Each of these words goes on in its usual cycles, passes the tiles after it
+with nothing added, because their contribution banks are zero, and leaves the
+egress. Every other word in the ring is lost. A sample reset shorter than
+three cycles must not be followed by a tick in either of the two cycles after
+it, because the tiles would still see that tick, and a single-cycle reset
+must not act while the feed register or a station holds a frame start.
+
+The fabric clock may stop, low, while no AHB transfer is in progress, and run
+again later, while the sample domain runs on. An apply lands once, at one
+tick. If the clock stops after the commit of an apply, the apply lands at the
+tick at which it would have landed anyway, and its handshake ends and
+``busy`` clears once the clock runs again.
 
 Cycle numbering
 ---------------
@@ -244,8 +262,10 @@ contribution select by ``ring_in_beam``, the saturating add and the out-port
 register. A word at ``ring_in`` in cycle ``c`` leaves at ``ring_out`` in cycle
 ``c + 4`` with the same beam, valid and frame bits. A valid word gets the
 contribution of its beam added to each of I and Q, saturated to 24 bits. An
-invalid word passes with its sum unchanged. While the sample domain is in
-reset the out-port shows zero.
+invalid word passes with its sum unchanged. The top sends a word of zeros in
+every cycle that carries no beam sample, so a cycle without a valid word shows
+beam and frame bits of zero at every ring port and at the egress. While the
+sample domain is in reset the out-port shows zero.
 
 Start-up
 --------
