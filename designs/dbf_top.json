@@ -82,7 +82,9 @@
       "+test=align",
       "+test=nco_phase",
       "+test=restart",
-      "+test=errors"
+      "+test=errors",
+      "+test=reset_pulse",
+      "+test=handshake"
     ]
   },
   "macros": [

@@ -436,6 +436,10 @@ class Chip:
         self.reset_spans = [[-1, None]]
         self.fabric_spans = [[-1, None]]
         self.fabric_rise = None
+        self.short_reset = None
+        self.leftover = Frame(-1, -1, uncertain=True)
+        self.leftovers = []
+        self.fabric_stops = []
 
         self.global_staged = {"control": 0, "pulse": 0}
         self.bank_arm = 0
@@ -514,6 +518,8 @@ class Chip:
             self.process_transfers(cycle)
             self.step_top(cycle)
             self.step_tiles(cycle)
+            if self.short_reset is not None and self.short_reset["acts"] == cycle:
+                self.single_cycle_reset(cycle)
         self.finish()
         return self
 
@@ -521,39 +527,15 @@ class Chip:
         op = command["op"]
         cycle = command["cycle"]
         if op == "sample_reset":
-            if command["level"] == 0 and not self.sample_reset:
-                if self.apply_request is not None and self.apply_request["base_low"] is not None:
-                    raise ValueError(f"sample reset at {cycle} interrupts an apply in flight, whose outcome is open")
-                self.sample_reset = True
+            if command["level"] == 0 and not self.sample_reset and self.single_cycle(command):
+                self.short_reset = {"start": cycle, "acts": cycle + RESET_RELEASE}
+            elif command["level"] == 0 and not self.sample_reset:
+                self.begin_reset(cycle)
                 self.reset_spans.append([cycle, None])
-                for frame in self.in_flight():
-                    frame.uncertain = True
-                self.arrivals = {}
-                if self.releasing is not None:
-                    self.releasing["frame"].uncertain = True
-                for frame in self.frames:
-                    if frame.egress() + FRAME > cycle:
-                        frame.uncertain = True
-                self.top_reset(cycle)
-                for tile in self.tiles:
-                    tile.reset(cycle)
             elif command["level"] == 1 and self.sample_reset:
-                self.sample_reset = False
-                self.reset_spans[-1][1] = cycle
-                self.release_cycle = cycle + RESET_RELEASE
-                self.lock_after = cycle + RESET_RELEASE
-                request = self.apply_request
-                if request is not None and request["base_low"] is None:
-                    request["base_low"] = self.release_cycle
-                    request["base_high"] = self.release_cycle + BUS_START
-                    request["commit_high"] = request["base_high"] + COMMIT_SEEN[1]
-                if self.committed is not None:
-                    control = self.committed["control"]
-                    self.shadow = {"tick_phase": (control >> 8) & 31, "chain_head": control & 1,
-                                   "pulse": self.committed["pulse"] & 0xFFFF}
-                    if self.shadow["chain_head"]:
-                        self.next_tick = self.release_cycle + HEAD_FIRST_TICK + self.shadow["tick_phase"]
-                        self.chain_known = True
+                self.end_reset(cycle)
+        elif op == "fabric_clock":
+            self.fabric_clock(cycle, command["on"])
         elif op == "fabric_reset":
             # the testbench issues fabric commands one after another, so a reset waits for the bus
             cycle = max(cycle, self.bus_free) + BUS_START
@@ -589,6 +571,91 @@ class Chip:
         else:
             raise ValueError(op)
 
+    # sample resets
+    def begin_reset(self, cycle):
+        if self.apply_request is not None and self.apply_request["base_low"] is not None:
+            raise ValueError(f"sample reset at {cycle} interrupts an apply in flight, whose outcome is open")
+        self.sample_reset = True
+        for frame in self.in_flight():
+            frame.uncertain = True
+        self.arrivals = {}
+        if self.releasing is not None:
+            self.releasing["frame"].uncertain = True
+        for frame in self.frames:
+            if frame.egress() + FRAME > cycle:
+                frame.uncertain = True
+        self.top_reset(cycle)
+        for tile in self.tiles:
+            tile.reset(cycle)
+
+    def end_reset(self, cycle):
+        self.sample_reset = False
+        self.reset_spans[-1][1] = cycle
+        self.release_cycle = cycle + RESET_RELEASE
+        self.lock_after = cycle + RESET_RELEASE
+        request = self.apply_request
+        if request is not None and request["base_low"] is None:
+            request["base_low"] = self.release_cycle
+            request["base_high"] = self.release_cycle + BUS_START
+            request["commit_high"] = request["base_high"] + COMMIT_SEEN[1]
+        if self.committed is not None:
+            control = self.committed["control"]
+            self.shadow = {"tick_phase": (control >> 8) & 31, "chain_head": control & 1,
+                           "pulse": self.committed["pulse"] & 0xFFFF}
+            if self.shadow["chain_head"]:
+                self.next_tick = self.release_cycle + HEAD_FIRST_TICK + self.shadow["tick_phase"]
+                self.chain_known = True
+
+    def single_cycle(self, command):
+        later = [c for c in self.script if c["op"] == "sample_reset" and c["cycle"] > command["cycle"]]
+        return bool(later) and later[0]["level"] == 1 and later[0]["cycle"] == command["cycle"] + 1
+
+    def single_cycle_reset(self, cycle):
+        """A sample reset of one cycle, acting at the end of this cycle. The
+        feed register and the hop stations have no reset, so the word that
+        each holds goes on along the ring and passes the later tiles with
+        nothing added."""
+        start = self.short_reset["start"]
+        self.short_reset = None
+        held = [(tile, dict(word)) for tile, word in self.arrivals.get(cycle + 1, []) if tile < TILES]
+        for _, word in held:
+            if frame_start(word):
+                raise ValueError(f"single-cycle reset at {start} leaves a frame start in the ring")
+        if self.next_tick is not None and cycle < self.next_tick <= cycle + 2:
+            raise ValueError(f"single-cycle reset at {start} next to the tick at {self.next_tick}, which the "
+                             "tiles then still see")
+        self.begin_reset(cycle)
+        self.reset_spans.append([start, start + 1])
+        self.end_reset(start + 1)
+        for tile, word in held:
+            word["known"] = not word["frame_object"].tainted
+            word["frame_object"] = self.leftover
+            self.send(cycle + 1, tile, word)
+
+    def fabric_clock(self, cycle, on):
+        """fabric_clk stops low between transfers and runs again; the apply
+        handshake waits on the fabric side meanwhile."""
+        if not on:
+            request = self.apply_request
+            queued = [item for item in self.transfers if item["kind"] == "bus"]
+            if any(item["write"] and item["addr"] == 0x010 for item in queued):
+                request = {"write": queued[0]["cycle"], "commit_high": None}
+            if self.bus_free > cycle or (queued and request is None):
+                raise ValueError(f"fabric clock stopped at {cycle} during a transfer")
+            if request is not None and (request["commit_high"] is None or cycle <= request["commit_high"]):
+                raise ValueError(f"fabric clock stopped at {cycle} before the commit of the apply at "
+                                 f"{request['write']}, so its landing tick is open")
+            self.fabric_stops.append([cycle, None])
+            return
+        self.fabric_stops[-1][1] = cycle
+        self.bus_free = max(self.bus_free, cycle)
+        for span in self.busy_spans:
+            if span[1] is not None and span[1] >= self.fabric_stops[-1][0]:
+                span[1] = cycle + CROSSING_AFTER
+
+    def fabric_stopped(self, cycle):
+        return any(start <= cycle and (stop is None or cycle < stop) for start, stop in self.fabric_stops)
+
     # bus timing, as the testbench issues transfers
     def schedule_bus(self, command):
         cycle = command["cycle"]
@@ -599,6 +666,8 @@ class Chip:
         if command.get("timed") and start > cycle + TIMED_SLACK:
             raise ValueError(f"timed command at {cycle} starts at {start}: the bus is still busy")
         command["start"] = start
+        if self.fabric_stopped(start) or any(cycle < begin <= start for begin, _ in self.fabric_stops):
+            raise ValueError(f"transfer at {cycle} while fabric_clk is stopped")
         op = command["op"]
         items = []
         if op == "write":
@@ -935,6 +1004,7 @@ class Chip:
             return
         if not self.shadow["chain_head"] and word is not None and word["valid"]:
             self.ingress(cycle, word)
+        self.seek_tick(cycle)
         if self.next_tick is not None and cycle == self.next_tick - RELOCK_LEAD:
             self.decide(cycle, self.next_tick)
         if self.next_tick is not None and cycle == self.next_tick:
@@ -942,6 +1012,27 @@ class Chip:
         if self.coming_take is not None and cycle == self.coming_take["tick"] - TICK_LEAD:
             self.take(cycle)
         self.stream(cycle)
+
+    def seek_tick(self, cycle):
+        """While no tick runs, a ready apply makes a tick of its own one frame
+        after the commit flag is seen. The crossing leaves its cycle open, so
+        the model places it one frame after the last cycle in which the
+        commit may be seen and takes the frames after it as open."""
+        request = self.apply_request
+        if (self.next_tick is not None or self.locked or self.shadow["chain_head"]
+                or request is None or request["base_low"] is None):
+            return
+        latest = request["base_high"] + COMMIT_SEEN[1] + FRAME
+        if self.last_tick is not None:
+            latest = max(latest, self.last_tick + FRAME)
+        if cycle != latest - RELOCK_LEAD:
+            return
+        if self.ingress_on:
+            raise ValueError(f"apply at {request['write']} ready while the tick seeks ingress frames: "
+                             "whether it makes a tick of its own is open")
+        self.next_tick = latest
+        self.uncertain_until = max(self.uncertain_until, latest + FRAME)
+        self.note("seek_tick", latest)
 
     def ingress(self, cycle, word):
         if not self.locked:
@@ -1157,7 +1248,9 @@ class Chip:
         for tile in self.tiles:
             self.tile_clock(tile, cycle, tick, self.apply_now, uncertain_tick)
         for tile_index, word in arrivals:
-            if tile_index == TILES:
+            if tile_index == TILES and word["frame_object"] is self.leftover:
+                self.leftovers.append((cycle, word))
+            elif tile_index == TILES:
                 word["frame_object"].out.append((cycle, word))
             else:
                 self.tile_word(self.tiles[tile_index], word, cycle)

@@ -158,3 +158,25 @@ def test_apply_at_an_open_landing_is_refused():
     scenario.add(scenario.end - 8, "end")
     with pytest.raises(ValueError, match="landing tick is open"):
         gen_cases.run_model(scenario)
+
+
+def test_single_cycle_reset_leaves_the_station_words():
+    scenario = gen_cases.reset_pulse()
+    chip = gen_cases.run_model(scenario)
+    beams = [word["beam"] for _, word in chip.leftovers]
+    assert beams == [2, 7, 1, 6]
+    assert all(word["valid"] and word["known"] for _, word in chip.leftovers)
+
+
+def test_fabric_clock_stop_before_the_commit_is_refused():
+    scenario = gen_cases.Scenario("stopped", 15)
+    steps = gen_cases.standard_stimulus(scenario)
+    landing = gen_cases.bring_up(scenario, model.aligned_delays(2), steps)
+    tick = scenario.tick_after(landing + 30 * model.FRAME)
+    scenario.write(tick + 1, gen_cases.GLOBAL_APPLY, 1, timed=True)
+    scenario.add(tick + 12, "fabric_clock", on=0)
+    scenario.add(tick + 4 * model.FRAME, "fabric_clock", on=1)
+    scenario.end = tick + 6 * model.FRAME
+    scenario.add(scenario.end - 8, "end")
+    with pytest.raises(ValueError, match="before the commit"):
+        gen_cases.run_model(scenario)
