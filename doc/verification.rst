@@ -74,6 +74,15 @@ register. An ``APPLY`` write next to the end of the apply before it, which
 may be dropped or start an apply, is accepted only where an apply changes
 nothing: the committed set in force, and no NCO step.
 
+A sample reset of one cycle acts in the model in the cycle in which the tiles
+see it, and the words that the feed register and the stations hold then go on
+to the egress, where the testbench checks each with its sum. The model refuses
+such a reset next to a tick or while a station holds a frame start. A stop of
+``fabric_clk`` holds the bus, and the model refuses one during a transfer or
+before the commit of an apply. An apply with no tick to land on makes a tick
+of its own, which the model places one frame after the last cycle in which its
+commit may be seen. The frames after it are open until the next sample reset.
+
 Stimulus and cases
 ------------------
 
@@ -82,13 +91,15 @@ uses in the same way. Each element's sample is a tone read from the NCO table,
 hashed noise and a constant, saturated to 12 bits, as a function of the cycle
 number. Ring ingress carries frames every 32 cycles with hashed partial sums.
 A script of timed commands sets resets, ``sample_valid`` phases, a data gate,
-ingress frames, markers and bursts, and issues AHB transfers.
+ingress frames, markers and bursts, stops and restarts ``fabric_clk``, and
+issues AHB transfers. The fabric clock stops low and keeps its phase against
+the sample clock.
 
 ``make cases`` runs ``model/gen_cases.py``, which builds each run's script,
 runs the model on it and writes ``tests/cases/NAME.hex``: the parameters, the
 script with the expected read data, the free zones and, for each expected
 egress frame, its cycle, frame bits, length, live tiles and sums. The files
-are read with ``$readmemh`` and take about 390 kB together.
+are read with ``$readmemh`` and take about 460 kB together.
 
 Checks
 ------
@@ -110,6 +121,13 @@ Checks
      - From ``RESET_RELEASE`` + 4 cycles after ``sample_rst_n`` falls until it
        rises, every ring output bit is zero, and from then until the first
        frame no valid word appears.
+   * - Words left by a one-cycle reset
+     - Each word that the model expects from the feed register and the
+       stations leaves the egress in its cycle, with its beam, frame bit and
+       sum, and no other valid word appears before the first frame.
+   * - Idle egress words
+     - From cycle 16, a cycle without a valid word has beam and frame bits
+       of zero.
    * - Unknown outputs
      - From cycle 16 the ring outputs, and from fabric cycle 8
        ``ahb_hreadyout`` and ``ahb_hresp``, are never unknown. This acts in
@@ -238,13 +256,39 @@ Runs
        saturate the ring adds, and full-scale steps saturate one tile's
        baseband.
      - DR-5, S2
+   * - ``reset_pulse``
+     - A sample reset in mid-window with the samples running on through it,
+       so that the 17 words before the first tick give A and B outputs that
+       enter the combs and the half-band history of the first windows added.
+       Two one-cycle resets in mid-frame: the first while beam 4 of a frame
+       sits in tile 3's in-port, leaving beams 7 and 2 in the stations after
+       tiles 0 and 4, and the second leaving beam 6 in the station after
+       tile 2, which then passes tile 3 with its contribution banks at zero.
+       Each word left is checked at the egress with its sum, and the tiles
+       return with the next marker.
+     - M1, M2
+   * - ``handshake``
+     - ``fabric_clk`` stopped from 40 cycles after an ``APPLY`` write until
+       four frames after its landing, with NCO steps running, so that a
+       second landing would move the phases: the apply lands once and
+       ``busy`` clears after the clock runs again. Ingress then stops at a
+       frame start, the tick stops with an underflow, and an apply with no
+       tick to land on enters chain-head mode through a tick of its own,
+       checked as in ``chain_head``. After a sample reset in chain-head mode,
+       five rounds of an apply that changes nothing followed by ``APPLY``
+       written in every fabric cycle for 200 cycles, so that each following
+       apply is written in the first fabric cycle after ``busy`` clears. The
+       rounds are 18 frames apart, which moves the landing by 1 ns within
+       the 5 ns period that the two clocks share, and ``busy`` is read clear
+       after each.
+     - M3
    * - four-state runs
      - Every run in the four-state simulator, so that the unknown-output
        check acts.
      - DR-8
 
-Each run takes under a second in Verilator, and all ten take about 6 s. In
-the four-state simulator they take about 15 s together.
+Each run takes under a second in Verilator, and all twelve take about 7 s.
+In the four-state simulator they take about 20 s together.
 
 Running
 -------
@@ -269,8 +313,9 @@ Results and logs go to ``build/verif/``. A run is selected with
 ``+test=NAME``, and ``+period_ns`` must be 1. The sign-off configuration's
 bench takes the plusargs ``+test=workload``, ``+test=reset_sample``,
 ``+test=reset_fabric``, ``+test=bank_switch``, ``+test=chain_head``,
-``+test=markers``, ``+test=align``, ``+test=nco_phase``, ``+test=restart`` and
-``+test=errors``, with ``tests/cases`` as its data.
+``+test=markers``, ``+test=align``, ``+test=nco_phase``, ``+test=restart``,
+``+test=errors``, ``+test=reset_pulse`` and ``+test=handshake``, with
+``tests/cases`` as its data.
 
 Checks seen to fail
 -------------------
@@ -287,52 +332,95 @@ enable's rise not restarting the count of written words, and a switch that
 stops being pending when the bank changes. The model's own tests include one
 that gives it an apply with an open landing tick, which it refuses.
 
+The checks of ``reset_pulse`` and ``handshake`` failed in the same way on an
+expected word left by a one-cycle reset with one bit of its sum changed, on
+cases from a model that drops those words, and on the top's mutants below:
+the idle egress check on tile 3's select stage without reset, and the reads of
+``busy`` on a request raised while the last acknowledge is still seen. The
+model's own tests include a stop of ``fabric_clk`` before an apply's commit,
+which it refuses.
+
 Mutants and coverage
 --------------------
 
-The sign-off command's mutant check caught 27 of the 30 mutants drawn over all
-modules and 16 of the 20 in control logic, against bars of 26 and 14. One
-more mutant was proved equivalent and replaced. No port shows the survivors,
-or only through behaviour that the specification does not give:
+The sign-off command's mutant check, run with ``--only mutants`` on commit
+6e217fc of this branch, gave these figures against bars of 26 of 30 and 14 of
+20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All modules
+     - Control logic
+     - Proved equivalent and replaced
+   * - ``signoff/dbf_tile.toml``
+     - 28 of 30
+     - 20 of 20
+     - 3
+   * - ``signoff/dbf_top.toml``
+     - 29 of 30
+     - 19 of 20
+     - 1
+
+The runs ``reset_pulse`` and ``handshake`` catch five mutants of the top that
+the ten runs before them left: ``handshake`` the apply control's return to
+its hold state after serving an apply, the
+request raised while the last acknowledge is still seen (which then hangs the
+handshake in one phase of the two clocks) and the pulse timer that never makes
+a tick of its own, and ``reset_pulse`` tile 3's contribution select stage
+without reset and its contribution word of bank 0, beam 6, without reset. No
+port shows the four survivors:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run catches it
-   * - ``dbf_apply_control`` goes back to its hold state instead of its done
-       state after serving an apply
-     - The sample side then returns to idle when the request falls, 10 to 15
-       cycles later, well before the one-frame wait could serve the apply
-       again.
-   * - tile 3's contribution select stage without reset
-     - Only a one-cycle sample reset leaves a word in that stage. What such a
-       reset does to the words in flight is not specified.
-   * - tile 2's enable rise taken in every cycle while the tile is disabled
+   * - tile: the downconverter's capture bit without reset
+     - Only a one-cycle sample reset in the cycle of a kept CIC output leaves
+       the bit set. The burst that it starts runs inside the flush after the
+       reset, which writes zeros into the comb delays and the half-band
+       lines, and the window tag that it leaves is cleared by the first filter
+       pass after the first tick, which writes nothing. With that change made
+       by hand, one-cycle resets at 21 phases of a frame gave the same egress.
+   * - tile: the MAC's contribution bank register inverted
+     - The inverted register feeds its own hold path, so it toggles in every
+       cycle between frame starts, and the bank is taken only with the fourth
+       element of each beam, an odd number of cycles after the load, where it
+       has its true value. A weight bank read inverted fails ``workload``,
+       ``bank_switch`` and ``markers``, which switch between banks that hold
+       different weights.
+   * - top: tile 2's enable rise taken in every cycle while the tile is
+       disabled
      - The count of written words is then cleared while it does not matter,
        because the enable must rise, which clears it too, before the tile can
        be live.
-   * - ``dbf_global_regs`` raises its request while it waits for the last
-       acknowledge to fall
-     - The request rises one fabric cycle early, and the handshake then runs
-       as usual within its crossing latency.
-   * - tile 1's MAC writes the partial sum after every element
+   * - top: tile 1's MAC writes the partial sum after every element
      - The full sum overwrites each partial one about 28 cycles before the
        ring adder reads the word, because frames are never shorter than 32
-       cycles.
-   * - the pulse timer never makes a tick of its own for a ready apply
-     - The specification gives an apply no tick to land on while no ingress
-       frame start is taken outside chain-head mode.
-   * - tile 3's contribution word of bank 0, beam 6, without reset
-     - The first frame after a reset reads bank 1, and bank 0 is written
-       before it is first read, with zeros while frames are not live.
+       cycles at a tile's in-port.
 
-The runs reach 99.8% of the RTL's lines (1018 of 1020) and 99.2% of its
-branches (386 of 389). The three branches left are the withdrawal of an apply
-request before it is served, which only a fabric reset during an apply
-brings, the wait of a new apply for the last acknowledge to fall, which only
-an ``APPLY`` write in the first fabric cycle after ``busy`` clears can reach,
-and the wait of the commit for a fabric cycle without a tile access.
+The sign-off command's coverage check, run with ``--only coverage`` on the
+same commit, gave these figures against a bar of 90%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Lines
+     - Branches
+   * - ``signoff/dbf_tile.toml``
+     - 100% (632 of 632)
+     - 100% (220 of 220)
+   * - ``signoff/dbf_top.toml``
+     - 99.8% (1038 of 1040)
+     - 99.5% (397 of 399)
+
+The two branches left at the top are the withdrawal of an apply request
+before it is served, which only a fabric reset during an apply brings, and
+the wait of the commit for a fabric cycle without a tile access. The wait of
+a new apply for the last acknowledge to fall is now reached by ``handshake``.
 
 Not covered
 -----------
@@ -341,12 +429,11 @@ After the tick moves to an earlier phase, the frames are judged only once the
 tick is back on its new grid. The register ``FRAME_COUNT`` is not read after a
 partial frame, because the specification does not say whether a release that
 ends early counts. An overflow while a release is in progress is not
-exercised. A sample reset of one cycle is not run, because the specification
-does not say whether words held in the hop stations as it acts go on after
-it, and an apply while no tick runs (no ingress outside chain-head mode) is
-not run, because the specification gives no tick to land on. An apply
+exercised. An apply
 followed by tile accesses in every fabric cycle is not run: the RTL then
 commits after the accesses and lands the apply a tick later than the landing
 rule of the interface description allows. Gate-level runs and timing in
 both modes are checked by sign-off, and the scan chains by the scan shift
 simulation (layout checks document, "Scan shift simulation").
+The runs ``reset_pulse`` and ``handshake`` have not yet been run on the
+netlists, which the sign-off command's gate-level check does in a full run.

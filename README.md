@@ -41,7 +41,7 @@ places, in both modes at SS and FF, with every path met.
 | Specification, interface, design review table, verification plan | done |
 | Reference model and generated cases | done |
 | Tile and top RTL at full size, `HB_TAPS` = 31 | done; RTL frozen (below) |
-| Testbench, ten runs, both throughput figures | all ten runs pass; coverage and mutants meet their bars |
+| Testbench, twelve runs, both throughput figures | all twelve runs pass; coverage and mutants meet their bars |
 | Constraints of both levels in both modes | done; the tile's port budgets revised once from flat timing |
 | Tile: synthesis to routed GDS and views, with its ECO stage | done; SIGNOFF PASS (`tile-12`) |
 | Top: synthesis to routed GDS with eight tiles, timed against the tile budgets, with its ECO stage | done; SIGNOFF PASS (`top-19`) |
@@ -110,8 +110,8 @@ their typical-only views and are estimates.
 | Tile port budgets in all eight places | hold in every place | 608 of 608 timed rows hold (least margin +6.1 ps); 160 rows have no path | `runs/flat/rebudget.csv`, `top-19` |
 | Top global route before the detailed route | no overflow | 21 tracks on 21 edges over the 25% reserve (open) | `top-19` flow |
 | Hand-off constraints in a clean session | the flow's slacks | 136 of 136 figures within 0.001 ps | `runs/handoff_sdc.rst` |
-| Coverage | 90% lines and branches | 100% lines, 100% branches (tile); 99.8% lines, 99.2% branches (top) | sign-off |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (tile); 27 of 30 and 16 of 20 (top) | sign-off |
+| Coverage | 90% lines and branches | 100% lines, 100% branches (tile); 99.8% lines, 99.5% branches (top) | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (tile); 29 of 30 and 19 of 20 (top) | sign-off |
 
 ## Layout of the repository
 
