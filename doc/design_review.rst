@@ -153,8 +153,9 @@ verification document.
        reset leaves words in the ring and nothing said where they go.
      - minor
      - The words held by the feed register and the stations go on and leave
-       the egress with nothing added, every other word is lost, and such a
-       reset must not act next to a tick or while a frame start is held.
+       the egress with nothing added, and every other word is lost. Such a
+       reset must not act while a frame start is held, and a tick that
+       follows it within two cycles leaves the start-up open by a frame.
      - ``reset_pulse``
    * - M2
      - The bits of an egress cycle without a valid word were not given, so a

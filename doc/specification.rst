@@ -46,10 +46,12 @@ before it. A sample reset that lasts a single cycle at the tiles leaves in the
 ring the word that the feed register and each hop station hold as it acts.
 Each of these words goes on in its usual cycles, passes the tiles after it
 with nothing added, because their contribution banks are zero, and leaves the
-egress. Every other word in the ring is lost. A sample reset shorter than
-three cycles must not be followed by a tick in either of the two cycles after
-it, because the tiles would still see that tick, and a single-cycle reset
-must not act while the feed register or a station holds a frame start.
+egress. Every other word in the ring is lost. A single-cycle reset must not
+act while the feed register or a station holds a frame start. A tick or an
+apply that reaches the tiles after the last cycle of a sample reset, but at
+most two cycles after its first cycle, is not stopped by it. The tiles then
+count one tick more than the top, and the frame before their usual first live
+frame may already get contributions.
 
 The fabric clock may stop, low, while no AHB transfer is in progress, and run
 again later, while the sample domain runs on. An apply lands once, at one
