@@ -61,7 +61,9 @@ points are:
   whether the tick that enters the mode releases a frame;
 * whether the word held in the top's sample stage as the tiles leave a sample
   reset belongs to the first window, when that window is not all zero;
-* a read in the cycle of an apply that changes the enable or the delay.
+* a read in the cycle of an apply that changes the enable or the delay;
+* the frames up to the tiles' first live frame after a sample reset of one or
+  two cycles that a tick follows through the tick pipeline.
 
 The model refuses a script that would depend on an outcome that the
 specification leaves to crossing latency or does not give: an apply whose
@@ -77,7 +79,7 @@ nothing: the committed set in force, and no NCO step.
 A sample reset of one cycle acts in the model in the cycle in which the tiles
 see it, and the words that the feed register and the stations hold then go on
 to the egress, where the testbench checks each with its sum. The model refuses
-such a reset next to a tick or while a station holds a frame start. A stop of
+such a reset while a station holds a frame start. A stop of
 ``fabric_clk`` holds the bus, and the model refuses one during a transfer or
 before the commit of an apply. An apply with no tick to land on makes a tick
 of its own, which the model places one frame after the last cycle in which its

@@ -374,6 +374,7 @@ class Tile:
         self.tick_index = -1
         self.sample_pipe = deque([None] * SAMPLE_STAGE)
         self.boundary_word = False
+        self.startup_open = False
         self.note_port(cycle, ("reset",))
 
     def note_port(self, cycle, state):
@@ -437,6 +438,7 @@ class Chip:
         self.fabric_spans = [[-1, None]]
         self.fabric_rise = None
         self.short_reset = None
+        self.tick_due = None
         self.leftover = Frame(-1, -1, uncertain=True)
         self.leftovers = []
         self.fabric_stops = []
@@ -530,10 +532,14 @@ class Chip:
             if command["level"] == 0 and not self.sample_reset and self.single_cycle(command):
                 self.short_reset = {"start": cycle, "acts": cycle + RESET_RELEASE}
             elif command["level"] == 0 and not self.sample_reset:
+                self.tick_due = self.next_tick
                 self.begin_reset(cycle)
                 self.reset_spans.append([cycle, None])
             elif command["level"] == 1 and self.sample_reset:
+                start = self.reset_spans[-1][0]
                 self.end_reset(cycle)
+                if cycle - start < 3:
+                    self.open_startup(cycle, start + RESET_RELEASE + 2)
         elif op == "fabric_clock":
             self.fabric_clock(cycle, command["on"])
         elif op == "fabric_reset":
@@ -621,16 +627,26 @@ class Chip:
         for _, word in held:
             if frame_start(word):
                 raise ValueError(f"single-cycle reset at {start} leaves a frame start in the ring")
-        if self.next_tick is not None and cycle < self.next_tick <= cycle + 2:
-            raise ValueError(f"single-cycle reset at {start} next to the tick at {self.next_tick}, which the "
-                             "tiles then still see")
+        self.tick_due = self.next_tick
         self.begin_reset(cycle)
         self.reset_spans.append([start, start + 1])
         self.end_reset(start + 1)
+        self.open_startup(start + 1, cycle + 2)
         for tile, word in held:
             word["known"] = not word["frame_object"].tainted
             word["frame_object"] = self.leftover
             self.send(cycle + 1, tile, word)
+
+    def open_startup(self, rise, last):
+        """A reset shorter than three cycles does not stop a tick that reaches
+        the tiles from the cycle after it to `last`, because the tick pipeline
+        has no reset. The tiles then count one tick more than the top, and
+        their frames up to the first live one are open."""
+        due = self.tick_due
+        if due is not None and rise + RESET_RELEASE <= due <= last:
+            for tile in self.tiles:
+                tile.startup_open = True
+            self.note("startup_open", due)
 
     def fabric_clock(self, cycle, on):
         """fabric_clk stops low between transfers and runs again; the apply
@@ -1339,8 +1355,10 @@ class Chip:
             tile.pending = None
             tile.adding = pending if pending is not None and pending["live"] else None
             tile.marker_seen = False
-            tile.live_history.append((cycle, tile.adding is not None))
-            if pending is not None and pending["tainted"]:
+            if tile.adding is not None:
+                tile.startup_open = False
+            tile.live_history.append((cycle, None if tile.startup_open else tile.adding is not None))
+            if (pending is not None and pending["tainted"]) or tile.startup_open:
                 frame.tainted = True
             if tile.adding is not None:
                 frame.live |= 1 << tile.index
@@ -1460,7 +1478,9 @@ class Chip:
                            for _, stop in self.fabric_spans):
                         mask |= 8
             live = [state for c, state in tile.live_history if cycle - 4 * FRAME <= c <= cycle + 2 * FRAME]
-            if live and all(live) and len(live) >= 5:
+            if None in live:
+                pass
+            elif live and all(live) and len(live) >= 5:
                 value |= 1 << 5
                 mask |= 1 << 5
             elif live and not any(live) and len(live) >= 5 and not self.in_sample_reset(cycle, 4 * FRAME):

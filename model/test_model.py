@@ -180,3 +180,12 @@ def test_fabric_clock_stop_before_the_commit_is_refused():
     scenario.add(scenario.end - 8, "end")
     with pytest.raises(ValueError, match="before the commit"):
         gen_cases.run_model(scenario)
+
+
+def test_tick_through_a_two_cycle_reset_leaves_the_startup_open():
+    scenario = gen_cases.reset_sample()
+    chip = gen_cases.run_model(scenario)
+    opened = [event[1] for event in chip.events if event[0] == "startup_open"]
+    assert len(opened) == 1
+    frames = [frame for frame in chip.frames if frame.tick > opened[0] and not frame.uncertain]
+    assert frames and all(frame.tainted for frame in frames[:4])
