@@ -41,17 +41,18 @@ A sample reset of any length resets every register that has a reset. The
 registers that only pass words along have none: the feed register in front of
 tile 0, the hop stations, and the pipelines that carry the sample words, the
 tick and the apply to the tiles. A sample reset of two cycles or more still
-clears the ring, because each station then takes a zero word from the tile
-before it. A sample reset that lasts a single cycle at the tiles leaves in the
-ring the word that the feed register and each hop station hold as it acts.
-Each of these words goes on in its usual cycles, passes the tiles after it
-with nothing added, because their contribution banks are zero, and leaves the
-egress. Every other word in the ring is lost. A single-cycle reset must not
-act while the feed register or a station holds a frame start. A tick or an
-apply that reaches the tiles after the last cycle of a sample reset, but at
-most two cycles after its first cycle, is not stopped by it. The tiles then
-count one tick more than the top, and the frame before their usual first live
-frame may already get contributions.
+clears the ring, because the feed register and each station then take a zero
+word from the block before them, which is in reset. A sample reset that lasts
+a single cycle at the tiles leaves in the ring the word that the feed register
+and each hop station hold as it acts. Each of these words goes on in its
+usual cycles, passes the tiles after it with nothing added, because their
+contribution banks are zero, and leaves the egress. Every other word in the
+ring is lost. A single-cycle reset must not act while the feed register or a
+station holds a frame start. A tick or an apply that reaches the tiles after
+the last cycle of a sample reset, but at most two cycles after its first
+cycle, is not stopped by it. The tiles then count one tick more than the top,
+and the frame before their usual first live frame may already get
+contributions.
 
 The fabric clock may stop, low, while no AHB transfer is in progress, and run
 again later, while the sample domain runs on. An apply lands once, at one

@@ -346,7 +346,7 @@ Mutants and coverage
 --------------------
 
 The sign-off command's mutant check, run with ``--only mutants`` on commit
-6e217fc of this branch, gave these figures against bars of 26 of 30 and 14 of
+857a93f of this branch, gave these figures against bars of 26 of 30 and 14 of
 20:
 
 .. list-table::
