@@ -1,12 +1,14 @@
 Ironbridge-DBF design review
 ============================
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who worked concrete cases through it. A second reading of the plan
-later found five more cases, marked S. Change requests after release 1.0
-are marked CR, with the run that fails on the release 1.0 RTL. Every fix is in
-the specification. Runs named in the last column are testbench runs,
-described in the verification document.
+The plan was checked against the requirements before any design work, by
+working concrete cases through it. A second reading of the plan later found
+five more cases, marked S. The cases marked M were found when the testbench
+was extended: the plan left a behaviour open, so no test could hold the
+design to it. Change requests after release 1.0 are marked CR, with the run
+that fails on the release 1.0 RTL. Every fix is in the specification. Runs
+named in the last column are testbench runs, described in the verification
+document.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +159,28 @@ described in the verification document.
        the traffic, and the one tile transfer that would meet it gets one wait
        state, at most one for each apply.
      - ``apply_traffic``
+   * - M1
+     - A sample reset shorter than eight cycles was outside the plan, yet the
+       feed register and the hop stations have no reset, so a single-cycle
+       reset leaves words in the ring and nothing said where they go.
+     - minor
+     - The words held by the feed register and the stations go on and leave
+       the egress with nothing added, and every other word is lost. Such a
+       reset must not act while a frame start is held, and a tick that
+       follows it within two cycles leaves the start-up open by a frame.
+     - ``reset_pulse``
+   * - M2
+     - The bits of an egress cycle without a valid word were not given, so a
+       stale beam number left after a short reset met the plan.
+     - minor
+     - The top sends zero words between frames, so such a cycle carries beam
+       and frame bits of zero.
+     - every run (idle egress check), ``reset_pulse``
+   * - M3
+     - Nothing said what an apply does when ``fabric_clk`` stops during its
+       handshake. A sample side that served the apply again while it waited
+       for the acknowledge met the plan.
+     - minor
+     - The fabric clock may stop between transfers, and an apply lands once,
+       at the tick at which it would have landed anyway.
+     - ``handshake``

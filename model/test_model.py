@@ -213,3 +213,32 @@ def test_a_tile_transfer_that_meets_the_commit_frees_the_bus_later():
 
     # one fabric cycle is 2.5 sample cycles
     assert bus_free(gen_cases.weight_address(0, 0, 0, 0)) - bus_free(gen_cases.GLOBAL_BANK_ARM) in (2, 3)
+def test_single_cycle_reset_leaves_the_station_words():
+    scenario = gen_cases.reset_pulse()
+    chip = gen_cases.run_model(scenario)
+    beams = [word["beam"] for _, word in chip.leftovers]
+    assert beams == [2, 7, 1, 6]
+    assert all(word["valid"] and word["known"] for _, word in chip.leftovers)
+
+
+def test_fabric_clock_stop_before_the_commit_is_refused():
+    scenario = gen_cases.Scenario("stopped", 15)
+    steps = gen_cases.standard_stimulus(scenario)
+    landing = gen_cases.bring_up(scenario, model.aligned_delays(2), steps)
+    tick = scenario.tick_after(landing + 30 * model.FRAME)
+    scenario.write(tick + 1, gen_cases.GLOBAL_APPLY, 1, timed=True)
+    scenario.add(tick + 12, "fabric_clock", on=0)
+    scenario.add(tick + 4 * model.FRAME, "fabric_clock", on=1)
+    scenario.end = tick + 6 * model.FRAME
+    scenario.add(scenario.end - 8, "end")
+    with pytest.raises(ValueError, match="before the commit"):
+        gen_cases.run_model(scenario)
+
+
+def test_tick_through_a_two_cycle_reset_leaves_the_startup_open():
+    scenario = gen_cases.reset_sample()
+    chip = gen_cases.run_model(scenario)
+    opened = [event[1] for event in chip.events if event[0] == "startup_open"]
+    assert len(opened) == 1
+    frames = [frame for frame in chip.frames if frame.tick > opened[0] and not frame.uncertain]
+    assert frames and all(frame.tainted for frame in frames[:4])
