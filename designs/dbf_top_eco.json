@@ -83,7 +83,8 @@
       "+test=nco_phase",
       "+test=restart",
       "+test=errors",
-      "+test=apply_traffic"
+      "+test=reset_pulse",
+      "+test=handshake"
     ]
   },
   "macros": [

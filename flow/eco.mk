@@ -121,7 +121,7 @@ eco-flat: $(ECO_TOP)/6_final.gds tile-views
 	$(ECO_MAKE) top-flat
 
 # the chains are those of the released top, which the ECO leaves as they are
-eco-checks: $(ECO_TOP)/6_final.gds tile-final
+eco-checks: $(ECO_TOP)/6_final.gds tile-final eco-bench
 	$(MAKE) top-scan-shift scan-exception-check targets-check SCAN_TOP_NETLIST=$(ECO_TOP)/6_final.v \
 	  SCAN_TOP_CHAINS=$(TOP_BUILD)/reports/3_place.scan_chains.txt SCAN_TOP_FOLDER=$(CHECKS_BUILD)/eco_top_scan \
 	  TOP_BUILD=$(ECO_TOP) TARGETS_ARGUMENTS="--tile-def $(TILE_BUILD)/6_final.def \
@@ -138,3 +138,9 @@ eco-view-delta: eco-views
 	  echo "$$corner"; cat $(ECO_TOP)/reports/view_delta_$$corner.txt; \
 	done
 	cmp $(TOP_BUILD)/views/dbf_top.lef $(ECO_TOP)/views/dbf_top.lef && echo "abstract unchanged"
+
+# The bench of release 1.1 with its CR-1 run, which the sign-off bench has no room for. The run
+# of the landing window, which both releases miss, is left out here and listed as open.
+.PHONY: eco-bench
+eco-bench: $(ECO_RTL_DIR)/patched
+	$(MAKE) sim-verilator VERIF_RTL_DIR=$(ECO_RTL_DIR) VERIF_EXTRA_RUNS=apply_traffic VERIF_BUILD=$(BUILD)/verif_eco

@@ -26,6 +26,13 @@ max = 236
 figure = "nets_rerouted"
 max = 650
 
+# The bench takes twelve runs at most, and the twelve of release 1.0 fill it. The run of change
+# request CR-1 joins as a second bench of the same top, for coverage and mutants.
+[[extra_bench]]
+top = "dbf_tb"
+files = ["rtl/models/fakeregfile_64x64.sv", "tb/dbf_tb.sv"]
+plusargs = ["+test=apply_traffic"]
+
 [[macro]]
 name = "fakeram_256x128"
 
