@@ -52,7 +52,7 @@ pictures: $(BUILD)/tile/3_place.def $(BUILD)/tile/6_final.odb $(ECO_TOP)/6_final
 	  LAYOUT_LEFS=$(TILE_LEF) LAYOUT_RESOLUTION=1.0 openroad -exit scripts/layout_picture.tcl
 
 # the committed excerpt of flat timing, from the reports of the last flat run; FLAT_RUN names it
-FLAT_RUN ?= top-19
+FLAT_RUN ?= top-20
 .PHONY: flat-excerpt
 flat-excerpt: eco-flat
 	python3 scripts/flat_excerpt.py --reports $(ECO_TOP)/reports --run $(FLAT_RUN) --out runs/flat/worst_paths.txt
