@@ -50,7 +50,10 @@ ECO_TCL = flow/top/eco_functional.tcl flow/top/stage_report.tcl tools/pnr_hooks.
 eco-patch: $(ECO_TOP)/eco_patch.txt
 	head -n 1 $(ECO_TOP)/eco_patch.report.txt
 
-$(ECO_TOP)/eco_patch.txt: $(ECO_BASE_NETLIST) $(ECO_TOP)/1_synth.v flow/top/eco_patch.py
+# the released top's netlist and DEF come with its final database
+$(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def: | $(TOP_BUILD)/6_final.odb ;
+
+$(ECO_TOP)/eco_patch.txt: $(ECO_BASE_DB) $(ECO_BASE_NETLIST) $(ECO_TOP)/1_synth.v flow/top/eco_patch.py $(TILE_ROUTED_VIEWS)/dbf_tile_TT.lib
 	python3 flow/top/eco_patch.py --base $(ECO_BASE_NETLIST) --new $(ECO_TOP)/1_synth.v --liberty $(ECO_LIBERTY) \
 	  --prefix $(ECO_PREFIX) --ignore 'port/scan_out*' --patch $@ --report $(ECO_TOP)/eco_patch.report.txt
 

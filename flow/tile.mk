@@ -75,7 +75,7 @@ $(TILE_BUILD)/reports/6_final.%.summary.txt: $(TILE_BUILD)/6_final.odb $(TILE_SD
 	  $(call place_and_route,flow/tile/final_report.tcl,$(TILE_BUILD)/logs/6_final_$*.log)
 
 # the tree report comes with the functional timing report, which a parallel make must know
-$(TILE_BUILD)/reports/6_final.clock_tree.txt: $(TILE_BUILD)/reports/6_final.func.summary.txt ;
+$(TILE_BUILD)/reports/6_final.clock_tree.txt: | $(TILE_BUILD)/reports/6_final.func.summary.txt ;
 
 # GDS: the routed DEF with the kit's cell layouts merged in. The kit ships no layout for its
 # SRAM models, so their cells stay empty.
@@ -101,6 +101,10 @@ TILE_VIEWS = $(TILE_BUILD)/views
 TILE_VIEW_CORNERS = SS TT FF
 
 tile-views: $(TILE_VIEWS)/dbf_tile.lef
+
+# the timing views, netlist and parasitics come with the abstract, which is written last
+$(TILE_VIEWS)/dbf_tile_%.lib: | $(TILE_VIEWS)/dbf_tile.lef ;
+$(TILE_VIEWS)/dbf_tile.v $(TILE_VIEWS)/dbf_tile.spef: | $(TILE_VIEWS)/dbf_tile.lef ;
 
 $(TILE_VIEWS)/dbf_tile.lef: $(TILE_BUILD)/reports/6_final.func.summary.txt $(TILE_SDC) flow/tile/views.tcl
 	rm -rf $(TILE_VIEWS)
