@@ -380,8 +380,10 @@ Mutants and coverage
 --------------------
 
 The sign-off command's mutant check, run with ``--only mutants`` on commit
-857a93f of this branch, gave these figures against bars of 26 of 30 and 14 of
-20:
+857a93f (the RTL of release 1.0 with the bench of release 1.1), gave these
+figures against bars of 26 of 30 and 14 of 20. The last row is the whole
+sign-off run ``top-20`` of release 1.1, on the patched RTL, with
+``apply_traffic`` as an extra bench:
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +397,10 @@ The sign-off command's mutant check, run with ``--only mutants`` on commit
      - 20 of 20
      - 3
    * - ``signoff/dbf_top.toml``
+     - 29 of 30
+     - 19 of 20
+     - 1
+   * - ``signoff/dbf_top_eco.toml``, ``top-20``
      - 29 of 30
      - 19 of 20
      - 1
@@ -452,10 +458,16 @@ same commit, gave these figures against a bar of 90%:
    * - ``signoff/dbf_top.toml``
      - 99.8% (1038 of 1040)
      - 99.5% (397 of 399)
+   * - ``signoff/dbf_top_eco.toml``, ``top-20``, with ``apply_traffic``
+     - 99.8% (1050 of 1052)
+     - 99.8% (400 of 401)
 
-The two branches left at the top are the withdrawal of an apply request
-before it is served, which only a fabric reset during an apply brings, and
-the wait of the commit for a fabric cycle without a tile access. The wait of
+The two branches left at the top of release 1.0 are the withdrawal of an
+apply request before it is served, which only a fabric reset during an apply
+brings, and the wait of the commit for a fabric cycle without a tile access.
+Release 1.1 has no such wait, and only the withdrawal is left. By the twelve
+runs alone, without ``apply_traffic``, release 1.1 reaches 98.6% of its lines
+and 98.8% of its branches, which is what a run with ``--release`` counts. The wait of
 a new apply for the last acknowledge to fall is now reached by ``handshake``.
 
 Not covered

@@ -198,13 +198,25 @@ pass. ``fabric_clk`` kept more than 590 ps of setup slack.
      - 0
      - 0
      - 5,386
+   * - ``tile-13``
+     - the same layout, rebuilt in a new build folder; whole sign-off run
+       with ``--record`` on the bench of release 1.1 (twelve runs): SIGNOFF
+       PASS, every figure equal to ``tile-12``
+     - +50.6 (sign-off)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,386
 
 The records are ``tile-06.rst`` (the first routed tile, its clock tree and
 its first sign-off), ``tile-07.rst`` (crossings and the IR drop beside the
 weight register file, which led to ``tile-08``), ``tile-09.rst`` (the
 first whole sign-off pass), ``tile-10.rst`` (the tile hardened again on
 the budgets revised from flat timing) and ``tile-11.rst`` (the ECO stage and
-the sign-off run on the die-area goal).
+the sign-off run on the die-area goal). ``tile-13`` needs no record of its
+own: its layout is that of ``tile-11``, and its report excerpt is
+``excerpts/dbf_tile_signoff.txt``.
 
 Top
 ---
@@ -234,7 +246,9 @@ the ECO, the global route's overflow). ``release-1.0.rst`` records
 ``make signoff`` in a fresh clone of the release and the runs with
 ``--release``. ``flat-shift.rst`` repeats flat timing on the layouts of the
 release with the registers behind the tiles' clock gates timed in the shift
-mode.
+mode. ``cr1-apply-traffic.rst`` records the bench runs of change request CR-1
+on the RTL of both releases, and ``top-20.rst`` the ECO that makes release
+1.1 from the routed top of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +444,15 @@ mode.
      - 21 edges, 21 tracks
      - 0
      - 1,708
+   * - ``top-20``
+     - top
+     - change request CR-1 as an ECO on the routed ``top-19``: 110 cells in,
+       65 out, none moved, 280 nets rerouted; flat timing: every path
+       meets, two shift rows miss their budget; whole sign-off run of
+       ``dbf_top_eco`` with ``--record``: SIGNOFF PASS
+     - +77.9 (sign-off)
+     - 0
+     - +13.0
+     - 16 edges, 16 tracks (full global route of the patched placement)
+     - 0
+     - 1,712

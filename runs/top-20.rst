@@ -132,3 +132,71 @@ two layouts):
      - 280
    * - flops added
      - 0
+
+Sign-off
+--------
+
+The tile ran whole on its unchanged layout first (``tile-13``: SIGNOFF PASS,
+28 checks, every figure equal to ``tile-12``), since the top's ``levels``,
+power and drop checks read its report. The top's configuration
+``dbf_top_eco`` then ran whole with ``--record`` at ``-j 12`` in 43 minutes,
+DRC being 2,573 s of it (``excerpts/dbf_top_eco_signoff.txt``)::
+
+   PASS  equiv        6 of 6 items passed, 94 s
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed, 95 s
+   PASS  mutants      2 of 2 items passed, 728 s
+   PASS  drc          3 of 3 items passed, 2573 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS dbf_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-19`` (release 1.0)
+     - ``top-20`` (release 1.1)
+   * - setup slack at SS, functional
+     - +77.2 ps
+     - +77.9 ps
+   * - hold slack at FF
+     - +13.3 ps
+     - +13.0 ps
+   * - setup slack at SS, shift
+     - +515.5 ps
+     - +514.7 ps
+   * - clock insertion at SS, skew, port skew
+     - 578, 38, 22 ps
+     - 579, 38, 22 ps
+   * - static drop, VDD and VSS (estimate)
+     - 1.48%, 1.37%
+     - 1.48%, 1.37%
+   * - power on the workload (estimate)
+     - 199.1 mW
+     - 199.1 mW
+   * - cells at synthesis
+     - 5,617
+     - 5,540
+   * - mutants caught, all and control
+     - 27 of 30, 16 of 20
+     - 29 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.8%, 99.2%
+     - 99.8%, 99.8% (98.6% and 98.8% without ``apply_traffic``)
+
+The mutant figures of ``top-19`` are those of its own run, with the ten runs
+of release 1.0; ``top-20`` has the twelve runs of release 1.1 and
+``apply_traffic`` as an extra bench. Power, drop and timing through the SRAMs
+rest on their typical-only views and are estimates.
+
+Flat timing of ``top-20`` meets every path in both modes (setup +39.3 ps at
+SS, hold +6.7 ps at FF, both inside tile 0). 702 of the 704 timed rows of
+the per-port table hold their budget, with +12.6 ps the least margin. The two
+shift rows of the fabric chain's input into ``u_tile_0`` miss by 359.7 and
+180.5 ps, as on ``top-19`` (run record "flat-shift"). The hand-off
+constraints of both levels gave the flow's slacks in a clean session, with
+no figure more than 1 ps away.
+
+Not run on this layout: DRC on the windows that the command did not draw
+(1,240 of 1,550), and a run with ``--release``.

@@ -12,108 +12,126 @@ AHB-Lite register slave.
 
 ![Routed top](doc/images/dbf_top_routed.png)
 
-The routed top (617.76 x 243.00 um, run `top-19`): the eight tiles on two
-rows, the spine between them, and the pins at the spine's two ends.
+The routed top of release 1.1 (617.76 x 243.00 um, run `top-20`): the eight
+tiles on two rows, the spine between them, and the pins at the spine's two
+ends.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0` (`916b673`). Both levels are signed
-off, with SIGNOFF PASS in the whole runs `tile-12` and `top-19`, and again
-with `--release`. `make signoff` in a fresh clone of the release rebuilt both
-levels bit-identical (DEF, GDS and netlist) in 2 h 1 min and ended with
-SIGNOFF PASS at both levels, every figure equal to `runs/signoff.csv`, and
-all of the project's own checks passing (`runs/release-1.0.rst`). One item
-is open: the top's global route leaves some overflow over its reserve before
-the detailed route, which closes clean.
+| Release | Commit | What changed | Runs | Rebuild |
+| --- | --- | --- | --- | --- |
+| 1.0 | `916b673` | first signed-off release of both levels | `tile-12`, `top-19`; fresh clone `release-1.0` | in a fresh clone, `git checkout 916b673`, then `make signoff` |
+| 1.1 | the commit that `runs/release-1.1.rst` names | change request CR-1 (an `APPLY` lands on its tick whatever the bus traffic) as an ECO on the routed top of 1.0; the tile unchanged; better tests for the mutant survivors; flat shift timing of the registers behind the clock gates | `tile-13`, `top-20`; fresh clone `release-1.1` | in a fresh clone, `make signoff` |
 
-Both levels are routed, streamed and pass the sign-off command: the tile
-(layout `tile-11`) in its whole run `tile-12` and the top with its eight
-tiles in its whole run `top-19`, each recorded with `--record` in
-`runs/signoff.csv`. The figures below come from those runs, on the layouts
-that the flows of commit `29e289c` build; later commits change documents,
-records, the hand-off collection, the sign-off driver, the GDS streaming
-(no time stamps) and flat timing in the shift mode only. Flat timing across
-both levels meets every path in both modes at SS and FF. Every row of the
-tile's per-port budget table in all eight places holds its budget but two in
-the shift mode (below).
+Release 1.0 is rebuilt from its commit: a fresh clone checked out at
+`916b673` and `make signoff` rebuild both levels bit for bit and sign them
+off (`runs/release-1.0.rst`). Release 1.1 keeps the RTL and flows of 1.0 as
+they are. `make` first rebuilds the released top from them in `build/top`,
+with the same DEF as the release 1.0 record, and then applies the ECO to it
+in `build/eco/top`. The RTL change is the patch `eco/cr1/rtl.patch`, which
+make applies to a copy of `rtl/` in `build/eco/rtl`.
+
+## Release 1.1
+
+Release 1.1 is the tile of release 1.0, byte for byte, with the top after
+the ECO of change request CR-1. The tile gives SIGNOFF PASS in its whole run
+`tile-13` on its unchanged layout. The top's configuration `dbf_top_eco`
+holds the same limits with a `[frozen]` table and targets of its own, and
+gives SIGNOFF PASS (30 checks, `frozen`, `levels` and its goals among them) in its whole run `top-20`. Both runs are recorded with
+`--record` in `runs/signoff.csv`. The figures below come from those runs,
+on the layouts that the flows of commit `590249f` build.
 
 | Work | State |
 | --- | --- |
-| Specification, interface, design review table, verification plan | done |
-| Reference model and generated cases | done |
-| Tile and top RTL at full size, `HB_TAPS` = 31 | done; RTL frozen (below) |
-| Testbench, twelve runs, both throughput figures | all twelve runs pass; coverage and mutants meet their bars |
-| Constraints of both levels in both modes | done; the tile's port budgets revised once from flat timing |
-| Tile: synthesis to routed GDS and views, with its ECO stage | done; SIGNOFF PASS (`tile-12`) |
-| Top: synthesis to routed GDS with eight tiles, timed against the tile budgets, with its ECO stage | done; SIGNOFF PASS (`top-19`) |
-| Flat timing across both levels, both modes, SS and FF | done; every path meets; 702 of the 704 timed rows of the per-port table hold their budget (`runs/flat/`, `runs/flat-shift.rst`) |
-| Rebudget from flat timing and reharden | done once; per-port table before and after in `runs/flat/rebudget.csv` |
-| Scan shift simulation, targets check, scan exception proof | done; both levels pass |
-| Hand-off | done: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDC of both levels, flat timing reports, rebudget record (`make handoff`); integration notes in `doc/integration.rst` |
-| Global route of the top before the detailed route | open: 21 tracks of overflow over the 25% reserve on 21 edges, none over full capacity; the detailed route closes with 0 violations (`signoff/pending`, `runs/top-19.rst`) |
+| CR-1 bench case `apply_traffic` | fails on the 1.0 RTL (3 of 13 applies late) and passes on 1.1 (`runs/cr1-apply-traffic.rst`) |
+| CR-1 RTL change | the copy of the committed set no longer waits for a cycle without tile access; a tile transfer that meets it gets one wait state, at most one for each apply |
+| ECO on the routed top of 1.0 | 27 of 3,821 register, gate and port inputs change function; 110 cells added, 65 removed, 0 resized, 0 moved, 280 nets rerouted (`runs/top-20.rst`) |
+| Tile | unchanged: GDS, LEF, Liberty, netlist and SPEF of release 1.0; the `levels` check of the top judges the same GDS |
+| Mutant survivors | each given a better test (`reset_pulse`, `handshake`, an idle-egress check in every run); four still stand, each with its reason (verification plan, "Mutants and coverage") |
+| Flat timing across both levels, both modes, SS and FF | every path meets; every shift row now has a path; 702 of the 704 timed rows of the per-port table hold their budget (open: two, below) |
+| Hand-off | rebuilt for 1.1 (`make handoff`); the integration notes say which views moved |
 
-Open items stand in `signoff/pending`. Not run over the whole die: the DRC
-deck of the sign-off command ran on the windows that it drew (36 of the
-tile's 160, 310 of the top's 1,550). Both SRAM models have typical-only
-timing views and no layout in the kit, so their cells are empty in the GDS
-and every figure through them is an estimate. In the shift mode flat timing
-holds `scan_en` at 1 on the scan flops' select pins alone, so that OpenSTA
-times the registers behind the tiles' clock gates, and every shift row of the
-per-port table has a path. Two of them miss their budget: the fabric chain's
-input into `u_tile_0` takes 4,359.3 ps outside the tile against 4,000 at SS,
-with 5,493.5 ps of slack (`signoff/pending`, `runs/flat-shift.rst`).
+Open, each in `signoff/pending`:
+
+- `top-route-overflow`: the top's global route before the detailed route
+  leaves 21 tracks over the 25% reserve on 21 edges in release 1.0, and a full
+  global route of the patched placement 16 on 16, none over full capacity.
+  The detailed route closes with 0 violations.
+- `flat-shift-fabric-scan-in`: the fabric chain's input into `u_tile_0` takes
+  4,359.7 ps outside the tile at SS against its 4,000 ps shift budget, with
+  5,493.2 ps of slack (`top-20`). The top's own input delay of the scan port is 4,000 ps
+  of that, so the top cannot bring it under the budget (`runs/flat-shift.rst`).
+- `apply-landing-window`: on an idle bus both releases land an `APPLY` whose
+  address phase comes 8 to 11 cycles after a tick one tick later than the
+  interface description's landing rule, which covers 12 cycles. The run
+  `apply_window` fails on both and stays in as a listed miss. The window of
+  the rule or the RTL of the handshake has to change; neither is done here
+  (`runs/cr1-apply-traffic.rst`).
+
+Not run over the whole die: the DRC deck of the sign-off command ran on the
+windows that it drew (36 of the tile's 160, 310 of the top's 1,550). Both
+SRAM models have typical-only timing views and no layout in the kit, so
+their cells are empty in the GDS and every figure through them is an
+estimate. The sign-off bench takes twelve runs at most, so `apply_traffic`
+joins the top's sign-off as an extra bench, which counts for coverage and
+mutants but not for the bench check, and `make signoff` runs it on the 1.1
+RTL with the other twelve (`make eco-bench`).
 
 ## RTL freeze
 
-The RTL is frozen. From here an RTL change needs a reason from a report, a
-review finding or a failing test. The closure work changed no RTL.
+The RTL in `rtl/` is frozen at release 1.0. An RTL change needs a reason from
+a report, a review finding or a failing test, and comes as a patch in `eco/`
+with an ECO on the routed database. Release 1.1 has one, change request CR-1,
+whose reason is the failing run `apply_traffic` (run record
+"cr1-apply-traffic").
 
 | Item | Value |
 | --- | --- |
 | `HB_TAPS` | 31 |
 | Tile cells at synthesis | 26,039 (estimate 26,000) |
-| Top's own cells at synthesis | 5,617 (estimate 12,000) |
+| Top's own cells at synthesis | 5,617 in release 1.0, 5,540 for the ECO of 1.1 (estimate 12,000) |
 | All cells at synthesis | 213,929 (8 x 26,039 + 5,617; estimate 220,000) |
-| Placed cells | 32,063 in each tile, 11,798 in the top's own logic; 268,302 (8 x 32,063 + 11,798) in all |
+| Placed cells | 32,063 in each tile; 11,798 in the top's own logic in 1.0 and 11,843 in 1.1; 268,347 (8 x 32,063 + 11,843) in all |
 | Tile outline | core 146.88 x 92.88 um, die 151.20 x 97.20 um (14,696.6 um2); 51.5% utilization at routing |
 | Top die | 617.76 x 243.00 um (150,115.7 um2): four tiles of 151.20 um and three channels of 4.32 um; two rows of 97.20 um and a spine of 48.60 um |
 | Pin order | tile: the interface description, "Spine-edge pin order"; top: the floorplan document, "Pins" |
 
 ## Targets and results
 
-Figures of the tile come from the sign-off command's whole run `tile-12`
-and those of the top from its whole run `top-19`, both recorded in
-`runs/signoff.csv` with report excerpts in `runs/excerpts/`. Flat timing is
-the project's script on the same layouts (`runs/flat/`). The bench figures
-come from the same runs. Power, IR drop and timing through the SRAMs rest on
-their typical-only views and are estimates.
+Figures of the tile come from the sign-off command's whole run `tile-13`
+and those of the top from the whole run `top-20` of `dbf_top_eco`, both
+recorded in `runs/signoff.csv` with report excerpts in `runs/excerpts/`.
+Flat timing is the project's script on the same layouts (`runs/flat/`). The
+bench figures come from the same runs. Power, IR drop and timing through the
+SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Tile `sample_clk` setup at SS, 5% OCV, 30 ps | slack >= 0 at 1.0 ns | +50.6 ps | `tile-12` sign-off |
-| Tile hold at FF and SS, 10 ps | slack >= 0 | +8.2 ps | `tile-12` sign-off |
-| Tile shift mode at 10 ns | slack >= 0 | +282.6 ps setup, +8.2 ps hold | `tile-12` sign-off |
-| Tile clock | | 237 ps insertion at SS, 33 ps skew, 16 ps port skew | `tile-12` sign-off |
-| Tile utilization | 52% | 51.5% | `tile-12` sign-off |
-| Tile die area | at most 14,700 um2 | 14,696.6 um2 | `tile-12` sign-off |
-| Tile static IR drop | at most 0.5% (its share of 3%) | 0.42% (estimate) | `tile-12` sign-off |
-| Tile power, workload | | 24.1 mW (estimate) | `tile-12` sign-off |
-| Tile DRC and LVS | clean | 0 router violations; DRC (36 of 160 windows, as the command draws them) and LVS pass | `tile-12` sign-off |
-| SLVT share | at most 25% at each level | 0% tile, 0% top | flow reports of `tile-11` and `top-19` |
+| Tile `sample_clk` setup at SS, 5% OCV, 30 ps | slack >= 0 at 1.0 ns | +50.6 ps | `tile-13` sign-off |
+| Tile hold at FF and SS, 10 ps | slack >= 0 | +8.2 ps | `tile-13` sign-off |
+| Tile shift mode at 10 ns | slack >= 0 | +282.6 ps setup, +8.2 ps hold | `tile-13` sign-off |
+| Tile clock | | 237 ps insertion at SS, 33 ps skew, 16 ps port skew | `tile-13` sign-off |
+| Tile utilization | 52% | 51.5% | `tile-13` sign-off |
+| Tile die area | at most 14,700 um2 | 14,696.6 um2 | `tile-13` sign-off |
+| Tile static IR drop | at most 0.5% (its share of 3%) | 0.42% (estimate) | `tile-13` sign-off |
+| Tile power, workload | | 24.1 mW (estimate) | `tile-13` sign-off |
+| Tile DRC and LVS | clean | 0 router violations; DRC (36 of 160 windows, as the command draws them) and LVS pass | `tile-13` sign-off |
+| SLVT share | at most 25% at each level | 0% tile, 0% top | flow reports of `tile-11` and `top-20` |
 | Channels between tiles | at most 10 um | 4.32 um | floorplan |
 | Ring egress | 250 beam samples/us | 250.00 | bench `workload` |
 | Lowest element rate | 31.25 MS/s | 31.25 | bench `workload` |
-| Top setup and hold, own paths with the tiles' views | slack >= 0 | +77.2 ps setup at SS, +13.3 ps hold at FF; shift +515.5 ps setup | `top-19` sign-off |
-| Top clock | | 578 ps insertion at SS, 38 ps skew, 22 ps port skew | `top-19` sign-off |
-| Top die area | at most 150,200 um2 | 150,115.7 um2 | `top-19` sign-off |
-| Top static IR drop | at most 2.5% (its share of 3%) | 1.48% VDD, 1.37% VSS (estimate: tiles at 24.1 mW from their own run) | `top-19` sign-off |
-| Top power, workload | | 199.1 mW (estimate) | `top-19` sign-off |
-| Top DRC and LVS | clean | 0 router violations; DRC (310 of 1,550 windows, as the command draws them) and LVS pass | `top-19` sign-off |
-| Flat timing across both levels, all eight tiles, both modes | slack >= 0 | +39.3 ps setup at SS; +6.7 ps hold at FF in both modes, inside a tile; worst boundary path +61.1 ps hold at FF, +324.4 ps setup at SS | flat timing of `top-19`, shift mode of `flat-shift` |
-| Tile port budgets in all eight places | hold in every place | 702 of 704 timed rows hold (least margin +6.1 ps); 2 shift rows miss, fabric scan in of `u_tile_0` by 359.3 ps (open); 64 functional scan rows have no path by design | `runs/flat/rebudget.csv`, `top-19`, `flat-shift` |
-| Top global route before the detailed route | no overflow | 21 tracks on 21 edges over the 25% reserve (open) | `top-19` flow |
-| Hand-off constraints in a clean session | the flow's slacks | 136 of 136 figures within 0.001 ps | `runs/handoff_sdc.rst` |
-| Coverage | 90% lines and branches | 100% lines, 100% branches (tile); 99.8% lines, 99.5% branches (top) | sign-off |
+| Top setup and hold, own paths with the tiles' views | slack >= 0 | +77.9 ps setup at SS, +13.0 ps hold at FF; shift +514.7 ps setup | `top-20` sign-off |
+| Top clock | | 579 ps insertion at SS, 38 ps skew, 22 ps port skew | `top-20` sign-off |
+| Top die area | at most 150,200 um2 | 150,115.7 um2 | `top-20` sign-off |
+| Top static IR drop | at most 2.5% (its share of 3%) | 1.48% VDD, 1.37% VSS (estimate: tiles at 24.1 mW from their own run) | `top-20` sign-off |
+| Top power, workload | | 199.1 mW (estimate) | `top-20` sign-off |
+| Top DRC and LVS | clean | 0 router violations; DRC (310 of 1,550 windows, as the command draws them) and LVS pass | `top-20` sign-off |
+| ECO of release 1.1 | no start cell moved; at most 236 cells added or removed and 650 nets rerouted (the configuration's own targets) | 0 moved; 110 added, 65 removed, 280 nets rerouted | `top-20` sign-off, `frozen` and `goals` |
+| Flat timing across both levels, all eight tiles, both modes | slack >= 0 | +39.3 ps setup at SS; +6.7 ps hold at FF in both modes, inside a tile; worst boundary path +61.1 ps hold at FF, +324.4 ps setup at SS | flat timing of `top-20` |
+| Tile port budgets in all eight places | hold in every place | 702 of 704 timed rows hold (least margin +12.6 ps); 2 shift rows miss, fabric scan in of `u_tile_0` by 359.7 ps (open); 64 functional scan rows have no path by design | `runs/flat/rebudget.csv`, `top-20` |
+| Top global route before the detailed route | no overflow | 21 tracks on 21 edges over the 25% reserve in 1.0; 16 on 16 in a full global route of the 1.1 placement (open) | `top-19` and `top-20` flow |
+| Hand-off constraints in a clean session | the flow's slacks | 0 figures more than 1 ps from the flow, both levels and modes | `make handoff` of `top-20` |
+| Coverage | 90% lines and branches | 100% of lines (632 of 632) and branches (220 of 220) (tile); 99.8% of lines (1,050 of 1,052) and of branches (400 of 401) with the CR-1 bench, 98.6% and 98.8% by the twelve runs alone (top) | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (tile); 29 of 30 and 19 of 20 (top) | sign-off |
 
 ## Layout of the repository
@@ -144,13 +162,15 @@ the rest.
     make ci
 
 runs the model's tests, the sign-off command's lock, design, bench, coverage
-and mutant checks on both levels, the tile flow through placement with its
+and mutant checks on the tile and on the top of release 1.1 (`dbf_top_eco`,
+on the patched copy of the RTL), the tile flow through placement with its
 checks and the equivalence proof, the floorplan check, and the early
-constraint runs of both levels, in about 22 minutes. `make signoff` rebuilds
-both levels to GDS through their ECO stages, writes and checks the hand-off
-set, runs flat timing, and then runs the sign-off command on each level and
-the project's own checks (scan shift simulation, targets check, scan
-exception proof) outside CI. `make handoff` collects the hand-off set in
+constraint runs of both levels. `make signoff` rebuilds both levels of
+release 1.0 to GDS through their ECO stages, applies the ECO of release 1.1
+to the released top, writes and checks the hand-off set, runs flat timing,
+and then runs the sign-off command on the tile and on `dbf_top_eco` and the
+project's own checks (scan shift simulation, targets check, scan exception
+proof, the bench of release 1.1 with its CR-1 run) outside CI. `make handoff` collects the hand-off set in
 `build/handoff`. `make checks-negative` runs the project's own checks on
 inputs broken on purpose. `make sim-verilator` runs the bench alone, and
 `make cases` regenerates its cases from the model.
