@@ -378,7 +378,7 @@ those tables and checks against both constraint sets (``check``):
 - a group that flat timing found no path for keeps its budget (the scan ports'
   setup in the functional mode, which the top takes off, and the fabric chain
   and read data in the shift mode, whose registers sit behind clock gates that
-  the shift mode leaves untimed).
+  flat timing of the rebudget left untimed).
 
 .. list-table:: Revised budgets (ps), functional mode, max / min
    :header-rows: 1
@@ -477,10 +477,17 @@ tile with no register of the top between, so its pins keep the measured late
 arcs and take only their minimums from the budgets. The final reports, the
 hand-off views and sign-off read the measured views.
 
-Flat timing of ``top-19`` holds every one of the 608 timed rows of the table
+Flat timing of ``top-19`` held every one of the 608 rows that it timed then
 to its revised budget, the least margin +6.1 ps (``fabric_rst_n`` setup into
-tile 5 at SS). The other 160 rows have no path, for the reasons given in the
-rule above.
+tile 5 at SS). Flat timing now also times the registers behind the tiles'
+clock gates in the shift mode (run record "flat-shift"). On the top of
+release 1.1 (``top-20``) 702 of the 704 timed rows hold, the least margin
++12.6 ps, and the 64 functional rows of the scan ports have no path by
+design. The two rows that miss are the setup of the fabric chain's input into
+``u_tile_0`` in the shift mode, which kept its first budget of 4,000 ps for
+want of a path: the top's scan port alone takes 4,000 ps of it, and the top's
+wire and buffers 359.7 ps more at SS, with 5,493.2 ps of slack. The budget
+stays as it is, since the tile is not hardened again, and the miss is open.
 
 Scan chains
 -----------
