@@ -291,6 +291,36 @@ ran without that file (``FLAT_EXTRA_SDC_shift`` empty)::
 
    flat timing, shift: 0 boundary paths fail, 0 loaded drivers lack parasitics, 96 rows have no path
 
+ECO of release 1.1
+------------------
+
+Release 1.1 is an ECO on the routed top of release 1.0, and the ECO's own
+steps are checked as follows.
+
+The patch keeps the old fan-in cone of a register only where it has the same
+function as the new one over the same named leaves. Random simulation finds
+most differences, and an SMT solver proves every remaining cone alike or
+finds the input that tells them apart. On the patch of ``top-20`` the solver
+proved 3,794 cones alike and found one changed cone that random simulation
+had passed, the next state of ``u_ahb_slave.state[3]``, which differs only for
+a tile transfer in the cycle before a commit. A missing solver, a solver error
+or an answer other than sat or unsat stops the patch. The sign-off command's
+``equiv`` check then proves the whole final netlist against the resynthesised
+RTL.
+
+The ``[frozen]`` table of the top's sign-off, ``signoff/dbf_top_eco.frozen.toml``,
+is written by ``flow/top/eco_frozen.py`` from the released DEF and the DEF
+after the ECO, and ``make eco-frozen`` fails if the committed table differs
+from the one that the layouts give. It was seen to fail on a copy of the
+table with one removed cell left out::
+
+   build/checks/negative/frozen_bad.toml differs from the layout: make eco-frozen-update
+
+``make eco-bench`` runs the thirteen bench runs of release 1.1 (the twelve of
+the sign-off bench and ``apply_traffic``) on the patched RTL. The run
+``apply_window``, which both releases fail, is left out of it and stands as an
+open item.
+
 Running
 -------
 
@@ -314,6 +344,12 @@ Running
        clean session
    * - ``make top-flat``
      - flat timing of both levels in both modes, in ``build/top/reports``
+   * - ``make eco-flat``, ``make eco-checks``
+     - flat timing, the scan shift simulation, the targets check, the scan
+       exception proof and the bench of release 1.1 on the ECO'd top, in
+       ``build/eco/top/reports`` and ``build/checks/eco_top_scan``
+   * - ``make eco-frozen``
+     - holds the committed ``[frozen]`` table to the layouts
 
 The netlists and reports can be changed with ``SCAN_TILE_NETLIST``,
 ``SCAN_TILE_CHAINS``, ``SCAN_TOP_NETLIST`` and ``SCAN_TOP_CHAINS``. The
