@@ -37,8 +37,9 @@ Release 1.1 is the tile of release 1.0, byte for byte, with the top after
 the ECO of change request CR-1. The tile gives SIGNOFF PASS in its whole run
 `tile-13` on its unchanged layout. The top's configuration `dbf_top_eco`
 holds the same limits with a `[frozen]` table and targets of its own, and
-gives SIGNOFF PASS (30 checks, `frozen`, `levels` and its goals among them) in its whole run `top-20`. Both runs are recorded with
-`--record` in `runs/signoff.csv`. The figures below come from those runs,
+gives SIGNOFF PASS (30 checks, `frozen`, `levels` and its goals among
+them) in its whole run `top-20`. Release 1.1 is signed off at both levels.
+Both runs are recorded with `--record` in `runs/signoff.csv`. The figures below come from those runs,
 on the layouts that the flows of commit `590249f` build.
 
 | Work | State |
@@ -139,11 +140,12 @@ SRAMs rest on their typical-only views and are estimates.
 | Folder | Contents |
 | --- | --- |
 | `doc/` | specification, interface, integration notes, constraints and floorplan derivations, design review, verification plan, checks |
-| `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds simulation models of the macros and the clock-gate cell |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; `rtl/models/` holds simulation models of the macros and the clock-gate cell |
+| `eco/` | the RTL change of each ECO after release 1.0 as a patch (`cr1/rtl.patch`, change request CR-1 of release 1.1) |
 | `model/` | bit-exact reference model, case generator and table generator |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | floorplan, grid, placement, clock, routing, ECO, view and hand-off scripts of each level, the tile's budget view and flat timing, and their make includes |
+| `flow/` | floorplan, grid, placement, clock, routing, ECO, view and hand-off scripts of each level, the tile's budget view and flat timing, the functional ECO of release 1.1 (`eco.mk`, `top/eco_patch.py`, `top/eco_functional.tcl`, `top/eco_frozen.py`), and their make includes |
 | `scripts/` | the floorplan, targets, scan exception and hand-off constraint checks, the rebudget and flat excerpt scripts, the scan shift simulation, the CI and sign-off drivers, the layout picture |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits and the open items |
 | `runs/` | the table of runs, a record of each decisive one, the flat timing tables and the sign-off excerpts |
