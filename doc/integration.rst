@@ -551,8 +551,8 @@ top of ``top-20`` with that of ``top-19``.
      - the same delays; some ``-reference_pin`` registers are other
        registers of the same clock and branch
 
-The setup of ``ahb_hwrite`` stays inside the 1.1 ns that the specification
-gives the host. Figures come from the sign-off command's ``frozen`` check and
+After the 1.1 ns of input delay that the specification gives the host, the
+AHB paths still meet with 359 ps to spare at SS (flow report of ``top-20``). Figures come from the sign-off command's ``frozen`` check and
 from ``make eco-view-delta``, which compares the first entry of every delay
 and constraint table of the two releases' views at each corner.
 
