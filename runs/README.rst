@@ -247,8 +247,9 @@ the ECO, the global route's overflow). ``release-1.0.rst`` records
 ``--release``. ``flat-shift.rst`` repeats flat timing on the layouts of the
 release with the registers behind the tiles' clock gates timed in the shift
 mode. ``cr1-apply-traffic.rst`` records the bench runs of change request CR-1
-on the RTL of both releases, and ``top-20.rst`` the ECO that makes release
-1.1 from the routed top of release 1.0.
+on the RTL of both releases, ``top-20.rst`` the ECO that makes release
+1.1 from the routed top of release 1.0, and ``release-1.1.rst``
+``make signoff`` in a fresh clone of release 1.1.
 
 .. list-table::
    :header-rows: 1

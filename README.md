@@ -21,7 +21,7 @@ ends.
 | Release | Commit | What changed | Runs | Rebuild |
 | --- | --- | --- | --- | --- |
 | 1.0 | `916b673` | first signed-off release of both levels | `tile-12`, `top-19`; fresh clone `release-1.0` | in a fresh clone, `git checkout 916b673`, then `make signoff` |
-| 1.1 | the commit that `runs/release-1.1.rst` names | change request CR-1 (an `APPLY` lands on its tick whatever the bus traffic) as an ECO on the routed top of 1.0; the tile unchanged; better tests for the mutant survivors; flat shift timing of the registers behind the clock gates | `tile-13`, `top-20`; fresh clone `release-1.1` | in a fresh clone, `make signoff` |
+| 1.1 | `d21392e` | change request CR-1 (an `APPLY` lands on its tick whatever the bus traffic) as an ECO on the routed top of 1.0; the tile unchanged; better tests for the mutant survivors; flat shift timing of the registers behind the clock gates | `tile-13`, `top-20`; fresh clone `release-1.1` | in a fresh clone, `make signoff` |
 
 Release 1.0 is rebuilt from its commit: a fresh clone checked out at
 `916b673` and `make signoff` rebuild both levels bit for bit and sign them
@@ -39,7 +39,12 @@ the ECO of change request CR-1. The tile gives SIGNOFF PASS in its whole run
 holds the same limits with a `[frozen]` table and targets of its own, and
 gives SIGNOFF PASS (30 checks, `frozen`, `levels` and its goals among
 them) in its whole run `top-20`. Release 1.1 is signed off at both levels.
-Both runs are recorded with `--record` in `runs/signoff.csv`. The figures below come from those runs,
+Both runs are recorded with `--record` in `runs/signoff.csv`. `make signoff`
+in a fresh clone of `d21392e` rebuilt both levels bit-identical to the runs'
+layouts in 1 h 39 min and ended with SIGNOFF PASS at both levels, every
+figure equal to `runs/signoff.csv`, and all of the project's own checks
+passing (`runs/release-1.1.rst`). Later commits change documents and records
+only. The figures below come from those runs,
 on the layouts that the flows of commit `590249f` build.
 
 | Work | State |
