@@ -43,8 +43,8 @@ Both runs are recorded with `--record` in `runs/signoff.csv`. `make signoff`
 in a fresh clone of `d21392e` rebuilt both levels bit-identical to the runs'
 layouts in 1 h 39 min and ended with SIGNOFF PASS at both levels, every
 figure equal to `runs/signoff.csv`, and all of the project's own checks
-passing (`runs/release-1.1.rst`). Later commits change documents and records
-only. The figures below come from those runs,
+passing (`runs/release-1.1.rst`). Later commits change documents, records
+and the negative cases of the project's checks only. The figures below come from those runs,
 on the layouts that the flows of commit `590249f` build.
 
 | Work | State |
