@@ -30,8 +30,8 @@ ci-model:
 ci-signoff-tile:
 	signoff run signoff/dbf_tile.toml --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_tile
 
-ci-signoff-top: eco-rtl
-	signoff run signoff/dbf_top_eco.toml --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_top
+ci-signoff-top:
+	signoff run signoff/dbf_top.toml --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_top
 
 ci-tile-flow: tile-place tile-check tile-equiv
 
@@ -43,29 +43,28 @@ ci-early-top: top-synth
 
 # layout pictures for the documents
 .PHONY: pictures
-pictures: $(BUILD)/tile/3_place.def $(BUILD)/tile/6_final.odb $(ECO_TOP)/6_final.odb
+pictures: $(BUILD)/tile/3_place.def $(BUILD)/tile/6_final.odb $(TOP_BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/tile/3_place.def LAYOUT_PNG=doc/images/dbf_tile_placed.png \
 	  LAYOUT_LEFS= LAYOUT_RESOLUTION=0.25 openroad -exit scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/tile/6_final.def LAYOUT_PNG=doc/images/dbf_tile_routed.png \
 	  LAYOUT_LEFS= LAYOUT_RESOLUTION=0.25 openroad -exit scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_TOP)/6_final.def LAYOUT_PNG=doc/images/dbf_top_routed.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_BUILD)/6_final.def LAYOUT_PNG=doc/images/dbf_top_routed.png \
 	  LAYOUT_LEFS=$(TILE_LEF) LAYOUT_RESOLUTION=1.0 openroad -exit scripts/layout_picture.tcl
 
 # the committed excerpt of flat timing, from the reports of the last flat run; FLAT_RUN names it
-FLAT_RUN ?= top-20
+FLAT_RUN ?= top-21
 .PHONY: flat-excerpt
-flat-excerpt: eco-flat
-	python3 scripts/flat_excerpt.py --reports $(ECO_TOP)/reports --run $(FLAT_RUN) --out runs/flat/worst_paths.txt
+flat-excerpt: top-flat
+	python3 scripts/flat_excerpt.py --reports $(TOP_BUILD)/reports --run $(FLAT_RUN) --out runs/flat/worst_paths.txt
 
-# hand-off views of both levels, copied into one folder: the tile of release 1.0, which 1.1 keeps
-# byte for byte, and the top after the ECO of release 1.1
+# hand-off views of both levels, copied into one folder
 HANDOFF = $(BUILD)/handoff
-HANDOFF_TOP = $(ECO_TOP)
+HANDOFF_TOP = $(TOP_BUILD)
 
 .PHONY: handoff signoff
 # The constraints handed off are those written from the routed databases, with plain numbers,
 # once the clean-session check has shown that they give the flow's slacks.
-handoff: tile-final tile-views eco-final eco-views eco-handoff-sdc-check eco-flat
+handoff: tile-final tile-views top-final top-views handoff-sdc-check top-flat
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top $(HANDOFF)/flat
 	cp $(BUILD)/tile/6_final.gds $(HANDOFF)/dbf_tile/dbf_tile.gds
@@ -82,5 +81,5 @@ handoff: tile-final tile-views eco-final eco-views eco-handoff-sdc-check eco-fla
 	ls -l $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top $(HANDOFF)/flat
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
-signoff: handoff eco-frozen
+signoff: handoff top-frozen-start
 	bash scripts/signoff_all.sh

@@ -71,6 +71,3 @@ checks-negative:
 	grep "^FAIL top: a tile's scan output reaches" $(NEGATIVE)/scan_exception_top.log
 	! python3 scripts/check_scan_exception.py --tile $(NEGATIVE)/bad_tile.v --top $(SCAN_TOP_NETLIST) > $(NEGATIVE)/scan_exception_tile.log
 	grep "^FAIL tile: SE of the" $(NEGATIVE)/scan_exception_tile.log
-	sed '0,/^  "/{/^  "/d}' $(ECO_FROZEN) > $(NEGATIVE)/frozen_bad.toml
-	! $(MAKE) -s eco-frozen ECO_FROZEN=$(NEGATIVE)/frozen_bad.toml > $(NEGATIVE)/frozen.log 2>&1
-	grep -q 'differs from the layout' $(NEGATIVE)/frozen.log

@@ -1,9 +1,9 @@
-# Release 1.1: change request CR-1 as a functional ECO on the routed top of release 1.0.
-# rtl/ and the flows of 1.0 stay as they are, so the base in $(TOP_BUILD) is the released top;
-# the change is a patch that is applied to a copy of the RTL.
+# A functional ECO on the routed top. rtl/ and the flows stay as they are, so the base in
+# $(TOP_BUILD) is the released top, and the change is one or more patches under eco/ that are
+# applied to a copy of the RTL (ECO_PATCHES). Without a patch the stage finds nothing to change.
 
 ECO_BUILD = $(BUILD)/eco
-ECO_PATCHES = eco/cr1/rtl.patch
+ECO_PATCHES ?=
 ECO_RTL_DIR = $(ECO_BUILD)/rtl
 ECO_TOP = $(ECO_BUILD)/top
 ECO_TOP_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
@@ -38,7 +38,7 @@ $(ECO_TOP)/1_synth.v: $(ECO_RTL_DIR)/patched $(TOP_BUILD)/dbf_tile_box.sv $(TOP_
 # the patch: the registers whose function changes, and their new fan-in cones
 ECO_BASE_DB = $(TOP_BUILD)/6_final.odb
 ECO_BASE_NETLIST = $(TOP_BUILD)/6_final.v
-ECO_PREFIX = eco_cr1_
+ECO_PREFIX ?= eco_
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBERTY = $(foreach group,INVBUF AO OA SIMPLE,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.lib.gz \
   $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_LVT_TT_*.lib.gz)) $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_*.lib \
@@ -96,7 +96,8 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(TILE_GDS) flow/top/gds.py
 
 # The [frozen] table of the ECO's sign-off names every start cell that the ECO took out. It is
 # written from the two layouts and must equal the committed one.
-ECO_FROZEN = signoff/dbf_top_eco.frozen.toml
+ECO_FROZEN ?= signoff/dbf_top_eco.frozen.toml
+ECO_REASON ?= a functional ECO on the routed top
 
 .PHONY: eco-frozen eco-frozen-update
 eco-frozen: $(ECO_TOP)/frozen.toml
@@ -107,7 +108,7 @@ eco-frozen-update: $(ECO_TOP)/frozen.toml
 
 $(ECO_TOP)/frozen.toml: $(ECO_TOP)/6_final.odb $(TOP_BUILD)/6_final.def flow/top/eco_frozen.py
 	python3 flow/top/eco_frozen.py --start $(TOP_BUILD)/6_final.def --final $(ECO_TOP)/6_final.def \
-	  --patch-report $(ECO_TOP)/eco_patch.report.txt --prefix $(ECO_PREFIX) --out $@
+	  --patch-report $(ECO_TOP)/eco_patch.report.txt --prefix $(ECO_PREFIX) --reason "$(ECO_REASON)" --out $@
 
 # Views, hand-off constraints, flat timing and the project's checks of the ECO'd top come from
 # the top's own rules, run on the ECO's folder. The ECO's database is taken as it stands there.
@@ -123,7 +124,7 @@ eco-handoff-sdc-check: $(ECO_TOP)/6_final.gds tile-final tile-views
 eco-flat: $(ECO_TOP)/6_final.gds tile-views
 	$(ECO_MAKE) top-flat
 
-# the chains are those of the released top, which the ECO leaves as they are
+# the chains are those of the base, which the ECO leaves as they are
 eco-checks: $(ECO_TOP)/6_final.gds tile-final eco-bench
 	$(MAKE) top-scan-shift scan-exception-check targets-check SCAN_TOP_NETLIST=$(ECO_TOP)/6_final.v \
 	  SCAN_TOP_CHAINS=$(TOP_BUILD)/reports/3_place.scan_chains.txt SCAN_TOP_FOLDER=$(CHECKS_BUILD)/eco_top_scan \
@@ -131,7 +132,7 @@ eco-checks: $(ECO_TOP)/6_final.gds tile-final eco-bench
 	  --tile-placed-def $(TILE_BUILD)/3_place.def --top-def $(ECO_TOP)/6_final.def \
 	  --top-placed-def $(TOP_BUILD)/3_place.def --tile-lef $(TILE_LEF)"
 
-# how far the top's timing views moved from release 1.0, for the integration notes
+# how far the top's timing views moved from the base, for the integration notes
 .PHONY: eco-view-delta
 eco-view-delta: eco-views
 	$(MAKE) top-views
@@ -142,8 +143,8 @@ eco-view-delta: eco-views
 	done
 	cmp $(TOP_BUILD)/views/dbf_top.lef $(ECO_TOP)/views/dbf_top.lef && echo "abstract unchanged"
 
-# The bench of release 1.1 with its CR-1 run, which the sign-off bench has no room for. The run
-# of the landing window, which both releases miss, is left out here and listed as open.
+# the bench on the patched RTL, with the runs that the sign-off bench has no room for
+ECO_BENCH_RUNS ?= $(VERIF_EXTRA_RUNS)
 .PHONY: eco-bench
 eco-bench: $(ECO_RTL_DIR)/patched
-	$(MAKE) sim-verilator VERIF_RTL_DIR=$(ECO_RTL_DIR) VERIF_EXTRA_RUNS=apply_traffic VERIF_BUILD=$(BUILD)/verif_eco
+	$(MAKE) sim-verilator VERIF_RTL_DIR=$(ECO_RTL_DIR) VERIF_EXTRA_RUNS="$(ECO_BENCH_RUNS)" VERIF_BUILD=$(BUILD)/verif_eco

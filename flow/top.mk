@@ -199,3 +199,21 @@ $(TOP_BUILD)/reports/flat_ports_%.csv: $(TOP_BUILD)/6_final.odb $(TILE_LEF) $(FL
 	FLAT_EXTRA_SDC="$(FLAT_EXTRA_SDC_$*)" \
 	  sta -no_splash -threads $(TOP_THREADS) -exit flow/top/flat_timing.tcl > $(TOP_BUILD)/logs/7_flat_$*.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/7_flat_$*.log; exit 1; }
+
+# The contract with the chip is the outline, ports, pins and pin order of release 1.1's top, which
+# kept those of release 1.0. Sign-off's [frozen] table compares against that top's floorplan, built
+# here from the release's commit with this build's tile abstract, which both releases share.
+TOP_CONTRACT_COMMIT = d21392e
+TOP_CONTRACT = $(BUILD)/contract
+TOP_CONTRACT_BUILD = $(abspath $(TOP_CONTRACT))/build
+
+.PHONY: top-frozen-start
+top-frozen-start: $(TOP_CONTRACT)/build/top/2_floorplan.def
+
+$(TOP_CONTRACT)/build/top/2_floorplan.def: $(TILE_LEF)
+	rm -rf $(TOP_CONTRACT)
+	mkdir -p $(TOP_CONTRACT)/source
+	git archive $(TOP_CONTRACT_COMMIT) | tar -x -C $(TOP_CONTRACT)/source
+	$(MAKE) -C $(TOP_CONTRACT)/source BUILD=$(TOP_CONTRACT_BUILD) TILE_LEF=$(abspath $(TILE_LEF)) \
+	  -o $(abspath $(TILE_LEF)) $(TOP_CONTRACT_BUILD)/top/2_floorplan.odb
+	test -s $@

@@ -16,7 +16,7 @@ module dbf_ahb_slave (
   output logic [2:0]  register_index,
   output logic [31:0] register_wdata,
   input  logic [31:0] register_rdata,
-  output logic        tile_access,
+  input  logic        commit_due,
   input  logic        commit,
   output logic [7:0]  cfg_sel,
   output logic        cfg_write,
@@ -34,7 +34,9 @@ module dbf_ahb_slave (
     READ_TILE_WAIT,
     READ_TILE_CAPTURE,
     ERROR_FIRST,
-    ERROR_LAST
+    ERROR_LAST,
+    WRITE_TILE_WAIT,
+    READ_TILE_WAIT_COMMIT
   } slave_state_t;
 
   localparam logic [6:0] COMMIT_WORD = 7'h3F;
@@ -54,6 +56,7 @@ module dbf_ahb_slave (
   logic rdata_load;
   logic rdata_clk;
   logic [31:0] tile_rdata;
+  logic tile_access;
 
   // address phase decode
   assign accept = ahb_hsel && ahb_htrans[1] && ahb_hready;
@@ -89,6 +92,13 @@ module dbf_ahb_slave (
           state <= IDLE;
           ahb_hreadyout <= 1'b1;
         end
+        WRITE_TILE_WAIT: begin
+          state <= WRITE_TILE;
+          ahb_hreadyout <= 1'b1;
+        end
+        READ_TILE_WAIT_COMMIT: begin
+          state <= READ_TILE_ISSUE;
+        end
         ERROR_FIRST: begin
           state <= ERROR_LAST;
           ahb_hreadyout <= 1'b1;
@@ -98,9 +108,17 @@ module dbf_ahb_slave (
             state <= ERROR_FIRST;
             ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b1;
+          end else if (accept && ahb_hwrite && !global_hit && commit_due) begin
+            state <= WRITE_TILE_WAIT;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b0;
           end else if (accept && ahb_hwrite) begin
             state <= global_hit ? WRITE_GLOBAL : WRITE_TILE;
             ahb_hreadyout <= 1'b1;
+            ahb_hresp <= 1'b0;
+          end else if (accept && !global_hit && commit_due) begin
+            state <= READ_TILE_WAIT_COMMIT;
+            ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b0;
           end else if (accept) begin
             state <= global_hit ? READ_GLOBAL : READ_TILE_ISSUE;
@@ -129,7 +147,8 @@ module dbf_ahb_slave (
   assign register_index = word[2:0];
   assign register_wdata = ahb_hwdata;
 
-  // configuration bus to the tiles, where an apply writes the commit word in all of them
+  // configuration bus to the tiles, where an apply writes the commit word in all of them.
+  // A tile access that would meet the commit waits one cycle, so the two never share a cycle.
   assign tile_access = (state == WRITE_TILE) || (state == READ_TILE_ISSUE);
   assign cfg_load = tile_access || commit;
 

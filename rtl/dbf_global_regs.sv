@@ -8,7 +8,7 @@ module dbf_global_regs (
   input  logic [31:0] write_data,
   input  logic [2:0]  read_index,
   output logic [31:0] read_data,
-  input  logic        tile_access,
+  output logic        commit_due,
   output logic        commit,
   output logic        request,
   output logic        commit_flag,
@@ -116,9 +116,11 @@ module dbf_global_regs (
   assign apply_write = write && (write_index == INDEX_APPLY) && write_data[0];
   assign busy = (apply_state != APPLY_IDLE);
 
-  // The commit waits for a cycle in which the slave makes no tile access,
-  // because it takes the configuration bus to write COMMIT in every tile.
-  assign commit = (apply_state == APPLY_COMMIT) && !tile_access;
+  // The commit takes the configuration bus in the cycle after the hold is
+  // seen. commit_due warns the slave a cycle ahead, so that it holds a tile
+  // access off the bus with one wait state instead of delaying the commit.
+  assign commit_due = (apply_state == APPLY_REQUEST) && hold_seen;
+  assign commit = (apply_state == APPLY_COMMIT);
 
   always_comb begin
     apply_next = apply_state;
@@ -139,9 +141,7 @@ module dbf_global_regs (
         end
       end
       APPLY_COMMIT: begin
-        if (commit) begin
-          apply_next = APPLY_WRITTEN;
-        end
+        apply_next = APPLY_WRITTEN;
       end
       APPLY_WRITTEN: begin
         apply_next = APPLY_FLAG;

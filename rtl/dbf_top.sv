@@ -99,7 +99,7 @@ module dbf_top
   logic commit_valid;
   logic hold;
   logic acknowledge;
-  logic tile_access;
+  logic commit_due;
   logic request_ready;
   logic serve_at_tick;
   logic load_head;
@@ -621,7 +621,7 @@ module dbf_top
     .register_index (register_index),
     .register_wdata (register_wdata),
     .register_rdata (register_rdata),
-    .tile_access    (tile_access),
+    .commit_due     (commit_due),
     .commit         (commit),
     .cfg_sel        (cfg_sel),
     .cfg_write      (cfg_write),
@@ -640,7 +640,7 @@ module dbf_top
     .write_data             (register_wdata),
     .read_index             (register_index),
     .read_data              (register_rdata),
-    .tile_access            (tile_access),
+    .commit_due             (commit_due),
     .commit                 (commit),
     .request                (request),
     .commit_flag            (commit_flag),

@@ -9,7 +9,7 @@ jobs=${SIGNOFF_JOBS:-6}
 
 # the tile's run keeps its default folder, because the top's configuration reads its report
 signoff run signoff/dbf_tile.toml -j "$jobs" || status=1
-signoff run signoff/dbf_top_eco.toml -j "$jobs" || status=1
-make tile-scan-shift eco-checks || status=1
+signoff run signoff/dbf_top.toml -j "$jobs" || status=1
+make tile-scan-shift top-scan-shift targets-check scan-exception-check sim-verilator || status=1
 
 exit $status

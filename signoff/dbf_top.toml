@@ -21,6 +21,21 @@ gds = "build/tile/6_final.gds"
 lib = { slow = "build/tile/views/dbf_tile_SS.lib", typical = "build/tile/views/dbf_tile_TT.lib", fast = "build/tile/views/dbf_tile_FF.lib" }
 report = "build/signoff/dbf_tile/report.json"
 
+# The chip's contract is the outline, ports, pins and pin order of release 1.1's top. make
+# top-frozen-start builds that top's floorplan from the release's commit in this build.
+[frozen]
+start = "build/contract/build/top/2_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 lays the top out again on the outline, ports, pins and pin order of release 1.1, which the chip is built around"
+
+# The bench takes twelve runs at most, and the twelve sign-off runs fill it. The run with
+# configuration traffic behind every apply joins as a second bench of the same top, for coverage
+# and mutants.
+[[extra_bench]]
+top = "dbf_tb"
+files = ["rtl/models/fakeregfile_64x64.sv", "tb/dbf_tb.sv"]
+plusargs = ["+test=apply_traffic"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dbf_top.sdc"]

@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--patch-report", required=True)
     parser.add_argument("--prefix", required=True)
+    parser.add_argument("--reason", required=True, help="what the ECO is, for the table's reason")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -52,7 +53,7 @@ def main():
     foreign = [name for name in added if not name.startswith(args.prefix) and not re.match(r"(hold|rebuffer|split|buffer|gate|clone)", name)]
 
     lines = [
-        "# Written by flow/top/eco_frozen.py (make eco-frozen) from the release 1.0 layout and the",
+        "# Written by flow/top/eco_frozen.py (make eco-frozen) from the start layout and the",
         "# layout after the ECO; do not edit by hand.",
         f"# cells added: {len(added)}, {sum(name.startswith(args.prefix) for name in added)} of them the new",
         f"# cones ({args.prefix}*), the rest repair buffers; no flop is added and no start cell moves.",
@@ -60,9 +61,8 @@ def main():
         "[frozen]",
         'start = "build/top/6_final.def"',
         'keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]',
-        'reason = "change request CR-1 as an ECO on the routed top of release 1.0: the start cells listed were '
-        'taken out, the old fan-in cones of the changed registers and the hold buffers that the timing repair '
-        'took off setup paths"',
+        f'reason = "{args.reason}: the start cells listed were taken out, the old fan-in cones of the '
+        'changed registers and the hold buffers that the timing repair took off setup paths"',
         "except = [",
         f"  # old fan-in cones of the changed registers ({len(cones)})",
     ]
