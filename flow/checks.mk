@@ -55,6 +55,11 @@ checks-negative:
 	rm -rf $(NEGATIVE) && mkdir -p $(NEGATIVE)
 	python3 tests/cases/scan_cut.py $(SCAN_TILE_NETLIST) $(NEGATIVE)/dbf_tile_cut.v --report $(SCAN_TILE_CHAINS) --chain 1
 	! ( $(call scan_shift,$(NEGATIVE)/tile_scan,--top dbf_tile --netlist $(NEGATIVE)/dbf_tile_cut.v --report $(SCAN_TILE_CHAINS)) )
+	python3 tests/cases/scan_report_reorder.py $(SCAN_TOP_CHAINS) $(NEGATIVE)/top_scan_chains.txt
+	! ( $(call scan_shift,$(NEGATIVE)/top_scan,--top dbf_top --netlist $(SCAN_TOP_NETLIST) \
+	  --report $(NEGATIVE)/top_scan_chains.txt --block dbf_tile $(SCAN_TILE_NETLIST) $(SCAN_TILE_CHAINS)) ) \
+	  > $(NEGATIVE)/top_scan.log
+	grep '^chain 16: .*FAIL' $(NEGATIVE)/top_scan.log
 	python3 tests/cases/targets_bad_def.py --tile-def $(TILE_BUILD)/6_final.def \
 	  --top-def $(firstword $(wildcard $(TOP_BUILD)/6_final.def) $(TOP_BUILD)/3_place.def) --out $(NEGATIVE)
 	! python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --tile-def $(NEGATIVE)/bad_tile.def \

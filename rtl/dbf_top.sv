@@ -65,6 +65,7 @@ module dbf_top
 
   logic [TILE_CHAINS-1:0] tile_scan_in [8];
   logic [TILE_CHAINS-1:0] tile_scan_out [8];
+  logic                   fabric_scan_head;
 
   logic ingress_start;
   logic [47:0] head_sum;
@@ -684,7 +685,15 @@ module dbf_top
     assign scan_out[2*t+1] = tile_scan_out[t][1];
   end
 
-  assign tile_scan_in[0] = {scan_in[16], scan_in[1], scan_in[0]};
+  // Chain 16 reaches tile 0 through a register of the top, so that the port's outside delay
+  // and the spine's wire do not eat into the tile's own budget for its fabric scan input.
+  dbf_pipe #(.WIDTH(1), .STAGES(1)) u_fabric_scan_pipe (
+    .clk      (fabric_clk),
+    .data_in  (scan_in[16]),
+    .data_out (fabric_scan_head)
+  );
+
+  assign tile_scan_in[0] = {fabric_scan_head, scan_in[1], scan_in[0]};
   assign tile_scan_in[1] = {tile_scan_out[0][2], scan_in[3], scan_in[2]};
   assign tile_scan_in[2] = {tile_scan_out[1][2], scan_in[5], scan_in[4]};
   assign tile_scan_in[3] = {tile_scan_out[2][2], scan_in[7], scan_in[6]};

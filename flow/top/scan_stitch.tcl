@@ -147,21 +147,59 @@ proc stitch {head order port} {
   $output connect $previous
 }
 
-# the net behind a net's buffers, which timing-driven placement may have added
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SI from the head net or the previous flop's QN; gives the last QN's net
+proc link_flops {head order} {
+  set block [ord::get_db_block]
+  set previous $head
+  foreach flop $order {
+    set inst [$block findInst [lindex $flop 0]]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  return $previous
+}
+
+# the net behind a net's buffers, which timing-driven placement may have added, and behind the
+# inverter that turns a scan flop's QN into the register's true output
 proc behind_buffers {net} {
   while {1} {
     set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![string match {[BI][UN][FV]*} [[[$driver getInst] getMaster] getName]]} {
       return $net
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
 
-# Chain 16 runs through the tiles' fabric chains in ring order and then through the top's
-# fabric flops, gated stretches first, from tile 7's pins back to the west edge.
+# Chain 16 enters through the top's pipeline register on the port, runs through the tiles'
+# fabric chains in ring order, and then through the rest of the top's fabric flops, gated
+# stretches first, from tile 7's pins back to the west edge.
 set tiles [top_tiles]
-set net [[$block findBTerm "scan_in\[16\]"] getNet]
+set port_net [[$block findBTerm "scan_in\[16\]"] getNet]
+set head_order {}
+set rest {}
+foreach flop [dict get $flops fabric_clk] {
+  if {[string match $top_scan_head [lindex $flop 0]]} {
+    lappend head_order $flop
+  } else {
+    lappend rest $flop
+  }
+}
+if {[llength $head_order] != 1} {
+  error "chain 16 needs one head register ($top_scan_head), found [llength $head_order]"
+}
+set head [$block findInst [lindex $head_order 0 0]]
+if {[behind_buffers [[$head findITerm D] getNet]] ne $port_net} {
+  error "[$head getName] does not take scan_in\[16\]"
+}
+set net [[$head findITerm QN] getNet]
 foreach tile $tiles {
   set pin [$tile findITerm "scan_in\[2\]"]
   if {[behind_buffers [$pin getNet]] ne $net} {
@@ -177,7 +215,9 @@ if {[behind_buffers $tail] ne $net || [llength [$tail getITerms]] != 1} {
 if {[$tail getName] eq "scan_out\[16\]"} {
   $tail rename scan_chain_16_tiles
 }
-lassign [gate_stretches [dict get $flops fabric_clk] west] gated plain
+link_flops $port_net $head_order
+
+lassign [gate_stretches $rest west] gated plain
 set fabric_order [keep_off_the_end [concat $gated [snake $plain west]] $top_sync_first_stages]
 
 # The link from tile 7's chain into the top's first flop gets delay buffers of its own: the
@@ -250,7 +290,10 @@ set input_net [[$block findBTerm "scan_in\[17\]"] getNet]
 stitch $input_net $sample_order "scan_out\[17\]"
 
 set report [open $reports/3_place.scan_chains.txt w]
-puts $report "chain 16 fabric_clk scan_in\[16\] scan_out\[16\] [llength $fabric_order]"
+puts $report "chain 16 fabric_clk scan_in\[16\] scan_out\[16\] [expr {[llength $head_order] + [llength $fabric_order]}]"
+foreach flop $head_order {
+  puts $report [lindex $flop 0]
+}
 foreach tile $tiles {
   puts $report "[$tile getName] chain 2"
 }
@@ -262,7 +305,7 @@ foreach flop $sample_order {
   puts $report [lindex $flop 0]
 }
 close $report
-puts "scan chain 16: tiles 0 to 7, then [llength $fabric_order] flops on fabric_clk"
+puts "scan chain 16: [lindex $head_order 0 0], tiles 0 to 7, then [llength $fabric_order] flops on fabric_clk"
 puts "scan chain 17: [llength $sample_order] flops on sample_clk"
 
 # scan_en tree: clusters of nearby enable pins under one buffer each, level by level up to the port
@@ -279,11 +322,6 @@ proc cluster {points size} {
     }
   }
   return $groups
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # the placer's own buffering of the enable is taken out first

@@ -38,6 +38,7 @@ set top_station_half_width 8.0
 
 # scan
 set top_sync_first_stages {*_sync.meta*}
+set top_scan_head {u_fabric_scan_pipe.*}
 set top_scan_enable_buffer BUFx4_ASAP7_75t_R
 set top_scan_enable_fanout 24
 set top_scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R

@@ -47,7 +47,8 @@ def build_cell_models(vts, target):
 
 
 def read_chain_report(path):
-    """Chains of a stitch report: {chain: (members, flops)}, members as (instance, chain) pairs."""
+    """Chains of a stitch report: {chain: (members, flops, count, order)}, members as (instance, chain)
+    pairs, order as the members and flops in chain order from the scan input."""
     chains = {}
     current = None
     with open(path) as handle:
@@ -57,11 +58,13 @@ def read_chain_report(path):
                 continue
             if words[0] == "chain" and len(words) >= 6:
                 current = int(words[1])
-                chains[current] = ([], [], int(words[5]))
+                chains[current] = ([], [], int(words[5]), [])
             elif current is not None and len(words) == 3 and words[1] == "chain":
                 chains[current][0].append((words[0], int(words[2])))
+                chains[current][3].append((words[0], int(words[2])))
             elif current is not None:
                 chains[current][1].append(words[0].replace("\\", ""))
+                chains[current][3].append(words[0].replace("\\", ""))
     return chains
 
 
@@ -146,23 +149,31 @@ class Design:
 
 
 def expected_chains(top, chain_count, reports, tiles):
-    """Expected make-up of each chain: its parts in child instances and its own flops."""
+    """Expected make-up of each chain: its parts in child instances, its own flops, their count, and
+    every flop in chain order."""
     own = read_chain_report(reports[top])
     child_reports = {module: read_chain_report(path) for module, path in reports.items() if module != top}
     expected = {}
     for chain in range(chain_count):
         if chain in own:
-            members, flops, count = own[chain]
+            members, flops, count, order = own[chain]
         elif tiles and chain < 2 * len(tiles):
             members, flops, count = [(tiles[chain // 2][0], chain % 2)], [], 0
+            order = list(members)
         else:
             raise SystemExit("FAIL chain %d is in no stitch report" % chain)
         parts = []
-        for instance, child_chain in members:
-            module = dict(tiles)[instance]
-            child_members, child_flops, child_count = child_reports[module][child_chain]
-            parts.append((instance, "scan_in[%d]" % child_chain, child_count, child_flops))
-        expected[chain] = (parts, flops, count)
+        sequence = []
+        for entry in order:
+            if isinstance(entry, tuple):
+                instance, child_chain = entry
+                module = dict(tiles)[instance]
+                child_members, child_flops, child_count, _order = child_reports[module][child_chain]
+                parts.append((instance, "scan_in[%d]" % child_chain, child_count, child_flops))
+                sequence += [instance + "/" + flop for flop in child_flops]
+            else:
+                sequence.append(entry)
+        expected[chain] = (parts, flops, count, sequence)
     return expected
 
 
@@ -284,7 +295,7 @@ def main():
     failures = 0
     lines = []
     for chain in range(len(scan_outputs)):
-        parts, own_flops, own_count = expected[chain]
+        parts, own_flops, own_count, want = expected[chain]
         length = own_count + sum(part[2] for part in parts)
         port = "scan_out[%d]" % chain
         try:
@@ -294,7 +305,6 @@ def main():
                 problems.append("starts at %s" % start)
             if [(name, pin, count) for name, pin, count, _flops in parts] != traced_parts:
                 problems.append("passes %s, the reports give %s" % (traced_parts, [part[:3] for part in parts]))
-            want = [name + "/" + flop for name, _pin, _count, child in parts for flop in child] + own_flops
             if flops != want:
                 first = next((index for index, pair in enumerate(zip(flops, want)) if pair[0] != pair[1]), min(len(flops), len(want)))
                 problems.append("%d flops against %d in the reports, first difference at position %d" % (len(flops), len(want), first))
