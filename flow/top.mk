@@ -4,7 +4,7 @@ TOP_SDC = constraints/dbf_top.sdc
 TOP_PACKAGES = rtl/dbf_pkg.sv rtl/dbf_tables_pkg.sv
 TOP_RTL ?= $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES) rtl/dbf_tile.sv,$(wildcard rtl/*.sv))
 TOP_COMMON = flow/common/kit.tcl flow/common/load.tcl flow/top/settings.tcl flow/top/setup.tcl
-TOP_FLOORPLAN_TCL = $(addprefix flow/top/,floorplan.tcl pins.tcl pdn.tcl) flow/tile/scan_swap.tcl
+TOP_FLOORPLAN_TCL = $(addprefix flow/top/,floorplan.tcl pins.tcl pin_plan.tcl pdn.tcl) flow/tile/scan_swap.tcl
 TOP_PLACE_TCL = $(addprefix flow/top/,place.tcl scan_stitch.tcl report.tcl ir.tcl) tools/pnr_hooks.tcl
 TOP_CTS_TCL = $(addprefix flow/top/,cts.tcl clock_report.tcl stage_report.tcl) tools/pnr_hooks.tcl
 TOP_ROUTE_TCL = $(addprefix flow/top/,route.tcl stage_report.tcl) tools/pnr_hooks.tcl
@@ -217,3 +217,14 @@ $(TOP_CONTRACT)/build/top/2_floorplan.def: $(TILE_LEF)
 	$(MAKE) -C $(TOP_CONTRACT)/source BUILD=$(TOP_CONTRACT_BUILD) TILE_LEF=$(abspath $(TILE_LEF)) \
 	  -o $(abspath $(TILE_LEF)) $(TOP_CONTRACT_BUILD)/top/2_floorplan.odb
 	test -s $@
+
+# the pin plan from that floorplan; top-pin-plan fails where the committed plan differs
+.PHONY: top-pin-plan top-pin-plan-update
+top-pin-plan: $(TOP_CONTRACT)/pin_plan.tcl
+	diff flow/top/pin_plan.tcl $< || { echo "flow/top/pin_plan.tcl differs from the contract: make top-pin-plan-update"; exit 1; }
+
+top-pin-plan-update: $(TOP_CONTRACT)/pin_plan.tcl
+	cp $< flow/top/pin_plan.tcl
+
+$(TOP_CONTRACT)/pin_plan.tcl: $(TOP_CONTRACT)/build/top/2_floorplan.def scripts/pin_plan.py
+	python3 scripts/pin_plan.py --def $< --source "the floorplan of release 1.1's top" --out $@
