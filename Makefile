@@ -50,6 +50,9 @@ pictures: $(BUILD)/tile/3_place.def $(BUILD)/tile/6_final.odb $(TOP_BUILD)/6_fin
 	  LAYOUT_LEFS= LAYOUT_RESOLUTION=0.25 openroad -exit scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_BUILD)/6_final.def LAYOUT_PNG=doc/images/dbf_top_routed.png \
 	  LAYOUT_LEFS=$(TILE_LEF) LAYOUT_RESOLUTION=1.0 openroad -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_BUILD)/6_final.def LAYOUT_PNG=doc/images/dbf_top_spares.png \
+	  LAYOUT_LEFS=$(TILE_LEF) LAYOUT_RESOLUTION=0.25 LAYOUT_HIGHLIGHT="spare_* tie_spare_*" \
+	  openroad -gui -exit scripts/layout_picture.tcl
 
 # the committed excerpt of flat timing, from the reports of the last flat run; FLAT_RUN names it
 FLAT_RUN ?= top-21

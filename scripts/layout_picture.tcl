@@ -1,4 +1,5 @@
-# picture of a placed or routed level: openroad -exit with LAYOUT_DEF, LAYOUT_PNG and LAYOUT_LEFS set
+# picture of a placed or routed level: openroad -exit with LAYOUT_DEF, LAYOUT_PNG and LAYOUT_LEFS set,
+# and LAYOUT_HIGHLIGHT under openroad -gui -exit
 source flow/common/kit.tcl
 
 read_lef $kit_tech_lef
@@ -16,4 +17,27 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 0.1}] $::env(LAYOUT_PNG)
+# cells to mark, one highlight colour per glob pattern of LAYOUT_HIGHLIGHT (needs openroad -gui)
+if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  set group 0
+  foreach pattern $::env(LAYOUT_HIGHLIGHT) {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        gui::highlight_inst [$inst getName] $group
+        incr count
+      }
+    }
+    if {!$count} {
+      error "layout picture: $pattern matches no cell"
+    }
+    puts "layout picture: $count cells of $pattern in highlight group $group"
+    incr group
+  }
+}
+
+set die [[ord::get_db_block] getDieArea]
+save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }] \
+  -resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 0.1}] $::env(LAYOUT_PNG)

@@ -109,6 +109,7 @@ guide west_end [list \
 # global placement of the spine's cells, then the scan chains by location
 global_placement -timing_driven -density $top_place_density
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 
 # The boxes guide global placement only. The legalizer keeps every cell that is not in a box
 # out of it, so port, repair, clock and hold buffers would pile up at the boxes' edges.

@@ -46,6 +46,38 @@ set top_scan_enable_trunk_fanout 8
 set top_scan_link_buffer BUFx2_ASAP7_75t_R
 set top_scan_link_buffers 2
 
+# spare cells, a cluster per group of the spine's logic
+set top_spare_cells {
+  INVx2_ASAP7_75t_R 4
+  BUFx2_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 2
+  DFFASRHQNx1_ASAP7_75t_R 2
+}
+set top_spare_clusters {
+  ahb u_ahb_slave.*
+  regs {u_global_regs.* u_apply_control.* u_mirror.*}
+  fifo u_fifo.*
+  egress {u_egress.* u_feed.*}
+  timers {u_pulse_timer.* u_frame_release.*}
+  station1 u_station_1.*
+  station2 u_station_2.*
+  station3 u_station_3.*
+  station4 u_station_4.*
+  station5 u_station_5.*
+  station6 u_station_6.*
+  station7 u_station_7.*
+}
+set top_spare_tie_low TIELOx1_ASAP7_75t_R
+set top_spare_tie_high TIEHIx1_ASAP7_75t_R
+
 # clock tree and repair after it
 set top_clock_min_layer M4
 set top_clock_segment 160.0
