@@ -109,13 +109,20 @@ guide west_end [list \
 # global placement of the spine's cells, then the scan chains by location
 global_placement -timing_driven -density $top_place_density
 source $flow_dir/scan_stitch.tcl
-source $flow_dir/spares.tcl
 
 # The boxes guide global placement only. The legalizer keeps every cell that is not in a box
 # out of it, so port, repair, clock and hold buffers would pile up at the boxes' edges.
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# Registers that their pins draw east pile up against the east edges of the west end's box and
+# of stations 1 and 7, where the global route overflowed. A second, incremental placement
+# without the boxes spreads those piles over their neighbourhood.
+if {$top_place_spread} {
+  global_placement -incremental -timing_driven -density $top_place_density
+}
+source $flow_dir/spares.tcl
 estimate_parasitics -placement
 
 # every switching port gets its own buffer, then slew, load and fanout repair
@@ -138,6 +145,7 @@ write_verilog $build/3_place.v
 # routability of the spine: a global route that is not kept
 set_global_routing_layer_adjustment $top_min_layer-$top_max_layer 0.25
 utl::teeStringBegin
+file delete -force $reports/3_place.congestion.rpt
 set failed [catch {global_route -congestion_report_file $reports/3_place.congestion.rpt} message]
 set route_log [utl::teeStringEnd]
 set summary [open $reports/3_place.summary.txt a]

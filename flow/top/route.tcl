@@ -14,6 +14,8 @@ set_global_routing_layer_adjustment $top_min_layer-$top_max_layer $top_routing_a
 
 # global route, judged before the detailed route
 utl::teeStringBegin
+# the router writes the report only where edges overflow, so an old one must not stay
+file delete -force $reports/5_global_route.congestion.rpt
 global_route -congestion_report_file $reports/5_global_route.congestion.rpt -verbose
 set routing [utl::teeStringEnd]
 set output [open $reports/5_global_route.overflow.txt w]
