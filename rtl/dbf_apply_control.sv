@@ -27,6 +27,8 @@ module dbf_apply_control
   output logic [15:0] pulse_frames
 );
 
+  localparam logic [4:0] SERVE_WAIT = 5'(FRAME_CYCLES - 4);
+
   typedef enum logic [1:0] {
     IDLE,
     HOLD,
@@ -42,7 +44,7 @@ module dbf_apply_control
   logic take_request;
   logic take_commit;
   logic withdrawn;
-  logic [5:0] wait_count;
+  logic [4:0] wait_count;
   logic waited;
   logic held_off;
   logic automatic_allowed;
@@ -98,7 +100,7 @@ module dbf_apply_control
   assign take_request = (state == IDLE) && request_seen;
   assign take_commit = commit_seen && (take_request || ((state == HOLD) && request_seen));
   assign withdrawn = ((state == HOLD) || (state == WAIT)) && !request_seen;
-  assign waited = wait_count[5];
+  assign waited = (wait_count == SERVE_WAIT);
   assign request_ready = (state == WAIT) && waited && request_seen && commit_valid_seen;
   assign serve_at_tick = request_ready;
   assign serve = tick_fire && serve_at_tick;
@@ -119,7 +121,8 @@ module dbf_apply_control
     end
   end
 
-  // one frame from the commit flag to the first tick that may serve it
+  // One frame from the commit flag to the first tick that may serve it. The count starts a cycle
+  // after the flag is seen, and the pulse timer decides a tick three cycles before the tiles see it.
   always_ff @(posedge clk) begin
     if (!rst_n || take_commit) begin
       wait_count <= '0;
