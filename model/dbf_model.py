@@ -294,6 +294,9 @@ def collision_tiles():
 # the chip
 
 BUS_START = 3
+# on an idle bus the testbench places the address phase of a transfer 1 to 4 cycles after its
+# command's cycle, and an exact transfer in the command's cycle itself
+ADDRESS_PHASE = (1, 4)
 WRITE_CYCLES = 2.5
 SINGLE_CYCLES = 7.5
 READ_CYCLES = 12.5
@@ -305,9 +308,13 @@ PROCESS_DELAY = CROSSING_AFTER + 1
 OPEN_APPLY_FRAMES = 6
 
 # the apply handshake, in sample cycles after the address phase of the APPLY write: the sample
-# side sees the request, and later the commit flag, within these bounds
+# side sees the request, and later the commit flag, within these bounds, and the first tick that
+# may serve the apply comes one frame after the flag is seen
 REQUEST_SEEN = (1, CROSSING_AFTER)
-COMMIT_SEEN = (1, 20)
+COMMIT_SEEN = (19, 22)
+# an apply written while the sample domain is in reset: the flag is seen after the cycle in which
+# the top's sample logic leaves reset
+RESET_COMMIT_SEEN = (12, 15)
 
 # The commit never waits for the configuration bus, so the bounds above hold whatever the traffic.
 # A tile transfer that meets the commit waits instead, COMMIT_WAIT fabric cycles, once per apply.
@@ -547,6 +554,8 @@ class Chip:
                     self.open_startup(cycle, start + RESET_RELEASE + 2)
         elif op == "fabric_clock":
             self.fabric_clock(cycle, command["on"])
+        elif op == "fabric_phase":
+            self.fabric_phase(cycle)
         elif op == "fabric_reset":
             # the testbench issues fabric commands one after another, so a reset waits for the bus
             cycle = max(cycle, self.bus_free) + BUS_START
@@ -606,9 +615,7 @@ class Chip:
         self.lock_after = cycle + RESET_RELEASE
         request = self.apply_request
         if request is not None and request["base_low"] is None:
-            request["base_low"] = self.release_cycle
-            request["base_high"] = self.release_cycle + BUS_START
-            request["commit_high"] = request["base_high"] + COMMIT_SEEN[1]
+            self.released_request(request)
         if self.committed is not None:
             control = self.committed["control"]
             self.shadow = {"tick_phase": (control >> 8) & 31, "chain_head": control & 1,
@@ -674,6 +681,13 @@ class Chip:
             if span[1] is not None and span[1] >= self.fabric_stops[-1][0]:
                 span[1] = cycle + CROSSING_AFTER
 
+    def fabric_phase(self, cycle):
+        """The testbench moves the fabric clock against the sample clock by
+        stretching one low phase, which would move a transfer or a handshake
+        that is under way."""
+        if self.bus_free > cycle or self.fabric_stopped(cycle) or self.apply_request is not None:
+            raise ValueError(f"fabric clock phase moved at {cycle} during a transfer or an apply")
+
     def fabric_stopped(self, cycle):
         return any(start <= cycle and (stop is None or cycle < stop) for start, stop in self.fabric_stops)
 
@@ -686,6 +700,10 @@ class Chip:
             start = self.fabric_rise + int(FABRIC_PERIOD * offset)
         if command.get("timed") and start > cycle + TIMED_SLACK:
             raise ValueError(f"timed command at {cycle} starts at {start}: the bus is still busy")
+        if command.get("exact"):
+            if self.bus_free > cycle - ADDRESS_PHASE[1]:
+                raise ValueError(f"exact command at {cycle}: the bus is still busy")
+            start = cycle
         command["start"] = start
         if self.fabric_stopped(start) or any(cycle < begin <= start for begin, _ in self.fabric_stops):
             raise ValueError(f"transfer at {cycle} while fabric_clk is stopped")
@@ -725,6 +743,10 @@ class Chip:
             duration = WRITE_CYCLES * (command["count"] + 1)
         for position, item in enumerate(items):
             item["cycle"] = int(start + item["offset"])
+            base = item["cycle"] - BUS_START
+            item["address"] = (base + ADDRESS_PHASE[0], base + ADDRESS_PHASE[1])
+            if command.get("exact") and position == 0:
+                item["address"] = (start, start)
             item["kind"] = "bus"
             item["process"] = item["cycle"] + PROCESS_DELAY
             item["rise"] = self.fabric_rise
@@ -869,7 +891,7 @@ class Chip:
             elif word == 0x010 and data & 1 and transfer.get("open_apply"):
                 self.open_apply(cycle)
             elif word == 0x010 and data & 1:
-                self.host_apply(cycle)
+                self.host_apply(transfer)
             elif word == 0x014:
                 if data & 4:
                     self.apply_dropped = False
@@ -896,20 +918,22 @@ class Chip:
                 return True
         return False
 
-    def host_apply(self, cycle):
+    def host_apply(self, transfer):
+        cycle = transfer["cycle"]
         if self.apply_request is not None:
             self.apply_dropped = True
             self.note("apply_dropped", cycle)
             return
-        low = cycle - BUS_START
-        request = {"write": cycle, "set": self.commit(), "base_low": None, "base_high": None, "commit_high": None}
-        inside = {self.in_reset_at(low - REQUEST_SEEN[1]), self.in_reset_at(cycle + REQUEST_SEEN[1])}
+        low, high = transfer["address"]
+        request = {"write": cycle, "set": self.commit(), "base_low": None, "base_high": None, "commit_low": None,
+                   "commit_high": None}
+        inside = {self.in_reset_at(low - REQUEST_SEEN[1]), self.in_reset_at(high + REQUEST_SEEN[1])}
         if inside == {False}:
-            request.update(base_low=low, base_high=cycle, commit_high=cycle + COMMIT_SEEN[1])
+            request.update(base_low=low, base_high=high, commit_low=low + COMMIT_SEEN[0],
+                           commit_high=high + COMMIT_SEEN[1])
         elif inside == {True} and self.in_reset_at(low - CROSSING_BEFORE):
             if not self.sample_reset:
-                request.update(base_low=self.release_cycle, base_high=self.release_cycle + BUS_START,
-                               commit_high=self.release_cycle + BUS_START + COMMIT_SEEN[1])
+                self.released_request(request)
         else:
             raise ValueError(f"apply at {cycle} meets the edge of a sample reset, so when it is taken is open")
         if request["base_low"] is not None:
@@ -920,6 +944,13 @@ class Chip:
         self.apply_request = request
         self.busy_spans.append([cycle, None])
         self.note("apply_request", cycle)
+
+    def released_request(self, request):
+        """An apply written while the sample domain is in reset is taken in
+        the cycle in which the top's sample logic leaves reset."""
+        release = self.release_cycle
+        request.update(base_low=release, base_high=release, commit_low=release + RESET_COMMIT_SEEN[0],
+                       commit_high=release + RESET_COMMIT_SEEN[1])
 
     def open_apply(self, cycle):
         """An apply written so close to the end of the one before that
@@ -936,9 +967,9 @@ class Chip:
         request = self.apply_request
         if request is None or request["base_low"] is None:
             return False
-        if tick >= request["base_high"] + COMMIT_SEEN[1] + FRAME:
+        if tick >= request["commit_high"] + FRAME:
             return True
-        if tick < request["base_low"] + COMMIT_SEEN[0] + FRAME:
+        if tick < request["commit_low"] + FRAME:
             return False
         raise ValueError(f"apply at {request['write']} may land with the tick at {tick} or a later one, "
                          "so its landing tick is open")
@@ -1057,7 +1088,7 @@ class Chip:
         if (self.next_tick is not None or self.locked or self.shadow["chain_head"]
                 or request is None or request["base_low"] is None):
             return
-        latest = request["base_high"] + COMMIT_SEEN[1] + FRAME
+        latest = request["commit_high"] + FRAME
         if self.last_tick is not None:
             latest = max(latest, self.last_tick + FRAME)
         if cycle != latest - RELOCK_LEAD:

@@ -160,6 +160,59 @@ def test_apply_at_an_open_landing_is_refused():
         gen_cases.run_model(scenario)
 
 
+def apply_after_tick(after, exact):
+    scenario = gen_cases.Scenario("window", 12)
+    steps = gen_cases.standard_stimulus(scenario)
+    landing = gen_cases.bring_up(scenario, model.aligned_delays(2), steps)
+    tick = scenario.tick_after(landing + 4 * model.FRAME)
+    write = tick + after - (0 if exact else model.ADDRESS_PHASE[1])
+    scenario.add(write, "sequence", items=[{"write": True, "addr": gen_cases.GLOBAL_APPLY, "data": 1}],
+                 exact=exact)
+    scenario.end = tick + 5 * model.FRAME
+    scenario.add(scenario.end - 8, "end")
+    chip = gen_cases.run_model(scenario)
+    lands = [event[1] for event in chip.events if event[0] == "apply" and "host" in event[2]]
+    return lands[-1] - tick
+
+
+def test_landing_window_has_an_open_band():
+    assert (gen_cases.LAST_EARLY, gen_cases.FIRST_LATE) == (10, 14)
+    assert apply_after_tick(gen_cases.LAST_EARLY, exact=True) == 2 * model.FRAME
+    assert apply_after_tick(gen_cases.FIRST_LATE, exact=True) == 3 * model.FRAME
+    for after in range(gen_cases.LAST_EARLY + 1, gen_cases.FIRST_LATE):
+        with pytest.raises(ValueError, match="landing tick is open"):
+            apply_after_tick(after, exact=True)
+
+
+def test_address_phase_bound_of_a_command():
+    scenario = gen_cases.Scenario("bound", 1)
+    spans = set()
+    for ps in range(0, 2500, 50):
+        scenario.fabric_ps = ps
+        spans |= {scenario.address_phase(cycle)[0] - cycle for cycle in range(1000, 1010)}
+    assert min(spans) >= model.ADDRESS_PHASE[0] and max(spans) == model.ADDRESS_PHASE[1]
+
+    # the latest address phase that the testbench gives a command still lands with the second tick
+    assert apply_after_tick(gen_cases.LAST_EARLY, exact=False) == 2 * model.FRAME
+    with pytest.raises(ValueError, match="landing tick is open"):
+        apply_after_tick(gen_cases.LAST_EARLY + 1, exact=False)
+    scenario = gen_cases.apply_bound()
+    assert landing_ticks(scenario) == [c["rule"] for c in scenario.commands if c["op"] == "landing"]
+
+
+def test_fabric_phase_moved_during_an_apply_is_refused():
+    scenario = gen_cases.Scenario("phase", 13)
+    steps = gen_cases.standard_stimulus(scenario)
+    landing = gen_cases.bring_up(scenario, model.aligned_delays(2), steps)
+    tick = scenario.tick_after(landing + 4 * model.FRAME)
+    scenario.write(tick + 1, gen_cases.GLOBAL_APPLY, 1, timed=True)
+    scenario.fabric_phase(tick + 30, 200)
+    scenario.end = tick + 4 * model.FRAME
+    scenario.add(scenario.end - 8, "end")
+    with pytest.raises(ValueError, match="phase moved"):
+        gen_cases.run_model(scenario)
+
+
 def landing_ticks(scenario):
     chip = gen_cases.run_model(scenario)
     landings = [command for command in scenario.commands if command["op"] == "landing"]

@@ -36,6 +36,16 @@ top = "dbf_tb"
 files = ["rtl/models/fakeregfile_64x64.sv", "tb/dbf_tb.sv"]
 plusargs = ["+test=apply_traffic"]
 
+[[extra_bench]]
+top = "dbf_tb"
+files = ["rtl/models/fakeregfile_64x64.sv", "tb/dbf_tb.sv"]
+plusargs = ["+test=apply_window"]
+
+[[extra_bench]]
+top = "dbf_tb"
+files = ["rtl/models/fakeregfile_64x64.sv", "tb/dbf_tb.sv"]
+plusargs = ["+test=apply_bound"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dbf_top.sdc"]
