@@ -315,6 +315,9 @@ COMMIT_SEEN = (19, 22)
 # an apply written while the sample domain is in reset: the flag is seen after the cycle in which
 # the top's sample logic leaves reset
 RESET_COMMIT_SEEN = (12, 15)
+# An APPLY whose address phase comes less than this after the landing of the one before may be
+# dropped while busy is still set, or its request may wait for the last acknowledge to fall.
+HANDSHAKE_END = 16
 
 # The commit never waits for the configuration bus, so the bounds above hold whatever the traffic.
 # A tile transfer that meets the commit waits instead, COMMIT_WAIT fabric cycles, once per apply.
@@ -925,6 +928,10 @@ class Chip:
             self.note("apply_dropped", cycle)
             return
         low, high = transfer["address"]
+        landed = [stop for _, stop in self.busy_spans if stop is not None]
+        if landed and low < landed[-1] + HANDSHAKE_END:
+            raise ValueError(f"apply at {cycle} next to the end of the apply before it, which may drop it "
+                             "or hold its request")
         request = {"write": cycle, "set": self.commit(), "base_low": None, "base_high": None, "commit_low": None,
                    "commit_high": None}
         inside = {self.in_reset_at(low - REQUEST_SEEN[1]), self.in_reset_at(high + REQUEST_SEEN[1])}

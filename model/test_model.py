@@ -200,6 +200,17 @@ def test_address_phase_bound_of_a_command():
     assert landing_ticks(scenario) == [c["rule"] for c in scenario.commands if c["op"] == "landing"]
 
 
+def test_apply_next_to_the_end_of_the_one_before_is_refused():
+    scenario = gen_cases.Scenario("next", 14)
+    steps = gen_cases.standard_stimulus(scenario)
+    landing = gen_cases.bring_up(scenario, model.aligned_delays(2), steps)
+    scenario.write(landing + 4, gen_cases.GLOBAL_APPLY, 1)
+    scenario.end = landing + 4 * model.FRAME
+    scenario.add(scenario.end - 8, "end")
+    with pytest.raises(ValueError, match="next to the end"):
+        gen_cases.run_model(scenario)
+
+
 def test_fabric_phase_moved_during_an_apply_is_refused():
     scenario = gen_cases.Scenario("phase", 13)
     steps = gen_cases.standard_stimulus(scenario)
