@@ -6,7 +6,9 @@ working concrete cases through it. A second reading of the plan later found
 five more cases, marked S. The cases marked M were found when the testbench
 was extended: the plan left a behaviour open, so no test could hold the
 design to it. Change requests after release 1.0 are marked CR, with the run
-that fails on the release 1.0 RTL. Every fix is in the specification. Runs
+that fails on the release 1.0 RTL, and faults found in a release are marked
+F, with the run that fails on that release's RTL. Every fix is in the
+specification. Runs
 named in the last column are testbench runs, described in the verification
 document.
 
@@ -184,3 +186,19 @@ document.
      - The fabric clock may stop between transfers, and an apply lands once,
        at the tick at which it would have landed anyway.
      - ``handshake``
+   * - F1
+     - An ``APPLY`` on an idle bus whose address phase comes up to 12 cycles
+       after a tick must land with the second tick after it, yet releases 1.0
+       and 1.1 land it with the third from 7 cycles on at some phases of
+       ``fabric_clk`` and from 9 cycles at every phase. The sample side sees
+       the commit flag 20 or 22 cycles after the address phase, where the
+       rule rests on 20, and the first tick that may carry the apply comes 36
+       cycles after that, where the specification waits one frame.
+     - serious
+     - The count is the fault, so the sample side now serves the apply one
+       frame after it sees the flag. The crossing cannot be promised to 20
+       cycles, since the synchronizers allow 19 to 22, so the rule is
+       restated: the second tick up to 10 cycles after the tick, the third
+       from 14, and either from 11 to 13.
+     - ``apply_window`` (both edges at four phases of ``fabric_clk``),
+       ``apply_bound``

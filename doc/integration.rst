@@ -556,6 +556,20 @@ AHB paths still meet with 359 ps to spare at SS (flow report of ``top-20``). Fig
 from ``make eco-view-delta``, which compares the first entry of every delay
 and constraint table of the two releases' views at each corner.
 
+Changes in release 1.2
+----------------------
+
+The landing rule of an ``APPLY`` write changes. Releases 1.0 and 1.1
+promised the second tick after a tick for an address phase up to 12 sample
+cycles after it, but at some phases of ``fabric_clk`` they landed the apply a
+tick later from 7 cycles on, and at every phase from 9 cycles. Release 1.2
+lands it with the second tick for an address phase up to 10 cycles after the
+tick and with the third from 14 cycles on, and from 11 to 13 cycles either
+tick can be taken (interface description, "Requests that meet"). A host that
+needs an apply to land with a given tick places the address phase of its
+``APPLY`` write 0 to 10 cycles after the tick two frames earlier, and no
+earlier than the third fabric cycle in which ``busy`` reads clear.
+
 Hand-off views
 --------------
 

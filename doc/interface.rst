@@ -428,9 +428,17 @@ Requests that meet
      - The committed set is copied in the third step of the handshake, within
        20 sample cycles of the address phase of the ``APPLY`` write, whatever
        the traffic on the configuration bus, so a staged write in that time
-       may or may not be committed with it. A write to ``APPLY`` whose address
-       phase comes within 12 sample cycles after a tick lands with the second
-       tick after that tick, with or without tile transfers behind it. A tile
+       may or may not be committed with it. The sample side sees the commit
+       flag 19 to 22 sample cycles after the address phase, depending on the
+       phase of ``fabric_clk`` against ``sample_clk``, and the apply lands with
+       the first tick at least one frame after that. So a write to ``APPLY``
+       whose address phase comes 0 to 10 sample cycles after a tick lands with
+       the second tick after that tick, and one whose address phase comes 14 to
+       31 cycles after it lands with the third, with or without tile transfers
+       behind it. From 11 to 13 cycles after the tick the order is free, and
+       the apply lands with either of the two. An address phase counts in the
+       sample cycle in which the rising edge of ``fabric_clk`` at its end
+       falls, and a tick in the cycle in which the tiles see it. A tile
        transfer whose address phase falls in the fabric cycle before the copy
        gets one wait state (``HREADYOUT`` low, OKAY) ahead of its tile access,
        so a tile write then takes one wait state and a tile read four. At most
@@ -439,13 +447,20 @@ Requests that meet
        side has seen the request, and up to the landing, is held off; within
        12 sample cycles of the address phase the order is free.
    * - Apply while the sample domain is in reset
-     - The request waits for the end of the reset. The apply then lands at the
-       first tick at least one frame after the commit, and it holds off the
-       automatic apply of the first tick after the reset.
+     - The request waits for the end of the reset. The sample side sees the
+       commit flag 12 to 15 cycles after the first cycle in which the top's
+       sample logic runs again (``RESET_RELEASE`` cycles after
+       ``sample_rst_n`` rises), and the apply lands with the first tick at
+       least one frame after that. It holds off the automatic apply of the
+       first tick after the reset.
    * - Second apply while one is in flight
      - Dropped. The committed set keeps the values copied for the first
        apply, and ``apply_dropped`` is set. ``APPLY.busy`` is set from the
-       first write until its apply has landed.
+       first write until its apply has landed. A write whose address phase
+       comes before the third fabric cycle in which ``busy`` reads clear may
+       be dropped, or start an apply whose request first waits up to three
+       fabric cycles for the end of the last handshake, so that it can land a
+       tick later than the rule of "Apply during traffic" gives.
    * - Apply while no tick runs
      - With chain-head mode off and no ingress frame start taken, the apply
        makes a tick of its own one frame after the sample side sees the

@@ -300,10 +300,11 @@ never changes while the sample domain may load it:
    staged register of the top and of all tiles into the committed set (the
    tiles' ``COMMIT`` word, written in all eight tiles at once), then raises
    its commit flag.
-4. The sample side sees the commit flag, waits one frame and sets
-   ``sync_apply`` together with the next tick. Every tile then loads its
-   shadow registers from the committed set, and the NCO loads its step and
-   its phase. The sample side then drops its hold and acknowledges.
+4. The sample side sees the commit flag and sets ``sync_apply`` together
+   with the first tick at least one frame (32 cycles) after the first cycle
+   in which it sees the flag. Every tile then loads its shadow registers
+   from the committed set, and the NCO loads its step and its phase. The
+   sample side then drops its hold and acknowledges.
 5. The fabric side sees the acknowledge, lowers its request and clears
    ``busy``.
 
@@ -313,7 +314,11 @@ held for one wait state instead, which is the only wait state that a write
 ever takes and the only one that a tile read takes beyond its three. Traffic
 on the bus therefore never moves an apply, which lands with the tick that the
 landing rule of the interface description gives ("Requests that meet"),
-whatever the transfers behind the ``APPLY`` write.
+whatever the transfers behind the ``APPLY`` write. Each crossing of the
+handshake passes a two-stage synchronizer, so the cycle in which the sample
+side sees the commit flag moves with the phase of ``fabric_clk`` against
+``sample_clk``, and the landing rule leaves the tick open for a narrow band
+of address phases.
 
 A second apply write while ``busy`` is set is dropped and sets the sticky
 ``apply_dropped`` bit. An apply requested while the sample domain is in reset
