@@ -24,7 +24,11 @@ number formats exactly.
 The AHB side is modelled by transfer. Each transfer takes effect at the cycle
 at which the testbench issues it, placed to within a few sample cycles, and a
 transfer aimed at a fabric cycle counted from the rise of ``fabric_rst_n`` is
-placed exactly. The model gives the outcome of every crossing that the
+placed exactly. On an idle bus the testbench places the address phase of a
+command's first transfer 1 to 4 cycles after the command's cycle, depending
+on the phase of ``fabric_clk``, and the model takes every cycle of that span.
+An exact command has its first address phase in its own cycle, which the
+testbench checks. The model gives the outcome of every crossing that the
 specification times, and where the outcome depends on synchronizer latency it
 takes every state that the other side may see. It uses these bounds, in
 sample cycles unless stated:
@@ -41,8 +45,8 @@ sample cycles unless stated:
    * - ``APPLY`` request seen by the sample side
      - 1 to 12 cycles after the address phase
    * - commit seen by the sample side
-     - 1 to 20 cycles after the address phase, or after the end of a
-       sample reset
+     - 19 to 22 cycles after the address phase, or 12 to 15 after the first
+       cycle of the top's sample logic after a sample reset
    * - write reaching a tile's port
      - 1 or 2 fabric cycles after the address phase
 
@@ -71,10 +75,12 @@ landing tick or whose hold-off of an automatic apply differs within the
 bounds above, a staged write while an apply commits, a sample or fabric reset
 during an apply, a fabric reset next to an automatic apply, a write of
 ``BANK_ARM`` next to a chain-head marker, a FIFO overflow while a release is
-in progress, and a write near the end of a fabric reset that would change a
-register. An ``APPLY`` write next to the end of the apply before it, which
-may be dropped or start an apply, is accepted only where an apply changes
-nothing: the committed set in force, and no NCO step.
+in progress, a write near the end of a fabric reset that would change a
+register, and a move of the fabric clock's phase during a transfer or an
+apply. An ``APPLY`` write whose address phase comes within 16 cycles of the
+landing of the apply before it, which may be dropped or start an apply that
+waits for the last handshake, is accepted only where the case marks it and
+an apply changes nothing: the committed set in force, and no NCO step.
 
 A sample reset of one cycle acts in the model in the cycle in which the tiles
 see it, and the words that the feed register and the stations hold then go on
@@ -95,13 +101,15 @@ number. Ring ingress carries frames every 32 cycles with hashed partial sums.
 A script of timed commands sets resets, ``sample_valid`` phases, a data gate,
 ingress frames, markers and bursts, stops and restarts ``fabric_clk``, and
 issues AHB transfers. The fabric clock stops low and keeps its phase against
-the sample clock.
+the sample clock. A command moves that phase by stretching one low phase of
+the fabric clock, which the model accepts only on an idle bus with no apply
+in flight.
 
 ``make cases`` runs ``model/gen_cases.py``, which builds each run's script,
 runs the model on it and writes ``tests/cases/NAME.hex``: the parameters, the
 script with the expected read data, the free zones and, for each expected
 egress frame, its cycle, frame bits, length, live tiles and sums. The files
-are read with ``$readmemh`` and take about 460 kB together.
+are read with ``$readmemh`` and take about 570 kB together.
 
 Checks
 ------
@@ -140,8 +148,9 @@ Checks
        under its mask or range.
    * - Timed transfers
      - A transfer whose landing the model relies on starts within 8 cycles of
-       its planned cycle, and a transfer aimed at a fabric cycle after a
-       fabric reset starts in that cycle.
+       its planned cycle, a transfer aimed at a fabric cycle after a fabric
+       reset starts in that cycle, and an exact command has its first address
+       phase in its own cycle.
    * - Chain-head frames
      - Markers come every pulse with the armed bank, one of the first two
        frames after chain-head mode is entered carries a marker, and once
@@ -302,29 +311,63 @@ Runs
        wait state more than its own.
      - CR-1
    * - ``apply_window``
-     - Nine applies on an idle bus, written 0 to 8 cycles after a tick, so that
-       their address phases fall 4 to 11 cycles after it, with the landing
-       checked as in ``apply_traffic``.
-     -
+     - Seven applies on an idle bus, written 0 to 6 cycles after a tick, so
+       that their address phases fall 3 to 8 cycles after it. Then both
+       edges of the landing window at four phases of ``fabric_clk`` (100,
+       200, 350 and 450 ps), each with the fabric edge in the first and in
+       the second half of the address phase's cycle: exact commands with the
+       address phase 10 cycles after a tick, which must land with the second
+       tick after it, and 14 cycles after it, which must land with the third.
+       Each apply moves the tick one cycle later, and the landing is checked
+       as in ``apply_traffic``.
+     - F1
+   * - ``apply_bound``
+     - Six timed applies on an idle bus, written 6 cycles after a tick at
+       phases of ``fabric_clk`` of 350, 400 and 450 ps, which must land with
+       the second tick after it. At these phases the testbench places the
+       address phase 4 cycles after the command, the bound that the model
+       takes, with the fabric edge early in its cycle, or 3 cycles after it
+       with the edge late, where one fabric cycle more would make the commit
+       seen after the bound's.
+     - F1
 
-Each run takes under a second in Verilator, and all twelve take about 7 s.
-In the four-state simulator they take about 20 s together.
+Each run takes under a second in Verilator, and all fifteen take about 8 s.
+In the four-state simulator they take about 30 s together.
 
 Every run also holds each transfer to the slave's own wait states (none for a
 write, one for a global read or an ERROR, three for a tile read) and allows one
 more on a single tile transfer after each ``APPLY`` write. The project's own
 runs bind a checker into the AHB slave, which fails when the commit and a tile
 access share a fabric cycle and prints, for each commit, the tile accesses due
-in the cycles before, at and after it. The sign-off bench reaches no signal
-inside ``dut``, so it leaves the checker out.
+in the cycles before, at and after it. A second checker, bound into the top,
+prints for each apply the cycles from the address phase of its ``APPLY``
+write, or from the end of a sample reset, to the commit seen by the sample
+side, and from there to the first tick that may carry the apply. It fails
+when the commit is seen outside the model's bounds, unless the request
+waited for the last acknowledge. The sign-off bench reaches no signal inside
+``dut``, so it leaves both checkers out.
 
-``apply_traffic`` and ``apply_window`` are not among the sign-off bench's runs,
-because the release 1.0 RTL fails them. ``make sim-verilator
-VERIF_EXTRA_RUNS="apply_traffic apply_window"`` adds them, and ``VERIF_RTL_DIR``
-points the build at another copy of the RTL, such as the release 1.1 one.
-``apply_traffic`` passes on release 1.1 in 0.6 s. ``apply_window`` fails on
-both releases, which land each apply whose address phase comes 8 to 11 cycles
-after the tick one tick after the landing rule's tick, and stays open.
+Over the fifteen runs the commit was seen 20 cycles after the address phase
+in 39 applies and 22 cycles after it in 39, at the six phases of
+``fabric_clk`` that the runs take, and the first tick that may carry the
+apply came 32 cycles after it in all 98. Each phase gives 20 where the rising
+edge of ``fabric_clk`` at the end of the address phase falls in the second
+half of its sample cycle, and 22 where it falls in the first half. The other
+outcomes of the bound need a synchronizer to resolve an edge that nearly
+meets its clock's: 19 when two of them resolve early, 21 when one does. The
+19 applies of ``handshake`` that waited for the last acknowledge took 25 or
+27 cycles. After a sample reset the commit was seen 15 cycles after the top's
+sample logic ran again in ``reset_sample``, and 13 or 15 in copies of it at
+four other phases (run record "apply-window").
+
+The sign-off bench takes twelve runs at most, and the twelve above fill it.
+``apply_traffic``, ``apply_window`` and ``apply_bound`` run as the extra runs
+of ``make sim-verilator`` (``VERIF_EXTRA_RUNS``), and the top's sign-off
+configuration takes each as a bench of its own. ``VERIF_RTL_DIR`` points the
+build at another copy of the RTL. ``apply_traffic`` fails on release 1.0, and
+``apply_window`` and ``apply_bound`` fail on releases 1.0 and 1.1, whose
+handshake takes 36 cycles from the commit seen to the first tick that may
+carry the apply.
 
 Running
 -------
@@ -376,14 +419,30 @@ the idle egress check on tile 3's select stage without reset, and the reads of
 model's own tests include a stop of ``fabric_clk`` before an apply's commit,
 which it refuses.
 
+The landing checks of ``apply_window`` and ``apply_bound`` failed on the RTL
+of releases 1.0 and 1.1, which landed 10 of the 23 applies of
+``apply_window`` and all 6 of ``apply_bound`` a tick late. ``apply_bound``
+also failed on a testbench that waits one fabric cycle more before a command,
+which landed its three applies with the address phase a cycle before the
+bound a tick late. The exact placement check failed on a testbench whose
+prediction of the address phase lost the fraction of the simulation time, by
+2 or 3 cycles. The handshake checker failed on the release 1.0 RTL in
+``apply_traffic``, whose commit waited for the tile writes and was seen 90
+cycles after the address phase. The model's tests of the window and of the
+bound failed on models with the commit bound of release 1.1 (1 to 20 cycles)
+and with address phases up to 3 cycles after a command, and the test of an
+``APPLY`` next to the end of the one before on a model without that refusal.
+
 Mutants and coverage
 --------------------
 
 The sign-off command's mutant check, run with ``--only mutants`` on commit
 857a93f (the RTL of release 1.0 with the bench of release 1.1), gave these
-figures against bars of 26 of 30 and 14 of 20. The last row is the whole
+figures against bars of 26 of 30 and 14 of 20. The third row is the whole
 sign-off run ``top-20`` of release 1.1, on the patched RTL, with
-``apply_traffic`` as an extra bench:
+``apply_traffic`` as an extra bench, and the last the function checks of
+release 1.2, with ``apply_traffic``, ``apply_window`` and ``apply_bound`` as
+extra benches (run record "apply-window"):
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +460,10 @@ sign-off run ``top-20`` of release 1.1, on the patched RTL, with
      - 19 of 20
      - 1
    * - ``signoff/dbf_top_eco.toml``, ``top-20``
+     - 29 of 30
+     - 19 of 20
+     - 1
+   * - ``signoff/dbf_top.toml``, release 1.2
      - 29 of 30
      - 19 of 20
      - 1
@@ -461,6 +524,9 @@ same commit, gave these figures against a bar of 90%:
    * - ``signoff/dbf_top_eco.toml``, ``top-20``, with ``apply_traffic``
      - 99.8% (1050 of 1052)
      - 99.8% (400 of 401)
+   * - ``signoff/dbf_top.toml``, release 1.2, with the three extra benches
+     - 99.8% (1050 of 1052)
+     - 99.8% (400 of 401)
 
 The two branches left at the top of release 1.0 are the withdrawal of an
 apply request before it is served, which only a fabric reset during an apply
@@ -469,6 +535,9 @@ Release 1.1 has no such wait, and only the withdrawal is left. By the twelve
 runs alone, without ``apply_traffic``, release 1.1 reaches 98.6% of its lines
 and 98.8% of its branches, which is what a run with ``--release`` counts. The wait of
 a new apply for the last acknowledge to fall is now reached by ``handshake``.
+Release 1.2 leaves the same two survivors and the same withdrawal uncovered.
+The main bench caught every mutant that is caught, and the three extra
+benches, run on the two survivors, caught neither.
 
 Not covered
 -----------
@@ -477,6 +546,10 @@ After the tick moves to an earlier phase, the frames are judged only once the
 tick is back on its new grid. The register ``FRAME_COUNT`` is not read after a
 partial frame, because the specification does not say whether a release that
 ends early counts. An overflow while a release is in progress is not
-exercised. Gate-level runs and timing in both modes are checked by sign-off,
+exercised. The commit crossing's outcomes of 19 and 21 cycles need a
+synchronizer to resolve a near edge early, which zero-delay simulation never
+does, and no run judges a landing in the open band 11 to 13 cycles after a
+tick, which the model refuses. No run writes an ``APPLY`` that changes
+anything in the first fabric cycles after ``busy`` clears. Gate-level runs and timing in both modes are checked by sign-off,
 and the scan chains by the scan shift simulation (layout checks document,
 "Scan shift simulation").

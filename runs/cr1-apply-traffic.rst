@@ -202,7 +202,8 @@ tick (flag after 20 cycles) or 6 cycles (after 22). The change request leaves
 this handshake as it was, and the RTL is frozen, so the miss stays open as
 ``apply-landing-window`` in ``signoff/pending``. ``apply_traffic`` writes its
 applies 0 to 2 cycles after a tick, which put their address phases 2 to 6
-cycles after it, inside what both releases meet on an idle bus.
+cycles after it, inside what both releases meet on an idle bus. Release 1.2
+closes the miss (run record "apply-window").
 
 Checks on bad inputs
 --------------------
