@@ -196,9 +196,10 @@ caught neither. Both survivors are the ones that the verification plan lists
 
 A first run of the same command, before the model's last refusal and the
 documents, ended with ``ERROR mutants``: Yosys stopped while it read the RTL.
-The same read, run by hand, ended in a segmentation fault in two of nine runs
-on this RTL and in one of six on the release 1.1 RTL, so the fault is the
-tool's and not the change's. The run above read the RTL at its first try.
+The same read, repeated outside the check, ended in a segmentation fault in
+two of nine runs on this RTL and in one of six on the release 1.1 RTL, so
+the fault is the tool's and not the change's. The run above read the RTL at
+its first try.
 
 Not checked
 -----------
