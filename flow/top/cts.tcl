@@ -287,6 +287,7 @@ repair_timing -hold -hold_margin $top_hold_margin
 read_sdc $::env(TOP_SHIFT_SDC)
 repair_timing -hold -hold_margin $top_hold_margin
 read_sdc $::env(TOP_SDC)
+mend_port_buffers $top_port_buffer
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -130,6 +130,7 @@ buffer_ports
 repair_design
 detailed_placement
 repair_timing -setup
+mend_port_buffers $top_port_buffer
 detailed_placement
 optimize_mirroring
 check_placement

@@ -31,6 +31,7 @@ repair_timing -hold -hold_margin $top_route_hold_margin
 read_sdc $::env(TOP_SHIFT_SDC)
 repair_timing -hold -hold_margin $top_route_hold_margin
 read_sdc $::env(TOP_SDC)
+mend_port_buffers $top_port_buffer
 detailed_placement
 global_route -end_incremental
 repair_antennas

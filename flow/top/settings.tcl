@@ -31,6 +31,9 @@ set top_tap_distance 25
 # placement
 set top_place_density 0.40
 set top_place_spread 1
+set top_port_buffer BUFx3_ASAP7_75t_L
+# the clocks get their trees and scan_en the stitching script's tree, none a port buffer
+set top_unbuffered_ports {sample_clk fabric_clk scan_en}
 set top_west_end_modules {
   u_fifo.* u_feed.* u_frame_release.* u_pulse_timer.* u_egress.* u_ahb_slave.* u_global_regs.*
   u_mirror.* u_apply_control.* u_bank_arm_sync.* u_sample_reset_* u_fabric_reset_*

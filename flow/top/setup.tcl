@@ -27,3 +27,45 @@ proc top_tiles {} {
   }
   lmap name [lsort -dictionary [dict keys $tiles]] { dict get $tiles $name }
 }
+
+# Timing repair may join logic straight onto a port's net when it rebuilds a cone or swaps
+# pins. Every such port gets a buffer of its own again, at its pin, so that each digital port
+# keeps a buffer between it and the logic.
+proc mend_port_buffers {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set mended {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $::top_unbuffered_ports} continue
+    set logic {}
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend logic $iterm
+      }
+    }
+    if {![llength $logic]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $master port_buffer_[$bterm getName]]
+    set inner [odb::dbNet_create $block port_buffer_[$bterm getName]_net]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    lappend mended [$bterm getName]
+  }
+  puts "port buffers mended: [llength $mended] [lrange $mended 0 9]"
+}
