@@ -228,3 +228,17 @@ top-pin-plan-update: $(TOP_CONTRACT)/pin_plan.tcl
 
 $(TOP_CONTRACT)/pin_plan.tcl: $(TOP_CONTRACT)/build/top/2_floorplan.def scripts/pin_plan.py
 	python3 scripts/pin_plan.py --def $< --source "the floorplan of release 1.1's top" --out $@
+
+# how far the top's timing views moved from an earlier release's, for the integration notes;
+# TOP_VIEWS_BEFORE names the folder of the earlier views
+TOP_VIEWS_BEFORE ?=
+.PHONY: top-view-delta
+top-view-delta: $(TOP_VIEWS)/dbf_top.lef
+	test -f "$(TOP_VIEWS_BEFORE)/dbf_top.lef" || { echo "TOP_VIEWS_BEFORE names no folder of top views"; exit 1; }
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  python3 scripts/view_delta.py --old $(TOP_VIEWS_BEFORE)/dbf_top_$$corner.lib \
+	    --new $(TOP_VIEWS)/dbf_top_$$corner.lib > $(TOP_BUILD)/reports/view_delta_$$corner.txt || exit 1; \
+	  echo "$$corner"; cat $(TOP_BUILD)/reports/view_delta_$$corner.txt; \
+	done
+	if cmp -s $(TOP_VIEWS_BEFORE)/dbf_top.lef $(TOP_VIEWS)/dbf_top.lef; then echo "abstract unchanged"; \
+	  else echo "abstract differs in $$(diff $(TOP_VIEWS_BEFORE)/dbf_top.lef $(TOP_VIEWS)/dbf_top.lef | grep -c '^[<>]') lines"; fi
