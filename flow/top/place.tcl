@@ -106,9 +106,8 @@ guide west_end [list \
   [list 0 $spine_bottom $west_end_edge $spine_top] \
   [list $west_end_edge $lower_third $second_column $upper_third]] $top_west_end_modules
 
-# global placement of the spine's cells, then the scan chains by location
+# global placement of the spine's cells
 global_placement -timing_driven -density $top_place_density
-source $flow_dir/scan_stitch.tcl
 
 # The boxes guide global placement only. The legalizer keeps every cell that is not in a box
 # out of it, so port, repair, clock and hold buffers would pile up at the boxes' edges.
@@ -122,6 +121,9 @@ foreach region [$block getRegions] {
 if {$top_place_spread} {
   global_placement -incremental -timing_driven -density $top_place_density
 }
+
+# the scan chains and the scan enable's tree by location, then the spare cells
+source $flow_dir/scan_stitch.tcl
 source $flow_dir/spares.tcl
 estimate_parasitics -placement
 

@@ -46,8 +46,9 @@ proc mend_port_buffers {master_name} {
     }
     if {![llength $logic]} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    set buffer [odb::dbInst_create $block $master port_buffer_[$bterm getName]]
-    set inner [odb::dbNet_create $block port_buffer_[$bterm getName]_net]
+    set name port_buffer_[string map {[ _ ] ""} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     if {[$bterm getIoType] eq "INPUT"} {
