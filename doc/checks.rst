@@ -1,7 +1,8 @@
 Ironbridge-DBF layout checks
 ============================
 
-Every register of both levels is a scan flop. The tile has three scan chains,
+Every register of both levels is a scan flop, except the top's 24 spare flops,
+which no function uses (floorplan document, "Spare cells"). The tile has three scan chains,
 and the top has eighteen, seventeen of which pass through the tiles. Both
 levels are laid out against the floorplan targets of the specification. Sign-off judges timing in shift mode,
 the layout rules and most targets. Three scripts of the project cover the
@@ -43,13 +44,14 @@ flops in order in ``reports/3_place.scan_chains.txt`` of each level.
    * - top
      - 16
      - ``fabric_clk``
-     - chain 2 of tiles 0 to 7 in ring order, then the top's fabric flops
-     - 8 x 231 + 264 = 2,112
+     - the pipeline register ``u_fabric_scan_pipe``, chain 2 of tiles 0 to 7
+       in ring order, then the top's other fabric flops
+     - 1 + 8 x 231 + 264 = 2,113
    * - top
      - 17
      - ``sample_clk``
      - the top's sample flops
-     - 2,196
+     - 2,195
 
 Every scan flop of the kit (``SDFHx1`` to ``SDFHx4``) has only a ``QN``
 output, so each flop inverts the bit it passes on. The router also puts
@@ -71,7 +73,9 @@ from its function in the kit's Liberty files, evaluated with ``SE`` at 1. The
 trace fails on an open pin, a constant, a cell with more than one input on the
 path, or a flop that captures on the falling edge. The traced chain must start
 at ``scan_in`` of the same index and pass exactly the flops of the stitch
-reports, in their order.
+reports, in their order. A stitch report lists a chain's own flops and the
+tile chains that it passes in chain order, so the top's register ahead of
+tile 0 is checked in its place.
 
 The script then writes the simulation's inputs into the build folder: the
 cells' functional models, written from the kit's Liberty files (typical
@@ -105,12 +109,13 @@ error. The run passes when every chain returns its whole pattern.
      - 21 s
    * - top
      - ``build/top/6_final.v`` with eight copies of the tile's netlist
-     - 18 chains passed (4,139 or 4,140 bits on chains 0 to 15, 2,161 on
-       chain 16, 2,245 on chain 17)
+     - 18 chains passed (4,139 or 4,140 bits on chains 0 to 15, 2,162 on
+       chain 16, 2,244 on chain 17)
      - 56 s
 
-These results were recorded on the first routed netlists of both levels,
-before the rebudget. No result on ``top-19`` is recorded yet.
+The tile's result and both times were recorded on the first routed netlists
+of both levels, before the rebudget. The top's result is that of ``top-21``,
+whose chain 16 starts with the top's pipeline register.
 
 The check was seen to fail on a copy of the tile's netlist in which
 ``tests/cases/scan_cut.py`` left open the scan input of the middle flop of
@@ -119,7 +124,12 @@ reported the open pin, and the simulation read all 4,140 bits of chain 1 as
 unknown from cycle 4,091 on, while chains 0 and 2 passed. With one chain's
 length in the package raised by one and another chain's polarity flipped, the
 simulation found 2,092 and 4,139 wrong bits. Without the top's netlist the
-target stops at once with ``FAIL missing input``.
+target stops at once with ``FAIL missing input``. On a copy of the top's
+stitch report in which ``tests/cases/scan_report_reorder.py`` moved the head
+of chain 16 behind the tiles, as the chain ran before release 1.2, the trace
+failed chain 16 alone::
+
+   chain 16: 2113 flops, 2114 inversions, true at the output; FAIL 2113 flops against 2113 in the reports, first difference at position 0
 
 Layout targets
 --------------
@@ -291,11 +301,15 @@ ran without that file (``FLAT_EXTRA_SDC_shift`` empty)::
 
    flat timing, shift: 0 boundary paths fail, 0 loaded drivers lack parasitics, 96 rows have no path
 
-ECO of release 1.1
-------------------
+Functional ECO
+--------------
 
-Release 1.1 is an ECO on the routed top of release 1.0, and the ECO's own
-steps are checked as follows.
+A functional change to the routed top can be made as an ECO on its final
+database (``flow/eco.mk``). The change comes as patches in ``eco/``, named by
+``ECO_PATCHES``, which make applies to a copy of ``rtl/``. Without a patch
+the stage finds nothing to change. Release 1.1 made change request CR-1 in
+this way, and release 1.2 took the change into ``rtl/``. The stage's own
+checks are these.
 
 The patch keeps the old fan-in cone of a register only where it has the same
 function as the new one over the same named leaves. Random simulation finds
@@ -308,18 +322,27 @@ or an answer other than sat or unsat stops the patch. The sign-off command's
 ``equiv`` check then proves the whole final netlist against the resynthesised
 RTL.
 
-The ``[frozen]`` table of the top's sign-off, ``signoff/dbf_top_eco.frozen.toml``,
-is written by ``flow/top/eco_frozen.py`` from the released DEF and the DEF
-after the ECO, and ``make eco-frozen`` fails if the committed table differs
-from the one that the layouts give. It was seen to fail on a copy of the
-table with one removed cell left out::
+The ``[frozen]`` table of the ECO's sign-off (``ECO_FROZEN``) is written by
+``flow/top/eco_frozen.py`` from the start DEF and the DEF after the ECO, and
+``make eco-frozen`` fails if the committed table differs from the one that the
+layouts give. It was seen to fail on a copy of release 1.1's table with one
+removed cell left out::
 
    build/checks/negative/frozen_bad.toml differs from the layout: make eco-frozen-update
 
-``make eco-bench`` runs the thirteen bench runs of release 1.1 (the twelve of
-the sign-off bench and ``apply_traffic``) on the patched RTL. The run
-``apply_window``, which both releases fail, is left out of it and stands as an
-open item.
+``make eco-bench`` runs the bench on the patched RTL, with the runs of
+``ECO_BENCH_RUNS`` besides the sign-off runs.
+
+Pin plan
+--------
+
+The top's pins are fixed by the pin plan ``flow/top/pin_plan.tcl``, generated
+from release 1.1's floorplan (floorplan document, "Pins"). ``make
+top-frozen-start`` rebuilds that floorplan from the release's commit in
+``build/contract``, and ``make top-pin-plan`` fails if the committed plan
+differs from the plan that it gives. The sign-off command's ``frozen`` check
+then holds the top's ports, pins, pin order and outline to the same
+floorplan.
 
 Running
 -------
@@ -346,10 +369,13 @@ Running
      - flat timing of both levels in both modes, in ``build/top/reports``
    * - ``make eco-flat``, ``make eco-checks``
      - flat timing, the scan shift simulation, the targets check, the scan
-       exception proof and the bench of release 1.1 on the ECO'd top, in
+       exception proof and the bench on the ECO'd top, in
        ``build/eco/top/reports`` and ``build/checks/eco_top_scan``
    * - ``make eco-frozen``
-     - holds the committed ``[frozen]`` table to the layouts
+     - holds an ECO's committed ``[frozen]`` table to the layouts
+   * - ``make top-frozen-start``, ``make top-pin-plan``
+     - rebuilds release 1.1's floorplan, the start of the top's ``[frozen]``
+       table, and holds the committed pin plan to it
 
 The netlists and reports can be changed with ``SCAN_TILE_NETLIST``,
 ``SCAN_TILE_CHAINS``, ``SCAN_TOP_NETLIST`` and ``SCAN_TOP_CHAINS``. The

@@ -474,20 +474,24 @@ outside gets exactly its budget, counted from the tile's mean register
 arrival at that corner. The sample scan pins take their late limits from
 the shift mode, where the top times them. The fabric chain runs from tile to
 tile with no register of the top between, so its pins keep the measured late
-arcs and take only their minimums from the budgets. The final reports, the
+arcs and take only their minimums from the budgets. Since release 1.2 a
+pipeline register of the top drives tile 0's fabric scan input. The final reports, the
 hand-off views and sign-off read the measured views.
 
 Flat timing of ``top-19`` held every one of the 608 rows that it timed then
 to its revised budget, the least margin +6.1 ps (``fabric_rst_n`` setup into
 tile 5 at SS). Flat timing now also times the registers behind the tiles'
 clock gates in the shift mode (run record "flat-shift"). On the top of
-release 1.1 (``top-20``) 702 of the 704 timed rows hold, the least margin
+release 1.1 (``top-20``) 702 of the 704 timed rows held, the least margin
 +12.6 ps, and the 64 functional rows of the scan ports have no path by
-design. The two rows that miss are the setup of the fabric chain's input into
-``u_tile_0`` in the shift mode, which kept its first budget of 4,000 ps for
-want of a path: the top's scan port alone takes 4,000 ps of it, and the top's
-wire and buffers 359.7 ps more at SS, with 5,493.2 ps of slack. The budget
-stays as it is, since the tile is not hardened again, and the miss is open.
+design. The two rows that missed were the setup of the fabric chain's input
+into ``u_tile_0`` in the shift mode, which kept its first budget of 4,000 ps
+for want of a path: the top's scan port alone took 4,000 ps of it, and the
+top's wire and buffers 359.7 ps more at SS. Release 1.2 puts a pipeline
+register of the top ahead of that pin instead of changing the budget
+(design review F2). On its top (``top-21``) all 704 timed rows hold, the
+least margin +10.2 ps (``fabric_rst_n`` setup into tile 0 at SS), and the
+fabric chain's input into ``u_tile_0`` takes 316.9 ps at SS.
 
 Scan chains
 -----------

@@ -7,7 +7,7 @@ five more cases, marked S. The cases marked M were found when the testbench
 was extended: the plan left a behaviour open, so no test could hold the
 design to it. Change requests after release 1.0 are marked CR, with the run
 that fails on the release 1.0 RTL, and faults found in a release are marked
-F, with the run that fails on that release's RTL. Every fix is in the
+F, with the run that fails on that release's RTL or layout. Every fix is in the
 specification. Runs
 named in the last column are testbench runs, described in the verification
 document.
@@ -202,3 +202,18 @@ document.
        from 14, and either from 11 to 13.
      - ``apply_window`` (both edges at four phases of ``fabric_clk``),
        ``apply_bound``
+   * - F2
+     - Chain 16 runs from ``scan_in[16]`` straight into tile 0's fabric scan
+       input, with no register of the top between them. In the shift mode
+       the port's 4,000 ps of outside delay and the spine's buffers take
+       4,359.7 ps at SS against the tile's 4,000 ps budget for that pin
+       (flat timing of release 1.1). The top's constraints leave the tile no
+       share of its budget.
+     - minor
+     - A pipeline register of the top on ``fabric_clk``
+       (``u_fabric_scan_pipe``) stands between the port and the tile, and
+       the chain is one flop longer. The sample chains also run straight from
+       their ports into the tiles, and hold the 4,600 ps and 4,550 ps that
+       the rebudget gave them.
+     - flat timing of ``top-21`` (316.9 ps at SS into tile 0), scan shift
+       simulation of chain 16

@@ -250,7 +250,8 @@ at its pin.
      - 312.0 to 313.4
      - +12.8 to +14.1
 
-The top's registers are 2,196 on ``sample_clk`` and 264 on ``fabric_clk``.
+The top's registers are 2,195 on ``sample_clk`` and 265 on ``fabric_clk``
+(``top-21``), besides the 24 spare flops, whose clocks are tied.
 The tile's own tree comes on top of the arrival at its clock pin. Its spread
 is inside the tile, and the routed tile (``tile-11``,
 ``build/tile/reports/6_final.clock_tree.txt``) reports it as follows.
@@ -387,7 +388,7 @@ The block has 18 scan chains. Chains 0 to 15 run through the tiles alone,
 chain 16 joins the tiles' fabric chains to the top's fabric flops, and chain
 17 holds the top's sample flops. No chain mixes the two clocks, so none needs
 a lockup latch. The lengths come from ``build/top/reports/3_place.scan_chains.txt``
-(``top-19``) and ``build/tile/reports/3_place.scan_chains.txt`` (``tile-11``).
+(``top-21``) and ``build/tile/reports/3_place.scan_chains.txt`` (``tile-11``).
 
 .. list-table::
    :header-rows: 1
@@ -410,14 +411,14 @@ a lockup latch. The lengths come from ``build/top/reports/3_place.scan_chains.tx
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``fabric_clk``
-     - chain 2 of tiles 0 to 7 in ring order (8 x 231), then the top's fabric
-       flops (264)
-     - 2,112
+     - the pipeline register ``u_fabric_scan_pipe`` (1), chain 2 of tiles 0
+       to 7 in ring order (8 x 231), then the top's other fabric flops (264)
+     - 2,113
    * - 17
      - ``scan_in[17]``, ``scan_out[17]``
      - ``sample_clk``
      - the top's sample flops
-     - 2,196
+     - 2,195
 
 The block holds 69,756 scan flops. The longest chain takes 4,091 shift
 cycles, or 40.9 us at the shift period. Every scan flop shifts through its
@@ -569,6 +570,44 @@ tick can be taken (interface description, "Requests that meet"). A host that
 needs an apply to land with a given tick places the address phase of its
 ``APPLY`` write 0 to 10 cycles after the tick two frames earlier, and no
 earlier than the third fabric cycle in which ``busy`` reads clear.
+
+Release 1.2 lays the top out again on the same contract with the chip. Its
+RTL holds change request CR-1, the corrected handshake count and a pipeline
+register on chain 16, and the tile is that of release 1.0, byte for byte:
+GDS, LEF, Liberty views, netlist and SPEF. The top's outline, ports, pins
+and pin order equal release 1.1's, which the sign-off command's ``frozen``
+check holds (floorplan document, "Pins"). The figures below compare the
+views of ``top-21`` with those of ``top-20`` (``make top-view-delta``, the
+first entry of every delay and constraint table at each corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View of the top
+     - Release 1.2 against 1.1
+   * - abstract (LEF)
+     - identical
+   * - layout, netlist, parasitics
+     - new: 12,177 cells of the top's own, 504 of them spare and tie cells
+       (floorplan document, "Spare cells"), against 11,843
+   * - scan chains
+     - chain 16 has 2,113 flops, one more than before: the pipeline register
+       ``u_fabric_scan_pipe`` comes first after ``scan_in[16]``; chain 17 has
+       2,195, one fewer, since the handshake count is one bit shorter
+   * - timing views, at SS
+     - AHB inputs' setup up to 260 ps shorter (``ahb_haddr[8]``, 408.8 to
+       148.3 ps); ring egress clock-to-output up to 147 ps shorter; sample
+       words' setup up to 127 ps shorter; scan outputs' clock-to-output up to
+       224 ps longer (``scan_out[6]``, 967.9 to 1,192.0 ps, against the 10 ns
+       shift period); ``fabric_clk`` and ``fabric_rst_n`` arcs within 41 ps;
+       no arc appears or goes
+   * - hand-off constraints
+     - written again from the new layout, with the same port delays
+
+The changes are smaller at TT and FF, up to 171 ps and 121 ps (the same
+``ahb_haddr[8]`` arc). The scan outputs of chains 0 to 15 come straight from
+the tiles, so their clock-to-output follows the spine's wiring to the west
+edge.
 
 Hand-off views
 --------------

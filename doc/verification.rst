@@ -459,7 +459,7 @@ extra benches (run record "apply-window"):
      - 29 of 30
      - 19 of 20
      - 1
-   * - ``signoff/dbf_top_eco.toml``, ``top-20``
+   * - ``dbf_top_eco`` of release 1.1, ``top-20``
      - 29 of 30
      - 19 of 20
      - 1
@@ -521,7 +521,7 @@ same commit, gave these figures against a bar of 90%:
    * - ``signoff/dbf_top.toml``
      - 99.8% (1038 of 1040)
      - 99.5% (397 of 399)
-   * - ``signoff/dbf_top_eco.toml``, ``top-20``, with ``apply_traffic``
+   * - ``dbf_top_eco`` of release 1.1, ``top-20``, with ``apply_traffic``
      - 99.8% (1050 of 1052)
      - 99.8% (400 of 401)
    * - ``signoff/dbf_top.toml``, release 1.2, with the three extra benches
