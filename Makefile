@@ -84,5 +84,5 @@ handoff: tile-final tile-views top-final top-views handoff-sdc-check top-flat
 	ls -l $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top $(HANDOFF)/flat
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
-signoff: handoff top-frozen-start
+signoff: handoff top-frozen-start top-pin-plan
 	bash scripts/signoff_all.sh

@@ -16,31 +16,16 @@ dbf_tile,timed_endpoints,34302
 dbf_tile,wire_length_um,118782
 dbf_top,bench_egress_msps,250
 dbf_top,bench_element_msps,31.25
-dbf_top,cell_area_um2,1708.31
+dbf_top,cell_area_um2,1735.95
 dbf_top,core_area_um2,29356
 dbf_top,die_area_um2,150116
 dbf_top,excepted_endpoints,444
 dbf_top,exceptions,12
-dbf_top,hold_slack_ns,0.013292
+dbf_top,hold_slack_ns,0.013631
 dbf_top,max_delays_ns,1
 dbf_top,period_ns,1
-dbf_top,power_mw,199.142
-dbf_top,setup_slack_ns,0.077165
-dbf_top,synth_cells,5617
+dbf_top,power_mw,198.818
+dbf_top,setup_slack_ns,0.07143
+dbf_top,synth_cells,5564
 dbf_top,timed_endpoints,12457
-dbf_top,wire_length_um,323003
-dbf_top_eco,bench_egress_msps,250
-dbf_top_eco,bench_element_msps,31.25
-dbf_top_eco,cell_area_um2,1711.98
-dbf_top_eco,core_area_um2,29356
-dbf_top_eco,die_area_um2,150116
-dbf_top_eco,excepted_endpoints,444
-dbf_top_eco,exceptions,12
-dbf_top_eco,hold_slack_ns,0.013021
-dbf_top_eco,max_delays_ns,1
-dbf_top_eco,period_ns,1
-dbf_top_eco,power_mw,199.144
-dbf_top_eco,setup_slack_ns,0.077891
-dbf_top_eco,synth_cells,5540
-dbf_top_eco,timed_endpoints,12457
-dbf_top_eco,wire_length_um,324723
+dbf_top,wire_length_um,284157
