@@ -208,15 +208,24 @@ pass. ``fabric_clk`` kept more than 590 ps of setup slack.
      - 0
      - 0
      - 5,386
+   * - ``tile-14``
+     - the same layout; whole sign-off run with ``--record`` for release 1.2:
+       SIGNOFF PASS, every figure equal to ``tile-13``
+     - +50.6 (sign-off)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,386
 
 The records are ``tile-06.rst`` (the first routed tile, its clock tree and
 its first sign-off), ``tile-07.rst`` (crossings and the IR drop beside the
 weight register file, which led to ``tile-08``), ``tile-09.rst`` (the
 first whole sign-off pass), ``tile-10.rst`` (the tile hardened again on
 the budgets revised from flat timing) and ``tile-11.rst`` (the ECO stage and
-the sign-off run on the die-area goal). ``tile-13`` needs no record of its
-own: its layout is that of ``tile-11``, and its report excerpt is
-``excerpts/dbf_tile_signoff.txt``.
+the sign-off run on the die-area goal). ``tile-13`` and ``tile-14`` need no
+record of their own: their layout is that of ``tile-11``, and the report
+excerpt of ``tile-14`` is ``excerpts/dbf_tile_signoff.txt``.
 
 Top
 ---
@@ -249,7 +258,11 @@ release with the registers behind the tiles' clock gates timed in the shift
 mode. ``cr1-apply-traffic.rst`` records the bench runs of change request CR-1
 on the RTL of both releases, ``top-20.rst`` the ECO that makes release
 1.1 from the routed top of release 1.0, and ``release-1.1.rst``
-``make signoff`` in a fresh clone of release 1.1.
+``make signoff`` in a fresh clone of release 1.1. ``apply-window.rst``
+records the fix of the apply landing window on the bench, ``top-21.rst`` the
+top of release 1.2, laid out again with the pin plan, the second placement
+and the spare cells, and ``release-1.2.rst`` ``make signoff`` in a fresh
+clone of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +470,16 @@ on the RTL of both releases, ``top-20.rst`` the ECO that makes release
      - 16 edges, 16 tracks (full global route of the patched placement)
      - 0
      - 1,712
+   * - ``top-21``
+     - top
+     - release 1.2, laid out again from the RTL on release 1.1's pins (pin
+       plan), with a second placement after the guide boxes, spare cells and
+       a register ahead of tile 0 on chain 16; flat timing: every path meets
+       and every timed row holds its budget; whole sign-off run with
+       ``--record``: SIGNOFF PASS after the tile's run on the final RTL
+     - +71.4 (sign-off)
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 1,736
