@@ -513,6 +513,7 @@ class Chip:
         self.chain_known = False
         self.uncertain_until = -1
         self.moving_tick = None
+        self.relock_tick = None
         self.first_tick_apply = True
         self.tick_now = False
         self.apply_now = None
@@ -1079,7 +1080,7 @@ class Chip:
             self.ingress(cycle, word)
         self.seek_tick(cycle)
         if self.next_tick is not None and cycle == self.next_tick - RELOCK_LEAD:
-            self.decide(cycle, self.next_tick)
+            self.decide(cycle, self.next_tick, word)
         if self.next_tick is not None and cycle == self.next_tick:
             self.tick(cycle)
         if self.coming_take is not None and cycle == self.coming_take["tick"] - TICK_LEAD:
@@ -1111,13 +1112,24 @@ class Chip:
         if not self.locked:
             if not frame_start(word) or self.lock_after is None or cycle < self.lock_after:
                 return
-            tick = cycle + INGRESS_TO_TICK + self.shadow["tick_phase"]
+            # A frame start may arrive between the decision on a tick that moves the tick and that
+            # tick itself. It is placed with the new phase, and the moving tick still comes first.
+            moving = self.coming if self.coming is not None and self.coming["moved"] else None
+            phase = self.shadow["tick_phase"]
+            if moving is not None:
+                if moving["committed"]["control"] & 1:
+                    return
+                phase = (moving["committed"]["control"] >> 8) & 31
+            tick = cycle + INGRESS_TO_TICK + phase
             if self.last_tick is not None and tick < self.last_tick + FRAME:
                 self.note("relock_skipped", cycle)
                 self.uncertain_until = max(self.uncertain_until, tick + 2 * FRAME)
                 return
             self.set_locked(cycle, True)
-            self.next_tick = tick
+            if moving is not None:
+                self.relock_tick = tick
+            else:
+                self.next_tick = tick
             self.fifo = deque()
         if len(self.fifo) >= FIFO_WORDS:
             self.sticky_events["overflow"].append((cycle, "set"))
@@ -1135,6 +1147,7 @@ class Chip:
         self.set_locked(cycle, False)
         self.lock_after = cycle + 1
         self.fifo = deque()
+        self.relock_tick = None
         if self.next_tick is not None and self.next_tick > cycle + TICK_LEAD:
             self.next_tick = None
             self.coming = None
@@ -1146,7 +1159,7 @@ class Chip:
         self.note("underflow", cycle)
         self.fifo_error(cycle)
 
-    def decide(self, cycle, tick):
+    def decide(self, cycle, tick, word=None):
         """The top's decision for the coming tick, RELOCK_LEAD cycles ahead of
         the tiles: which applies it carries, and whether it moves the tick,
         which empties the FIFO now."""
@@ -1176,12 +1189,15 @@ class Chip:
                 self.releasing["frame"].uncertain = True
                 self.releasing = None
             self.set_locked(cycle, False)
-            self.lock_after = cycle + 1
+            self.lock_after = cycle
             self.fifo = deque()
             self.last_tick = tick
             self.moving_tick = tick
             self.uncertain_until = max(self.uncertain_until, tick + FRAME)
             self.taint_next = True
+            # a word that arrives now is written into the FIFO after it is emptied
+            if word is not None and word["valid"]:
+                self.ingress(cycle, word)
 
     def take(self, cycle):
         """Beam 0 of the tick's frame leaves the FIFO: a release starts, or
@@ -1249,7 +1265,10 @@ class Chip:
                 self.last_tick = cycle
                 return
         self.last_tick = cycle
-        if self.shadow["chain_head"]:
+        if self.relock_tick is not None:
+            self.next_tick = self.relock_tick
+            self.relock_tick = None
+        elif self.shadow["chain_head"]:
             self.next_tick = cycle + FRAME
         elif self.locked and self.next_tick == cycle:
             self.next_tick = cycle + FRAME
