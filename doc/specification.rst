@@ -377,7 +377,9 @@ In chain-head mode the pulse-timing counters run the tick freely with the
 programmed phase and originate frames of zero sums at each tick, with a marker
 in the first frame of each pulse carrying the armed bank. The first frame
 after a sample reset and the first frame after entering chain-head mode also
-carry a marker. Ring ingress is then ignored.
+carry a marker. A new tick phase in chain-head mode moves the tick by the new
+phase less the old, modulo 32 cycles, by lengthening one interval, and the
+count of frames in the pulse runs on. Ring ingress is then ignored.
 
 Otherwise the ingress frames pass the deskew FIFO, 16 words deep. After a
 sample reset, a change of tick phase or of mode, or a FIFO error, the FIFO is

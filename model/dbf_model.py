@@ -467,6 +467,7 @@ class Chip:
         self.busy_spans = []
         self.automatic_ticks = []
         self.head_markers = []
+        self.entry_ticks = []
         self.sticky_events = {"overflow": [], "underflow": []}
 
         self.bus_free = 0
@@ -1182,7 +1183,8 @@ class Chip:
             chain = committed["control"] & 1
             moved = phase != self.shadow["tick_phase"] or chain != self.shadow["chain_head"]
         self.coming = {"tick": tick, "kinds": kinds, "committed": committed, "moved": moved}
-        self.coming_take = {"tick": tick, "index": index, "moved": moved, "chain": self.shadow["chain_head"]}
+        self.coming_take = {"tick": tick, "index": index, "moved": moved, "chain": self.shadow["chain_head"],
+                            "enters": moved and bool(committed["control"] & 1) and not self.shadow["chain_head"]}
         if moved and not self.shadow["chain_head"]:
             self.note("tick_move", tick)
             if self.releasing is not None:
@@ -1205,6 +1207,9 @@ class Chip:
         coming = self.coming_take
         self.coming_take = None
         if coming["moved"] and not coming["chain"]:
+            # whether the tick that enters chain-head mode sends a frame is open
+            if coming["enters"]:
+                self.entry_ticks.append(coming["tick"])
             return
         tick = coming["tick"]
         if self.releasing is not None:
@@ -1257,11 +1262,17 @@ class Chip:
             self.note("apply", cycle, tuple(coming["kinds"]))
             phase = (committed["control"] >> 8) & 31
             chain = committed["control"] & 1
+            before = self.shadow
             self.shadow = {"tick_phase": phase, "chain_head": chain, "pulse": committed["pulse"] & 0xFFFF}
-            if coming["moved"] and chain:
+            if coming["moved"] and chain and not before["chain_head"]:
                 self.chain_frame = 0
                 self.chain_known = False
                 self.next_tick = cycle + FRAME + phase
+                self.last_tick = cycle
+                return
+            # in chain-head mode a new phase lengthens one interval by the change, modulo a frame
+            if coming["moved"] and chain:
+                self.next_tick = cycle + FRAME + ((phase - before["tick_phase"]) & 31)
                 self.last_tick = cycle
                 return
         self.last_tick = cycle
@@ -1599,6 +1610,8 @@ class Chip:
                 expected.append((start, not frame.tainted, frame))
         for start, stop in self.reset_spans[1:]:
             free.append((start - FRAME, (stop if stop is not None else self.end) + RESET_RELEASE + FRAME))
+        for tick in self.entry_ticks:
+            free.append((tick + EGRESS_AFTER_TICK, tick + EGRESS_AFTER_TICK + FRAME))
         return expected, merge_zones(free)
 
     def zero_zones(self):
