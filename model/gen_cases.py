@@ -1159,6 +1159,64 @@ def apply_bound():
     return s
 
 
+def phase_moves(s, cycle, phases, spacing=8):
+    """One apply on an idle bus for each tick phase in turn, written one
+    cycle after a tick so that it lands with the second tick after it, and
+    checked on the grid that it moves the tick to. Returns a cycle after the
+    last landing."""
+    for phase in phases:
+        s.write(cycle, GLOBAL_CONTROL, phase << 8)
+        tick = s.tick_after(quiet_apply(s, cycle + FRAME))
+        s.write(tick + 1, GLOBAL_APPLY, 1, timed=True)
+        s.add(tick + 1, "landing", rule=tick + 2 * FRAME, phases=(s.tick_phase, phase))
+        s.notes.append(f"tick phase {s.tick_phase} to {phase} with the tick at {tick + 2 * FRAME}")
+        s.tick_phase = phase
+        cycle = tick + spacing * FRAME
+    return cycle
+
+
+def tick_phase():
+    s = Scenario("tick_phase", 18)
+    steps = standard_stimulus(s)
+    delays = model.aligned_delays(2)
+    landing = bring_up(s, delays, steps)
+    s.weight_block(landing + 4 * FRAME, 0, [s.random_weights() for _ in range(TILES)])
+
+    # ring mode: up to 31 a cycle at a time, then down and up again in larger moves
+    # From phase 27 the next ingress frame start arrives in the cycle of the tick that moves the
+    # tick, from 28 one cycle before it, from 29 in the cycle in which the FIFO is emptied, and
+    # from 30 before that cycle.
+    phases = (8, 16, 24, 26, 27, 28, 29, 30, 31, 29, 31, 28, 30, 27, 31, 25, 28, 3, 29, 0)
+    cycle = phase_moves(s, landing + 24 * FRAME, phases)
+    status_reads(s, cycle)
+
+    # chain-head mode, entered by an apply, and a sample reset that fixes its tick
+    head_phase = 26
+    s.write(cycle + 4 * FRAME, GLOBAL_CONTROL, 1 | head_phase << 8)
+    s.write(cycle + 4 * FRAME + 10, GLOBAL_PULSE, 6)
+    entered = s.apply(quiet_apply(s, cycle + 6 * FRAME))
+    at = entered + 12 * FRAME
+    s.add(at, "sample_reset", level=0)
+    rise = at + 60 + 1 - (at + 60 + model.RESET_RELEASE - model.SAMPLE_STAGE) % 2
+    s.add(rise, "sample_reset", level=1)
+    tick = rise + model.RESET_RELEASE + model.HEAD_FIRST_TICK + head_phase
+    s.notes.append(f"chain-head mode entered at {entered}, first tick after the reset at {tick}")
+
+    # head moves over the same range
+    tick += 16 * FRAME
+    for phase in (27, 28, 29, 30, 31, 0, 31, 29, 31, 28, 30, 27, 31, 2, 28):
+        s.write(tick - 2 * FRAME, GLOBAL_CONTROL, 1 | phase << 8)
+        s.write(tick + 1, GLOBAL_APPLY, 1, timed=True)
+        landed = tick + 2 * FRAME
+        s.add(tick + 1, "landing", rule=landed, phases=(head_phase, phase), head=True)
+        s.notes.append(f"chain-head tick phase {head_phase} to {phase} with the tick at {landed}")
+        tick = landed + FRAME + ((phase - head_phase) & 31) + 6 * FRAME
+        head_phase = phase
+    status_reads(s, tick)
+    finish(s, tick + 8 * FRAME)
+    return s
+
+
 def running_reset(s, at, length, offset, marker_index):
     """A sample reset like sample_reset's, with the samples running on
     through it and through the first window after it. The release is
@@ -1290,7 +1348,7 @@ RUNS = {"workload": workload, "reset_sample": reset_sample, "reset_fabric": rese
         "bank_switch": bank_switch, "chain_head": chain_head, "markers": markers, "align": align,
         "nco_phase": nco_phase, "restart": restart, "errors": errors, "apply_traffic": apply_traffic,
         "apply_window": apply_window, "reset_pulse": reset_pulse, "handshake": handshake,
-        "apply_bound": apply_bound}
+        "apply_bound": apply_bound, "tick_phase": tick_phase}
 
 
 def main():

@@ -306,3 +306,26 @@ def test_tick_through_a_two_cycle_reset_leaves_the_startup_open():
     assert len(opened) == 1
     frames = [frame for frame in chip.frames if frame.tick > opened[0] and not frame.uncertain]
     assert frames and all(frame.tainted for frame in frames[:4])
+
+
+def test_tick_moves_over_the_whole_phase_range():
+    scenario = gen_cases.tick_phase()
+    chip = gen_cases.run_model(scenario)
+    landings = [command for command in scenario.commands if command["op"] == "landing"]
+    for command in landings:
+        gen_cases.landing_expectation(command, chip)
+    assert len(landings) == 35
+    assert chip.ticks[-1] > scenario.end - 2 * model.FRAME
+
+    # the next frame start is taken if it arrives from the cycle in which the FIFO is emptied on
+    for command in landings:
+        old, new = command["phases"]
+        following = next(cycle for cycle in chip.ticks if cycle > command["tick"])
+        interval = following - command["tick"]
+        arrival = model.FRAME - model.INGRESS_TO_TICK - old
+        if command.get("head"):
+            assert interval == model.FRAME + ((new - old) & 31)
+        elif new > old and arrival >= -model.RELOCK_LEAD:
+            assert interval == model.FRAME + new - old
+        else:
+            assert interval == 2 * model.FRAME + new - old
