@@ -7,8 +7,8 @@ five more cases, marked S. The cases marked M were found when the testbench
 was extended: the plan left a behaviour open, so no test could hold the
 design to it. Change requests after release 1.0 are marked CR, with the run
 that fails on the release 1.0 RTL, and faults found in a release are marked
-F, with the run that fails on that release's RTL or layout. Every fix is in the
-specification. Runs
+F, with the run that fails on that release's RTL or layout, or that the
+reference model could not give. Every fix is in the specification. Runs
 named in the last column are testbench runs, described in the verification
 document.
 
@@ -217,3 +217,21 @@ document.
        the rebudget gave them.
      - flat timing of ``top-21`` (316.9 ps at SS into tile 0), scan shift
        simulation of chain 16
+   * - F3
+     - Applies that move the tick phase of ring mode one cycle at a time
+       stop the reference model's tick at the move from 27 to 28, and no
+       run had moved the tick from a phase above 24. From phase 27 the next
+       ingress frame start arrives before the tick that moves the tick, and
+       the model let it replace that tick, so the apply never landed. The
+       model also dropped a frame start that arrives in the cycle in which
+       the FIFO is emptied, which puts a move up from 29 a frame late, and it
+       left the chain head's frames open after every change of phase.
+     - minor
+     - The model was at fault, and the RTL of release 1.2 meets the
+       specification at every phase in both modes. The model keeps the
+       moving tick ahead of the one that the frame start places, takes that
+       frame start from the cycle of the emptying on, and moves the chain
+       head's tick by the change of phase in one longer interval, which the
+       specification now states. The interface description gives the ring
+       mode's intervals ("Requests that meet").
+     - ``tick_phase`` (35 applies over phases 0 to 31, 375 frames compared)

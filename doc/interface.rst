@@ -484,6 +484,17 @@ Requests that meet
        partial frame. Both empty the FIFO and relock the tick at the next
        ingress frame start, with no tick before it, and both bits stay set
        until written with 1.
+   * - Ingress frame start next to a tick that moves the tick later
+     - The tick that brings a new ``tick_phase`` empties the FIFO two cycles
+       before the tiles see it, and a word that arrives in that cycle is
+       written after the emptying, so a frame start that arrives then or
+       later places the new tick. With ingress frames every 32 cycles, the
+       next frame start arrives ``27 - p`` cycles after a tick at phase
+       ``p``, which is before the tick from phase 28 on. Up to phase 29 it
+       places the tick, and a move to a later phase ``p'`` lengthens one
+       interval to ``32 + p' - p`` cycles. At phase 30 it arrives before the
+       emptying and is dropped, so the frame start after it places the tick
+       and the move to 31 gives one interval of 65 cycles.
    * - Marker next to a frame start
      - A marker is carried by the frame bits of the beam 1 and beam 2 words of
        its own frame, so it cannot be separated from that frame. Its

@@ -330,9 +330,20 @@ Runs
        with the edge late, where one fabric cycle more would make the commit
        seen after the bound's.
      - F1
+   * - ``tick_phase``
+     - Twenty applies on an idle bus move the tick phase of ring mode from 0
+       to 26 in four moves and then one cycle at a time to 31, so that the
+       next ingress frame start arrives in the cycle of the tick that moves
+       the tick, and one, two and three cycles before it. Larger moves
+       follow, down and up between 25 and 31, then to 3, 29 and 0.
+       Chain-head mode, entered by an apply and fixed by a sample reset, then
+       takes fifteen moves over the same range, from 31 to 0 and from 0 to
+       31 among them. Each landing is checked as in ``apply_traffic``, and
+       375 frames are compared.
+     - F3
 
-Each run takes under a second in Verilator, and all fifteen take about 8 s.
-In the four-state simulator they take about 30 s together.
+Each run takes under a second in Verilator, and all sixteen take about 9 s.
+In the four-state simulator they take about 25 s together.
 
 Every run also holds each transfer to the slave's own wait states (none for a
 write, one for a global read or an ERROR, three for a tile read) and allows one
@@ -363,11 +374,12 @@ four other phases (run record "apply-window").
 The sign-off bench takes twelve runs at most, and the twelve above fill it.
 ``apply_traffic``, ``apply_window`` and ``apply_bound`` run as the extra runs
 of ``make sim-verilator`` (``VERIF_EXTRA_RUNS``), and the top's sign-off
-configuration takes each as a bench of its own. ``VERIF_RTL_DIR`` points the
-build at another copy of the RTL. ``apply_traffic`` fails on release 1.0, and
-``apply_window`` and ``apply_bound`` fail on releases 1.0 and 1.1, whose
-handshake takes 36 cycles from the commit seen to the first tick that may
-carry the apply.
+configuration takes each as a bench of its own. ``tick_phase`` is a fourth
+extra run, which the sign-off configuration does not take yet.
+``VERIF_RTL_DIR`` points the build at another copy of the RTL.
+``apply_traffic`` fails on release 1.0, and ``apply_window`` and
+``apply_bound`` fail on releases 1.0 and 1.1, whose handshake takes 36 cycles
+from the commit seen to the first tick that may carry the apply.
 
 Running
 -------
@@ -418,6 +430,15 @@ the idle egress check on tile 3's select stage without reset, and the reads of
 ``busy`` on a request raised while the last acknowledge is still seen. The
 model's own tests include a stop of ``fabric_clk`` before an apply's commit,
 which it refuses.
+
+The case of ``tick_phase`` could not be written by the model of release 1.2,
+whose tick stopped at the move from phase 27 to 28. Written by a model that
+takes the frame start that places a new tick only from the cycle after the
+FIFO is emptied, it failed on the RTL with the moves from 29 to 30 and to 31
+a frame late (95 errors), and written by one that restarts the pulse count at
+a move in chain-head mode, it failed on the marker frames (125 errors). The
+model's test of the intervals after every move failed on the model of release
+1.2 and on the first of these two.
 
 The landing checks of ``apply_window`` and ``apply_bound`` failed on the RTL
 of releases 1.0 and 1.1, which landed 10 of the 23 applies of
@@ -545,11 +566,13 @@ Not covered
 After the tick moves to an earlier phase, the frames are judged only once the
 tick is back on its new grid. The register ``FRAME_COUNT`` is not read after a
 partial frame, because the specification does not say whether a release that
-ends early counts. An overflow while a release is in progress is not
-exercised. The commit crossing's outcomes of 19 and 21 cycles need a
-synchronizer to resolve a near edge early, which zero-delay simulation never
-does, and no run judges a landing in the open band 11 to 13 cycles after a
-tick, which the model refuses. No run writes an ``APPLY`` that changes
-anything in the first fabric cycles after ``busy`` clears. Gate-level runs and timing in both modes are checked by sign-off,
-and the scan chains by the scan shift simulation (layout checks document,
-"Scan shift simulation").
+ends early counts. An overflow while a release is in progress is not exercised.
+The commit crossing's outcomes of 19 and 21 cycles need a synchronizer to
+resolve a near edge early, which zero-delay simulation never does, and no run
+judges a landing in the open band 11 to 13 cycles after a tick, which the model
+refuses. No run writes an ``APPLY`` that changes anything in the first fabric
+cycles after ``busy`` clears. No run leaves chain-head mode once its tick is
+fixed. There the model sends a frame at the tick that leaves the mode and the
+RTL sends none, and the specification does not say which is right. Gate-level
+runs and timing in both modes are checked by sign-off, and the scan chains by
+the scan shift simulation (layout checks document, "Scan shift simulation").
