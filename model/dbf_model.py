@@ -328,6 +328,11 @@ COMMIT_WAIT = 1
 PORT_LATENCY = (1, 2)
 PORT_SETTLE = 4
 
+# what each release shows at its registers; release 1.3 is change request CR-2
+RELEASES = {"1.2": {"design_id": 0x0DBF0001, "bus_error": False},
+            "1.3": {"design_id": 0x0DBF0002, "bus_error": True}}
+RELEASE = "1.3"
+
 
 class Frame:
     def __init__(self, tick, index, uncertain=False):
@@ -429,7 +434,8 @@ class Chip:
     """Steps the whole chip one sample cycle at a time, driven by the script
     that the testbench executes."""
 
-    def __init__(self, stimulus, script, end, ingress_base=16):
+    def __init__(self, stimulus, script, end, ingress_base=16, release=RELEASE):
+        self.registers = RELEASES[release]
         self.stimulus = stimulus
         self.script = sorted(script, key=lambda command: command["cycle"])
         self.end = end
@@ -468,6 +474,8 @@ class Chip:
         self.automatic_ticks = []
         self.head_markers = []
         self.sticky_events = {"overflow": [], "underflow": []}
+        # True, False, or None where an ERROR near the end of a fabric reset leaves it open
+        self.bus_error = False
 
         self.bus_free = 0
         self.commit_windows = []
@@ -795,6 +803,7 @@ class Chip:
             self.global_staged = {"control": 0, "pulse": 0}
             self.bank_arm = 0
             self.apply_dropped = False
+            self.bus_error = False
             self.committed = None
             for tile in self.tiles:
                 tile.staged = [0, 0, 0, 0]
@@ -877,6 +886,7 @@ class Chip:
             return
         data = transfer["data"]
         if kind == "error":
+            self.bus_error = True
             return
         if kind == "global":
             if word == 0x004:
@@ -899,6 +909,8 @@ class Chip:
                 if data & 4:
                     self.apply_dropped = False
                     self.apply_dropped_unsure = False
+                if data & 0x20:
+                    self.bus_error = False
                 for bit, name in ((1, "overflow"), (2, "underflow")):
                     if data & bit:
                         self.sticky_events[name].append((cycle, "clear"))
@@ -1021,20 +1033,25 @@ class Chip:
         self.note("weight", cycle, tile.index, address, outcome)
 
     def bus_read(self, transfer):
+        slave = self.slave_state(transfer)
+        kind, tile_index, word = self.decode(transfer["addr"], transfer["size"])
+        if kind == "error" and slave == "run":
+            self.bus_error = True
+        elif kind == "error" and slave == "unsure" and not self.bus_error:
+            self.bus_error = None
         command = transfer.get("command")
         if command is None:
             return
         cycle = transfer["cycle"]
-        record = {"cycle": cycle, "addr": transfer["addr"], "command": command,
-                  "slave": self.slave_state(transfer), "size": transfer["size"]}
+        record = {"cycle": cycle, "addr": transfer["addr"], "command": command, "slave": slave,
+                  "size": transfer["size"]}
         if record["slave"] == "unsure":
             command["zero_ok"] = True
-        kind, tile_index, word = self.decode(transfer["addr"], transfer["size"])
         record["decoded"] = (kind, tile_index, word)
         if kind == "global":
             record["fabric"] = {"control": self.global_staged["control"], "pulse": self.global_staged["pulse"],
                                 "bank_arm": self.bank_arm, "apply_dropped": self.apply_dropped,
-                                "apply_dropped_unsure": self.apply_dropped_unsure}
+                                "apply_dropped_unsure": self.apply_dropped_unsure, "bus_error": self.bus_error}
         elif kind == "tile":
             tile = self.tiles[tile_index]
             record["fabric"] = {"staged": list(tile.staged), "dropped": tile.dropped,
@@ -1475,7 +1492,7 @@ class Chip:
         reset_near = self.in_sample_reset(cycle, STATUS_LAG) and not self.in_sample_reset(cycle, -STATUS_LAG)
         if kind == "global":
             if word == 0x000:
-                return 0x0DBF0001, MASK32, None, None
+                return self.registers["design_id"], MASK32, None, None
             if word == 0x004:
                 return fabric["control"], 0x1F01, None, None
             if word == 0x008:
@@ -1505,6 +1522,10 @@ class Chip:
                 value |= int(bool(locked)) << 4
                 if not self.changed_near(self.lock_history, cycle) and not self.in_sample_reset(cycle, STATUS_LAG):
                     mask |= 1 << 4
+                if self.registers["bus_error"]:
+                    value |= int(bool(fabric["bus_error"])) << 5
+                    if fabric["bus_error"] is not None:
+                        mask |= 1 << 5
                 return value, mask, None, None
             if word == 0x018:
                 return 0, 0, self.count_at(self.release_history, cycle - STATUS_LAG), \

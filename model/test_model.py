@@ -306,3 +306,105 @@ def test_tick_through_a_two_cycle_reset_leaves_the_startup_open():
     assert len(opened) == 1
     frames = [frame for frame in chip.frames if frame.tick > opened[0] and not frame.uncertain]
     assert frames and all(frame.tainted for frame in frames[:4])
+
+
+def read_expectations(commands, release="1.3", end=1200):
+    """Runs a script of bus commands on a chip with no samples or ingress, after a fabric
+    reset ends at cycle 24, and returns each read item's expected value and mask."""
+    script = [{"cycle": 24, "op": "fabric_reset", "level": 1}] + commands
+    model.Chip(model.Stimulus(), script, end, release=release).run()
+    reads = []
+    for command in commands:
+        items = command.get("items", [command] if command["op"] == "read" else [])
+        reads += [(item["expect"], item["mask"]) for item in items
+                  if not item.get("write") and not item.get("error") and item.get("trans", 2) == 2]
+    return reads
+
+
+status = gen_cases.status
+
+
+def status_write(data):
+    return {"write": True, "addr": gen_cases.GLOBAL_STATUS, "data": data}
+
+
+def bus_error_bits(reads):
+    return [(expect >> 5 & 1) if mask >> 5 & 1 else None for expect, mask in reads]
+
+
+def test_every_error_response_sets_bus_error():
+    commands = [{"cycle": 100 + 60 * position, "op": "sequence",
+                 "items": [gen_cases.bad(name), status(), status_write(0x20), status()]}
+                for position, name in enumerate(gen_cases.BAD_TRANSFERS)]
+    bits = bus_error_bits(read_expectations(commands))
+    assert bits == [1, 0] * len(gen_cases.BAD_TRANSFERS)
+
+
+def test_bus_error_takes_the_later_of_a_set_and_a_clear():
+    commands = [
+        {"cycle": 100, "op": "sequence", "items": [status_write(0x20), gen_cases.bad("byte read"), status()]},
+        {"cycle": 160, "op": "sequence", "items": [gen_cases.bad("COMMIT write"), status_write(0x20), status()]},
+        {"cycle": 220, "op": "sequence", "items": [
+            gen_cases.bad("unmapped global read"), status_write(0x1F), status(), status_write(0), status(),
+            {"write": False, "addr": 0x020, "trans": 0}, {"write": False, "addr": 0x020, "trans": 1}, status()]},
+        {"cycle": 320, "op": "sequence", "items": [status_write(0x20), {"write": False, "addr": 0x020, "trans": 0},
+                                                    status()]},
+    ]
+    assert bus_error_bits(read_expectations(commands)) == [1, 0, 1, 1, 1, 0]
+
+
+def test_fabric_reset_clears_bus_error_and_sample_reset_keeps_it():
+    commands = [
+        {"cycle": 40, "op": "sample_reset", "level": 1},
+        {"cycle": 100, "op": "sequence", "items": [gen_cases.bad("unaligned read"), status()]},
+        {"cycle": 200, "op": "sample_reset", "level": 0},
+        {"cycle": 260, "op": "read", "addr": gen_cases.GLOBAL_STATUS},
+        {"cycle": 400, "op": "sample_reset", "level": 1},
+        {"cycle": 450, "op": "read", "addr": gen_cases.GLOBAL_STATUS},
+        {"cycle": 500, "op": "fabric_reset", "level": 0},
+        {"cycle": 530, "op": "fabric_reset", "level": 1},
+        {"cycle": 530, "op": "sequence", "after_reset": model.FABRIC_RESET_RELEASE - 1,
+         "items": [{"write": False, "addr": 0x020}, status(), gen_cases.bad("unmapped global read"), status()]},
+    ]
+    reads = read_expectations(commands)
+    assert bus_error_bits(reads) == [1, 1, 1, 0, 0, 1]
+    assert reads[3] == (0, model.MASK32)
+
+
+def test_error_near_the_end_of_a_fabric_reset_leaves_bus_error_open():
+    rise = 300 + model.BUS_START
+    commands = [
+        {"cycle": 100, "op": "sequence", "items": [gen_cases.bad("unaligned read"), status()]},
+        {"cycle": 270, "op": "fabric_reset", "level": 0},
+        {"cycle": 300, "op": "fabric_reset", "level": 1},
+        {"cycle": rise + 11, "op": "read", "addr": 0x020},
+        {"cycle": rise + 60, "op": "read", "addr": gen_cases.GLOBAL_STATUS},
+        {"cycle": rise + 100, "op": "sequence", "items": [status_write(0x20), status()]},
+    ]
+    assert bus_error_bits(read_expectations(commands)) == [1, None, None, 0]
+
+
+def test_release_1_2_reads_its_own_id_and_no_bus_error():
+    def reads(release):
+        commands = [{"cycle": 100, "op": "sequence",
+                     "items": [{"write": False, "addr": 0x000}, gen_cases.bad("byte read"), status()]}]
+        return read_expectations(commands, release)
+
+    assert reads("1.2")[0] == (0x0DBF0001, model.MASK32)
+    assert bus_error_bits(reads("1.2")[1:]) == [None]
+    assert reads("1.3")[0] == (0x0DBF0002, model.MASK32)
+    assert bus_error_bits(reads("1.3")[1:]) == [1]
+
+
+def test_releases_differ_only_in_the_reads_of_id_and_status():
+    charts = {}
+    for release in model.RELEASES:
+        scenario = gen_cases.errors()
+        chip = gen_cases.run_model(scenario, release)
+        frames = [(cycle, compare, [(word["real"], word["imag"]) for _, word in frame.out])
+                  for cycle, compare, frame in chip.expected_frames()[0]]
+        reads = [(record["addr"], record["command"]["expect"], record["command"]["mask"]) for record in chip.reads]
+        charts[release] = frames, reads
+    assert charts["1.2"][0] == charts["1.3"][0]
+    changed = {addr for old, new in zip(charts["1.2"][1], charts["1.3"][1]) if old != new for addr in (old[0],)}
+    assert changed == {0x000, gen_cases.GLOBAL_STATUS}
