@@ -143,8 +143,11 @@ eco-view-delta: eco-views
 	done
 	cmp $(TOP_BUILD)/views/dbf_top.lef $(ECO_TOP)/views/dbf_top.lef && echo "abstract unchanged"
 
-# the bench on the patched RTL, with the runs that the sign-off bench has no room for
-ECO_BENCH_RUNS ?= $(VERIF_EXTRA_RUNS)
+# The bench on the patched RTL, from the cases of release 1.3: every run, with those that the
+# sign-off bench has no room for and those of the change, none of them an expected miss.
+ECO_CASE_DIR ?= $(VERIF_RELEASE_CASE_DIR)
+ECO_BENCH_RUNS ?= $(VERIF_EXTRA_RUNS) $(VERIF_RELEASE_RUNS)
 .PHONY: eco-bench
 eco-bench: $(ECO_RTL_DIR)/patched
-	$(MAKE) sim-verilator VERIF_RTL_DIR=$(ECO_RTL_DIR) VERIF_EXTRA_RUNS="$(ECO_BENCH_RUNS)" VERIF_BUILD=$(BUILD)/verif_eco
+	$(MAKE) sim-verilator VERIF_RTL_DIR=$(ECO_RTL_DIR) VERIF_CASE_DIR=$(ECO_CASE_DIR) \
+	  VERIF_EXTRA_RUNS="$(ECO_BENCH_RUNS)" VERIF_MISS_RUNS= VERIF_BUILD=$(BUILD)/verif_eco
