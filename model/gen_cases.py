@@ -1351,12 +1351,14 @@ def bus_error():
     s.add(cycle, "sequence", items=[bad("write above the tiles"), clear, status()])
     s.notes.append(f"clear and set back to back at {cycle - 100} and {cycle}")
 
-    # A sample reset alone leaves the bit set. The bus answers throughout, and the first ingress
-    # frame start after the reset comes in the first cycle in which the top's sample logic runs.
+    # A sample reset alone leaves the bit set, and an ERROR during it sets the bit again after a
+    # clear. The bus answers throughout, and the first ingress frame start after the reset comes
+    # in the first cycle in which the top's sample logic runs.
     cycle += 100
     s.add(cycle, "sequence", items=[bad("unaligned read"), status()])
     at = cycle + 100
     s.read(at + 60, GLOBAL_STATUS)
+    s.add(at + 100, "sequence", items=[clear, status(), bad("unmapped global read"), status()])
     release, tick = sample_reset(s, at, 200, offset=0, marker_index=0, first_read=GLOBAL_STATUS)
     s.notes.append(f"sample reset from {at} released at {release}, first tick {tick}")
     status_reads(s, tick + 16 * FRAME)
