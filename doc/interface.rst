@@ -273,8 +273,8 @@ address ``(haddr - base) >> 2``.
    * - 0x000
      - ``ID``
      - read
-     - 0x0DBF0001
-     - design identifier
+     - 0x0DBF0002
+     - design identifier, 0x0DBF0001 in release 1.2
    * - 0x004
      - ``CONTROL``
      - staged
@@ -301,7 +301,8 @@ address ``(haddr - base) >> 2``.
      - see fields
      - bit 0 ``fifo_overflow``, bit 1 ``fifo_underflow``, bit 2
        ``apply_dropped`` (sticky), bit 3 ``sample_reset`` (live), bit 4
-       ``locked`` (the tick follows ingress)
+       ``locked`` (the tick follows ingress), bit 5 ``bus_error`` (sticky, set
+       by every ERROR response)
    * - 0x018
      - ``FRAME_COUNT``
      - read
@@ -314,7 +315,10 @@ address ``(haddr - base) >> 2``.
      - markers released since the sample reset, mirrored
 
 Addresses 0x020 to 0xFFF, and every address above the last tile, are
-unmapped and answer with ERROR.
+unmapped and answer with ERROR. So do a size other than a word, an unaligned
+address and a host access to a tile's ``COMMIT`` word. Every ERROR response
+sets ``STATUS.bus_error``, which the fabric reset clears and a sample reset
+leaves as it is.
 
 Alignment delay for each tile position
 --------------------------------------
@@ -420,10 +424,12 @@ Requests that meet
    * - Access in the first cycle after a reset ends
      - The fabric logic leaves reset ``FABRIC_RESET_RELEASE`` fabric cycles
        after ``fabric_rst_n`` rises. A transfer whose address phase comes earlier is
-       answered OKAY and has no effect, and a read returns zero. After a
-       sample reset, an ingress frame start is taken as the first frame only
-       from cycle ``RESET_RELEASE`` after ``sample_rst_n`` rises, and the
-       fabric side answers throughout.
+       answered OKAY and has no effect, and a read returns zero. Such a
+       transfer gets no ERROR, so the first transfer that the slave serves
+       reads ``bus_error`` clear, unless it is itself answered with ERROR.
+       After a sample reset, an ingress frame start is taken as the first
+       frame only from cycle ``RESET_RELEASE`` after ``sample_rst_n`` rises,
+       and the fabric side answers throughout, with ``bus_error`` as it was.
    * - Apply during traffic
      - The committed set is copied in the third step of the handshake, within
        20 sample cycles of the address phase of the ``APPLY`` write, whatever
@@ -491,5 +497,21 @@ Requests that meet
        the tick of its frame.
    * - Clear of ``write_dropped`` and a dropped write in one cycle
      - The order is free.
+   * - Clear of ``bus_error`` and an ERROR response
+     - The bit is set in the first cycle of the ERROR response and cleared in
+       the data phase of the ``STATUS`` write, so the two never act in the
+       same cycle, and the transfer that comes later on the bus decides. A
+       write of 1 to bit 5 followed at once by a transfer that is answered
+       with ERROR leaves the bit set, and an ERROR followed at once by that
+       write leaves it clear. A read of ``STATUS`` right behind either
+       returns the outcome.
    * - Read right after a write to the same register
      - The read returns the written value.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 changes the value of ``ID`` from 0x0DBF0001 to 0x0DBF0002 and adds
+``STATUS.bus_error``. In release 1.2, bit 5 of ``STATUS`` reads zero and a
+write to it is ignored. The ports, the tile registers, the address map and
+the timing of every transfer are those of release 1.2.

@@ -8,7 +8,9 @@ tiles around a central spine and holds the ring stations, the deskew FIFO, the
 egress register, the pulse-timing counters and an AHB-Lite register slave.
 The port and register tables are in the interface description. This document
 fixes the function, the number formats and the timing that the reference model
-and the RTL both follow.
+and the RTL both follow. It describes release 1.3, which is change request CR-2
+made as a metal-only ECO on the routed top of release 1.2. The last section
+lists what differs from release 1.2.
 
 Clocks and resets
 -----------------
@@ -417,4 +419,41 @@ that the copy of the committed set holds off (interface description,
 "Requests that meet"). A global read takes one wait state and a tile read
 three. Global registers sit
 at 0x0000 and tile ``t`` at 0x1000 + 0x200 t. Another size, an unaligned
-address or an unmapped address gets the two-cycle ERROR response.
+address, an unmapped address or a host access to a tile's ``COMMIT`` word gets
+the two-cycle ERROR response.
+
+Every ERROR response sets the sticky ``bus_error`` bit (``STATUS`` bit 5) in
+its first cycle, whatever its cause. A write to ``STATUS`` with bit 5 set
+clears it in the write's data phase, and a write with bit 5 clear leaves it
+as it is. Because the set and the clear are made in different states of the
+slave, they never fall in the same cycle, and of an ERROR and a clear the one
+whose transfer comes later on the bus decides the bit (interface description,
+"Requests that meet"). The bit is a register of the fabric domain, which the
+fabric reset clears and a sample reset leaves as it is. A transfer made before
+the slave leaves reset gets no ERROR and never sets it.
+
+``ID`` reads 0x0DBF0002, so that software can tell the top of release 1.3
+from that of release 1.2.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 differs from release 1.2 in two registers of the top alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2
+     - Release 1.3
+   * - ``ID``
+     - 0x0DBF0001
+     - 0x0DBF0002
+   * - ``STATUS`` bit 5
+     - reads zero, writes ignored
+     - ``bus_error``, set by every ERROR response, write 1 to clear
+
+The tiles, the ring, the timing of every transfer and of the apply handshake,
+and the ERROR response itself are those of release 1.2. The RTL of release
+1.2 stays in the project as it is, and the change is a patch that the build
+applies to a copy of it.

@@ -21,6 +21,16 @@ three frames on, the automatic applies and their hold-off, the chain head's
 markers, the four-stage ring path and the egress. The arithmetic follows the
 number formats exactly.
 
+The model describes release 1.3 and takes release 1.2 as an option. Release
+1.2 reads its own ``ID`` and has no ``bus_error``, so the model leaves bit 5
+out of every expected ``STATUS`` value there. The model keeps ``bus_error`` in
+the order of the transfers on the bus: an ERROR sets it, a write of 1 to bit 5
+or a fabric reset clears it, and a read returns its state after every
+transfer ahead of the read. An erroring read so close to the end of a fabric
+reset that the slave may or may not serve it leaves the bit unknown until the
+next clear, and the model refuses an erroring write there, as it refuses
+every write that would change a register.
+
 The AHB side is modelled by transfer. Each transfer takes effect at the cycle
 at which the testbench issues it, placed to within a few sample cycles, and a
 transfer aimed at a fabric cycle counted from the rise of ``fabric_rst_n`` is
@@ -109,7 +119,10 @@ in flight.
 runs the model on it and writes ``tests/cases/NAME.hex``: the parameters, the
 script with the expected read data, the free zones and, for each expected
 egress frame, its cycle, frame bits, length, live tiles and sums. The files
-are read with ``$readmemh`` and take about 570 kB together.
+are read with ``$readmemh``. The fifteen runs of release 1.2 are written into
+``tests/cases/`` (about 570 kB), and every run of release 1.3, ``bus_error``
+among them, into ``tests/cases/release_1.3/`` (about 600 kB). The two sets
+differ only in the expected ``ID`` and in bit 5 of the ``STATUS`` masks.
 
 Checks
 ------
@@ -330,9 +343,30 @@ Runs
        with the edge late, where one fabric cycle more would make the commit
        seen after the bound's.
      - F1
+   * - ``bus_error``
+     - Release 1.3 alone. Each cause of an ERROR response sets ``bus_error``,
+       read right behind the ERROR, and a write of 1 clears it. The causes are
+       a byte read, a halfword write, an unaligned read, an unmapped address
+       among the global registers and above the tiles, and a write and a read
+       of a tile's ``COMMIT`` word. The bit is then held across OKAY
+       transfers of every kind, IDLE and BUSY among them, and across writes
+       of ``STATUS`` with bit 5 clear (0x1F and 0). A write of 1 followed at
+       once by an ERROR leaves the bit set, and an ERROR followed at once by
+       that write leaves it clear. A sample reset of 200 cycles leaves the
+       bit set, and inside it a clear and an ERROR set it again. Its first
+       ingress frame start comes ``RESET_RELEASE`` cycles after
+       ``sample_rst_n`` rises, the first cycle in which the top takes one.
+       A fabric reset follows 27 fabric cycles of back-to-back transfers,
+       the last an ERROR, with the egress running on. A transfer one fabric
+       cycle before the slave leaves reset gets OKAY and zero, the first that
+       it serves reads ``bus_error`` clear, ``ID`` reads 0x0DBF0002,
+       ``CONTROL`` and ``BANK_ARM`` read zero, and an ERROR sets the bit
+       again. The egress is compared throughout, without the automatic
+       applies that the fabric reset stops.
+     - CR-2
 
-Each run takes under a second in Verilator, and all fifteen take about 8 s.
-In the four-state simulator they take about 30 s together.
+Each run takes under a second in Verilator, and the fifteen of release 1.2
+take about 8 s. In the four-state simulator they take about 30 s together.
 
 Every run also holds each transfer to the slave's own wait states (none for a
 write, one for a global read or an ERROR, three for a tile read) and allows one
@@ -369,6 +403,20 @@ build at another copy of the RTL. ``apply_traffic`` fails on release 1.0, and
 handshake takes 36 cycles from the commit seen to the first tick that may
 carry the apply.
 
+``bus_error`` belongs to release 1.3 and fails on the RTL of release 1.2,
+which reads the old ``ID`` and has no ``bus_error``. ``make sim-verilator``
+runs it on ``rtl/`` after the fifteen runs, from ``tests/cases/release_1.3``,
+as an expected miss (``VERIF_MISS_RUNS``). An expected miss must end with
+``BENCH FAIL`` after a clean exit, and it counts neither as a pass nor as a
+failure. A pass, a case that cannot be read, a watchdog or a simulator error
+fails the target. ``make eco-bench ECO_PATCHES=eco/cr2/rtl.patch`` runs all
+sixteen runs on the patched copy of the RTL from the cases of release 1.3,
+with no expected miss. A sign-off configuration of release 1.3 takes the
+twelve sign-off runs with ``+cases=tests/cases/release_1.3`` added to each,
+and ``apply_traffic``, ``apply_window``, ``apply_bound`` and ``bus_error`` as
+extra benches with the same plusarg, all with ``tests/cases/release_1.3`` as
+their data.
+
 Running
 -------
 
@@ -378,18 +426,25 @@ Running
    * - Target
      - Action
    * - ``make cases``
-     - regenerates ``tests/cases/`` from the model (about 20 s)
+     - regenerates ``tests/cases/`` and ``tests/cases/release_1.3/`` from
+       the model (about 60 s)
    * - ``make sim-verilator``
      - builds the testbench with Verilator and runs every run from the
-       project's root
+       project's root, then the expected misses
+   * - ``make sim-misses``
+     - runs the expected misses alone
+   * - ``make eco-bench ECO_PATCHES=eco/cr2/rtl.patch``
+     - runs every run of release 1.3 on the patched copy of the RTL
    * - ``make sim-four-state``
      - runs every run in the four-state simulator, whose command stands in
        ``tools/tools.mk``
    * - ``python3 -m pytest model/test_model.py``
      - checks the model itself
 
-Results and logs go to ``build/verif/``. A run is selected with
-``+test=NAME``, and ``+period_ns`` must be 1. The sign-off configuration's
+Results and logs go to ``build/verif/``, and those of ``make eco-bench`` to
+``build/verif_eco/``. A run is selected with ``+test=NAME`` and its case
+folder with ``+cases=FOLDER`` (``tests/cases`` unless given), and
+``+period_ns`` must be 1. The sign-off configuration's
 bench takes the plusargs ``+test=workload``, ``+test=reset_sample``,
 ``+test=reset_fabric``, ``+test=bank_switch``, ``+test=chain_head``,
 ``+test=markers``, ``+test=align``, ``+test=nco_phase``, ``+test=restart``,
@@ -432,6 +487,19 @@ cycles after the address phase. The model's tests of the window and of the
 bound failed on models with the commit bound of release 1.1 (1 to 20 cycles)
 and with address phases up to 3 cycles after a command, and the test of an
 ``APPLY`` next to the end of the one before on a model without that refusal.
+
+``bus_error`` failed on the RTL of release 1.2 with 23 errors, every one a
+read of ``ID`` or ``STATUS``, and each of its checks failed on a patched copy
+with one change: a clear by any write of ``STATUS``, a clear by bit 4, no
+clear at all, the old ``ID``, a bit kept through the fabric reset, a bit
+cleared by the sample reset, a set held off while the sample domain is in
+reset, and an ERROR on ``COMMIT`` that does not set the bit (run record
+"cr2-bus-error"). A copy that sets the bit in the second cycle of the ERROR
+response instead of the first passed, as it must, because no other transfer
+has its data phase in either cycle, so the bus sees the same outcome. The model's tests of ``bus_error`` and of
+the release failed on models with one rule changed, and the expected-miss
+judgment of ``make sim-verilator`` failed on a pass of ``bus_error`` and on a
+case file that cannot be read.
 
 Mutants and coverage
 --------------------
@@ -550,6 +618,12 @@ exercised. The commit crossing's outcomes of 19 and 21 cycles need a
 synchronizer to resolve a near edge early, which zero-delay simulation never
 does, and no run judges a landing in the open band 11 to 13 cycles after a
 tick, which the model refuses. No run writes an ``APPLY`` that changes
-anything in the first fabric cycles after ``busy`` clears. Gate-level runs and timing in both modes are checked by sign-off,
-and the scan chains by the scan shift simulation (layout checks document,
-"Scan shift simulation").
+anything in the first fabric cycles after ``busy`` clears. The testbench
+asserts a fabric reset only between transfers, so no run cuts a transfer with
+it, whose outcome the specification does not give. After a fabric reset the
+mirrored ``locked`` bit and counts come from a snapshot that may be as old as
+the start of the reset, which the model's status lag does not cover, and the
+runs read only ``STATUS`` there, whose ``locked`` bit does not change.
+Gate-level runs and timing in both modes are checked by sign-off, and the scan
+chains by the scan shift simulation (layout checks document, "Scan shift
+simulation").
