@@ -262,7 +262,8 @@ on the RTL of both releases, ``top-20.rst`` the ECO that makes release
 records the fix of the apply landing window on the bench, ``top-21.rst`` the
 top of release 1.2, laid out again with the pin plan, the second placement
 and the spare cells, and ``release-1.2.rst`` ``make signoff`` in a fresh
-clone of release 1.2.
+clone of release 1.2. ``cr2-bus-error.rst`` records the bench runs of change
+request CR-2 on the RTL of releases 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
