@@ -264,6 +264,8 @@ top of release 1.2, laid out again with the pin plan, the second placement
 and the spare cells, and ``release-1.2.rst`` ``make signoff`` in a fresh
 clone of release 1.2. ``tick-phase.rst`` records review case F3, the
 reference model's tick over the whole range of ``tick_phase``, on the bench.
+clone of release 1.2. ``cr2-bus-error.rst`` records the bench runs of change
+request CR-2 on the RTL of releases 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
