@@ -111,25 +111,27 @@ $(ECO_TOP)/frozen.toml: $(ECO_TOP)/6_final.odb $(TOP_BUILD)/6_final.def flow/top
 	  --patch-report $(ECO_TOP)/eco_patch.report.txt --prefix $(ECO_PREFIX) --reason "$(ECO_REASON)" --out $@
 
 # Views, hand-off constraints, flat timing and the project's checks of the ECO'd top come from
-# the top's own rules, run on the ECO's folder. The ECO's database is taken as it stands there.
-ECO_MAKE = $(MAKE) TOP_BUILD=$(ECO_TOP) -o $(ECO_TOP)/6_final.odb -o $(ECO_TOP)/5_eco.odb
+# the top's own rules, run on the ECO's folder (ECO_FINAL: the functional ECO's, or the metal-only
+# ECO's). The ECO's database is taken as it stands there.
+ECO_FINAL ?= $(ECO_TOP)
+ECO_MAKE = $(MAKE) TOP_BUILD=$(ECO_FINAL) -o $(ECO_FINAL)/6_final.odb -o $(ECO_FINAL)/5_eco.odb
 
 .PHONY: eco-views eco-handoff-sdc-check eco-flat eco-checks
-eco-views: $(ECO_TOP)/6_final.gds tile-views
+eco-views: $(ECO_FINAL)/6_final.gds tile-views
 	$(ECO_MAKE) top-views
 
-eco-handoff-sdc-check: $(ECO_TOP)/6_final.gds tile-final tile-views
+eco-handoff-sdc-check: $(ECO_FINAL)/6_final.gds tile-final tile-views
 	$(ECO_MAKE) handoff-sdc-check
 
-eco-flat: $(ECO_TOP)/6_final.gds tile-views
+eco-flat: $(ECO_FINAL)/6_final.gds tile-views
 	$(ECO_MAKE) top-flat
 
 # the chains are those of the base, which the ECO leaves as they are
-eco-checks: $(ECO_TOP)/6_final.gds tile-final eco-bench
-	$(MAKE) top-scan-shift scan-exception-check targets-check SCAN_TOP_NETLIST=$(ECO_TOP)/6_final.v \
+eco-checks: $(ECO_FINAL)/6_final.gds tile-final eco-bench
+	$(MAKE) top-scan-shift scan-exception-check targets-check SCAN_TOP_NETLIST=$(ECO_FINAL)/6_final.v \
 	  SCAN_TOP_CHAINS=$(TOP_BUILD)/reports/3_place.scan_chains.txt SCAN_TOP_FOLDER=$(CHECKS_BUILD)/eco_top_scan \
-	  TOP_BUILD=$(ECO_TOP) TARGETS_ARGUMENTS="--tile-def $(TILE_BUILD)/6_final.def \
-	  --tile-placed-def $(TILE_BUILD)/3_place.def --top-def $(ECO_TOP)/6_final.def \
+	  TOP_BUILD=$(ECO_FINAL) TARGETS_ARGUMENTS="--tile-def $(TILE_BUILD)/6_final.def \
+	  --tile-placed-def $(TILE_BUILD)/3_place.def --top-def $(ECO_FINAL)/6_final.def \
 	  --top-placed-def $(TOP_BUILD)/3_place.def --tile-lef $(TILE_LEF)"
 
 # how far the top's timing views moved from the base, for the integration notes
@@ -138,10 +140,10 @@ eco-view-delta: eco-views
 	$(MAKE) top-views
 	for corner in $(TOP_VIEW_CORNERS); do \
 	  python3 scripts/view_delta.py --old $(TOP_BUILD)/views/dbf_top_$$corner.lib \
-	    --new $(ECO_TOP)/views/dbf_top_$$corner.lib > $(ECO_TOP)/reports/view_delta_$$corner.txt || exit 1; \
-	  echo "$$corner"; cat $(ECO_TOP)/reports/view_delta_$$corner.txt; \
+	    --new $(ECO_FINAL)/views/dbf_top_$$corner.lib > $(ECO_FINAL)/reports/view_delta_$$corner.txt || exit 1; \
+	  echo "$$corner"; cat $(ECO_FINAL)/reports/view_delta_$$corner.txt; \
 	done
-	cmp $(TOP_BUILD)/views/dbf_top.lef $(ECO_TOP)/views/dbf_top.lef && echo "abstract unchanged"
+	cmp $(TOP_BUILD)/views/dbf_top.lef $(ECO_FINAL)/views/dbf_top.lef && echo "abstract unchanged"
 
 # The bench on the patched RTL, from the cases of release 1.3: every run, with those that the
 # sign-off bench has no room for and those of the change, none of them an expected miss.

@@ -1,0 +1,97 @@
+# A metal-only ECO on the routed top: the patch module (ECO_METAL_PATCH, its ports bound to the
+# routed netlist by ECO_METAL_BIND) is mapped onto the spare cells, and only the changed nets are
+# routed, no higher than ECO_METAL_TOP_LAYER, with every other wire held as it is. The base is
+# the top in $(TOP_BUILD), which make rebuilds from rtl/ and the top's flow.
+
+ECO_METAL_PATCH ?=
+ECO_METAL_MODULE ?=
+ECO_METAL_BIND ?=
+ECO_METAL_TOP_LAYER ?= M4
+ECO_METAL_BUILD = $(ECO_BUILD)/metal
+ECO_METAL_WORK = $(ECO_METAL_BUILD)/work
+ECO_METAL_LEFS = $(TOP_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(TOP_KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_KIT_DIR)/lef/fakeram_256x128.lef \
+  $(TOP_KIT_DIR)/lef/fakeregfile_64x64.lef $(TILE_LEF)
+ECO_SPARE_LIBERTY = $(foreach group,INVBUF AO OA SIMPLE,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.lib.gz)) \
+  $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_*.lib)
+ECO_METAL_ENV = TILE_LEF=$(TILE_LEF) ECO_TOP_LAYER=$(ECO_METAL_TOP_LAYER) ECO_SCRATCH_DEF=$(ECO_METAL_WORK)/scratch.def
+
+.PHONY: eco-metal-map eco-metal-route eco-metal-final eco-metal-compare eco-metal-masks
+
+# the patch in spare cells, each the nearest free one of its kind
+eco-metal-map: $(ECO_METAL_BUILD)/edits.txt
+	cat $(ECO_METAL_BUILD)/record.txt
+
+$(ECO_METAL_BUILD)/edits.txt: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(ECO_METAL_PATCH) $(ECO_METAL_BIND) \
+    flow/top/eco_spares.py flow/top/eco_patch.py $(TILE_ROUTED_VIEWS)/dbf_tile_TT.lib
+	rm -rf $(ECO_METAL_BUILD)/map
+	mkdir -p $(ECO_METAL_BUILD)/map
+	python3 flow/top/eco_spares.py --base-netlist $(TOP_BUILD)/6_final.v --base-def $(TOP_BUILD)/6_final.def \
+	  --liberty $(ECO_LIBERTY) --spare-liberty $(ECO_SPARE_LIBERTY) --patch $(ECO_METAL_PATCH) \
+	  --top $(ECO_METAL_MODULE) --bind $(ECO_METAL_BIND) --spares 'spare_*' --prefix $(ECO_PREFIX) \
+	  --work $(ECO_METAL_BUILD)/map --edits $@ --record $(ECO_METAL_BUILD)/record.txt
+
+# the connections, and a scratch layout in which every unchanged net is special
+$(ECO_METAL_WORK)/scratch.def: $(ECO_METAL_BUILD)/edits.txt $(TOP_BUILD)/6_final.def flow/top/eco_metal_edit.py
+	mkdir -p $(ECO_METAL_WORK)
+	ECO_LEFS="$(ECO_METAL_LEFS)" ECO_BASE_DEF=$(TOP_BUILD)/6_final.def ECO_EDITS=$< ECO_TOP_LAYER=$(ECO_METAL_TOP_LAYER) \
+	ECO_PATCHED_DEF=$(ECO_METAL_WORK)/patched.def ECO_SCRATCH_DEF=$@ ECO_NETS=$(ECO_METAL_WORK)/nets.txt \
+	  openroad -python -no_splash -exit flow/top/eco_metal_edit.py > $(ECO_METAL_WORK)/edit.log 2>&1 \
+	  || { tail -n 5 $(ECO_METAL_WORK)/edit.log; exit 1; }
+	tail -n 1 $(ECO_METAL_WORK)/edit.log
+
+$(ECO_METAL_WORK)/routed.def: $(ECO_METAL_WORK)/scratch.def flow/top/eco_metal_route.tcl $(TILE_LEF)
+	$(ECO_METAL_ENV) ECO_ROUTE_DRC=$(ECO_METAL_WORK)/route.drc ECO_ROUTED_DEF=$@ \
+	  $(call place_and_route,flow/top/eco_metal_route.tcl,$(ECO_METAL_WORK)/route.log)
+
+# the routed nets' wires in the patched layout, which becomes the ECO's database
+$(ECO_METAL_BUILD)/5_eco.odb: $(ECO_METAL_WORK)/routed.def flow/top/eco_metal_splice.py flow/top/eco_metal_load.tcl
+	python3 flow/top/eco_metal_splice.py --patched $(ECO_METAL_WORK)/patched.def --routed $< \
+	  --nets $(ECO_METAL_WORK)/nets.txt --out $(ECO_METAL_WORK)/5_eco.def
+	$(ECO_METAL_ENV) ECO_SPLICED_DEF=$(ECO_METAL_WORK)/5_eco.def ECO_OUTPUT=$@ \
+	  $(call place_and_route,flow/top/eco_metal_load.tcl,$(ECO_METAL_WORK)/load.log)
+
+eco-metal-route: $(ECO_METAL_BUILD)/5_eco.odb
+
+$(ECO_METAL_BUILD)/%: SYNTH_THREADS = $(TOP_THREADS)
+$(ECO_METAL_BUILD)/%: PNR_THREADS = $(TOP_THREADS)
+
+# extracted timing in both modes, as for the base
+$(ECO_METAL_BUILD)/6_final.odb: $(ECO_METAL_BUILD)/5_eco.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_FINAL_TCL)
+	mkdir -p $(ECO_METAL_BUILD)/logs
+	$(TOP_LAYOUT_ENV) TOP_BUILD=$(ECO_METAL_BUILD) TOP_MODE=func \
+	  $(call place_and_route,flow/top/final.tcl,$(ECO_METAL_BUILD)/logs/6_final_func.log)
+	$(TOP_LAYOUT_ENV) TOP_BUILD=$(ECO_METAL_BUILD) TOP_MODE=shift TOP_SDC=$(TOP_SHIFT_SDC) \
+	  $(call place_and_route,flow/top/final.tcl,$(ECO_METAL_BUILD)/logs/6_final_shift.log)
+
+$(ECO_METAL_BUILD)/6_final.v $(ECO_METAL_BUILD)/6_final.def $(ECO_METAL_BUILD)/6_final.spef: \
+  | $(ECO_METAL_BUILD)/6_final.odb ;
+
+$(ECO_METAL_BUILD)/6_final.gds: $(ECO_METAL_BUILD)/6_final.odb $(TILE_GDS) flow/top/gds.py
+	$(KLAYOUT_PYTHON) flow/top/gds.py --def $(ECO_METAL_BUILD)/6_final.def --top dbf_top \
+	  --tech $(TOP_KIT_DIR)/KLayout/asap7.lyt --lef $(TOP_GDS_LEFS) --gds $(TOP_GDS_LIBRARIES) --allow-empty 'fake*' \
+	  --out $@ > $(ECO_METAL_BUILD)/logs/6_gds.log 2>&1 || { tail -n 5 $(ECO_METAL_BUILD)/logs/6_gds.log; exit 1; }
+	cat $(ECO_METAL_BUILD)/logs/6_gds.log
+
+eco-metal-final: $(ECO_METAL_BUILD)/6_final.gds
+	cat $(ECO_METAL_BUILD)/reports/6_final.func.summary.txt $(ECO_METAL_BUILD)/reports/6_final.shift.summary.txt
+
+# every register, clock-gate, macro and port input of the ECO'd netlist against the patched RTL's
+# synthesis, the new registers matched through the record
+eco-metal-compare: $(ECO_METAL_BUILD)/compare.txt
+
+$(ECO_METAL_BUILD)/compare.txt: $(ECO_METAL_BUILD)/6_final.odb $(ECO_TOP)/1_synth.v flow/top/eco_compare.py
+	python3 flow/top/eco_compare.py --layout $(ECO_METAL_BUILD)/6_final.v --new $(ECO_TOP)/1_synth.v \
+	  --liberty $(ECO_LIBERTY) --ignore 'port/scan_out*' --report $@.part \
+	  --register $$(awk '$$1 == "register" { print $$2 "=" $$3 }' $(ECO_METAL_BUILD)/record.txt)
+	mv $@.part $@
+
+# the masks that changed, layer by layer, against the base's GDS
+ECO_METAL_LAYERS ?= M1 V1 M2 V2 M3 V3 M4
+eco-metal-masks: $(ECO_METAL_BUILD)/masks.txt
+
+$(ECO_METAL_BUILD)/masks.txt: $(ECO_METAL_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds scripts/gds_layer_diff.py
+	$(KLAYOUT_PYTHON) scripts/gds_layer_diff.py --old $(TOP_BUILD)/6_final.gds --new $< --top dbf_top \
+	  --layer-names $(TOP_KIT_DIR)/KLayout/asap7.lyp --allow $(ECO_METAL_LAYERS) > $@.part
+	mv $@.part $@
+	tail -n 4 $@
