@@ -7,6 +7,18 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: all ci ci-steps ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top
 all: tile-place top-place
 
+# Release 1.3: change request CR-2 as a metal-only ECO on the routed top of release 1.2, whose
+# RTL and flows stay as they are in rtl/ and flow/
+ECO_PATCHES = eco/cr2/rtl.patch
+ECO_METAL_PATCH = eco/cr2/metal_patch.v
+ECO_METAL_MODULE = cr2_metal_patch
+ECO_METAL_BIND = eco/cr2/metal.bind
+ECO_FINAL = $(BUILD)/eco/metal
+HANDOFF_TOP = $(ECO_FINAL)
+HANDOFF_TOP_STEPS = eco-views eco-handoff-sdc-check eco-flat
+SIGNOFF_TOP_CONFIG = signoff/dbf_top_eco.toml
+SIGNOFF_PROJECT_CHECKS = tile-scan-shift sim-verilator eco-checks eco-metal-compare eco-metal-masks
+
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
@@ -14,6 +26,7 @@ include tb/sim.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_metal.mk
 
 # continuous integration: each step below runs alone and the summary counts them
 CI_STEPS = ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top
@@ -62,12 +75,13 @@ flat-excerpt: top-flat
 
 # hand-off views of both levels, copied into one folder
 HANDOFF = $(BUILD)/handoff
-HANDOFF_TOP = $(TOP_BUILD)
+HANDOFF_TOP ?= $(TOP_BUILD)
+HANDOFF_TOP_STEPS ?= top-final top-views handoff-sdc-check top-flat
 
 .PHONY: handoff signoff
 # The constraints handed off are those written from the routed databases, with plain numbers,
 # once the clean-session check has shown that they give the flow's slacks.
-handoff: tile-final tile-views top-final top-views handoff-sdc-check top-flat
+handoff: tile-final tile-views $(HANDOFF_TOP_STEPS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top $(HANDOFF)/flat
 	cp $(BUILD)/tile/6_final.gds $(HANDOFF)/dbf_tile/dbf_tile.gds
@@ -84,5 +98,8 @@ handoff: tile-final tile-views top-final top-views handoff-sdc-check top-flat
 	ls -l $(HANDOFF)/dbf_tile $(HANDOFF)/dbf_top $(HANDOFF)/flat
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+SIGNOFF_TOP_CONFIG ?= signoff/dbf_top.toml
+SIGNOFF_PROJECT_CHECKS ?= tile-scan-shift top-scan-shift targets-check scan-exception-check sim-verilator
 signoff: handoff top-frozen-start top-pin-plan
-	bash scripts/signoff_all.sh
+	SIGNOFF_TOP_CONFIG=$(SIGNOFF_TOP_CONFIG) SIGNOFF_PROJECT_CHECKS="$(SIGNOFF_PROJECT_CHECKS)" \
+	  bash scripts/signoff_all.sh
