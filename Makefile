@@ -17,7 +17,7 @@ ECO_FINAL = $(BUILD)/eco/metal
 HANDOFF_TOP = $(ECO_FINAL)
 HANDOFF_TOP_STEPS = eco-views eco-handoff-sdc-check eco-flat
 SIGNOFF_TOP_CONFIG = signoff/dbf_top_eco.toml
-SIGNOFF_PROJECT_CHECKS = tile-scan-shift sim-verilator eco-checks eco-metal-compare eco-metal-masks
+SIGNOFF_PROJECT_CHECKS = tile-scan-shift sim-verilator eco-checks eco-metal-compare eco-metal-masks eco-metal-negative
 
 include tools/tools.mk
 include flow/tile.mk

@@ -95,3 +95,19 @@ $(ECO_METAL_BUILD)/masks.txt: $(ECO_METAL_BUILD)/6_final.gds $(TOP_BUILD)/6_fina
 	  --layer-names $(TOP_KIT_DIR)/KLayout/asap7.lyp --allow $(ECO_METAL_LAYERS) > $@.part
 	mv $@.part $@
 	tail -n 4 $@
+
+# both checks made to fail: the ECO'd netlist against the base's RTL, and the masks with the top
+# layer of the change left out of the allowed ones
+ECO_METAL_NEGATIVE = $(CHECKS_BUILD)/eco_metal_negative
+.PHONY: eco-metal-negative
+eco-metal-negative: $(ECO_METAL_BUILD)/compare.txt $(ECO_METAL_BUILD)/masks.txt
+	rm -rf $(ECO_METAL_NEGATIVE) && mkdir -p $(ECO_METAL_NEGATIVE)
+	! python3 flow/top/eco_compare.py --layout $(ECO_METAL_BUILD)/6_final.v --new $(TOP_BUILD)/1_synth.v \
+	  --liberty $(ECO_LIBERTY) --ignore 'port/scan_out*' --report $(ECO_METAL_NEGATIVE)/compare.txt \
+	  --register $$(awk '$$1 == "register" { print $$2 "=" $$3 }' $(ECO_METAL_BUILD)/record.txt)
+	cat $(ECO_METAL_NEGATIVE)/compare.txt
+	grep -q '^differs ' $(ECO_METAL_NEGATIVE)/compare.txt
+	! $(KLAYOUT_PYTHON) scripts/gds_layer_diff.py --old $(TOP_BUILD)/6_final.gds --new $(ECO_METAL_BUILD)/6_final.gds \
+	  --top dbf_top --layer-names $(TOP_KIT_DIR)/KLayout/asap7.lyp \
+	  --allow $(filter-out $(lastword $(ECO_METAL_LAYERS)),$(ECO_METAL_LAYERS)) > $(ECO_METAL_NEGATIVE)/masks.txt
+	grep 'differences outside the allowed layers: $(lastword $(ECO_METAL_LAYERS))' $(ECO_METAL_NEGATIVE)/masks.txt
