@@ -13,6 +13,9 @@ EQUIV_WALL_S ?= 1800
 # $(call synthesize,LOG): tools/synth.tcl, with its settings in SYNTH_* variables of the recipe
 synthesize = SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl > $(1) 2>&1
 
+# a small patch module mapped onto the given views alone: COMMAND TOP SOURCE NETLIST LIBERTY...
+patch_synthesis = bash $(abspath tools/synth_patch.sh)
+
 # $(call place_and_route,SCRIPT,LOG): one layout script in batch; PNR_HOOKS names the procedures
 # that the layout scripts take from this folder
 place_and_route = PNR_HOOKS=$(abspath tools/pnr_hooks.tcl) $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null 2>&1
