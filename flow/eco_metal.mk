@@ -23,12 +23,13 @@ eco-metal-map: $(ECO_METAL_BUILD)/edits.txt
 	cat $(ECO_METAL_BUILD)/record.txt
 
 $(ECO_METAL_BUILD)/edits.txt: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(ECO_METAL_PATCH) $(ECO_METAL_BIND) \
-    flow/top/eco_spares.py flow/top/eco_patch.py $(TILE_ROUTED_VIEWS)/dbf_tile_TT.lib
+    flow/top/eco_spares.py flow/top/eco_patch.py $(TILE_ROUTED_VIEWS)/dbf_tile_TT.lib tools/synth_patch.sh
 	rm -rf $(ECO_METAL_BUILD)/map
 	mkdir -p $(ECO_METAL_BUILD)/map
 	python3 flow/top/eco_spares.py --base-netlist $(TOP_BUILD)/6_final.v --base-def $(TOP_BUILD)/6_final.def \
 	  --liberty $(ECO_LIBERTY) --spare-liberty $(ECO_SPARE_LIBERTY) --patch $(ECO_METAL_PATCH) \
 	  --top $(ECO_METAL_MODULE) --bind $(ECO_METAL_BIND) --spares 'spare_*' --prefix $(ECO_PREFIX) \
+	  --synthesize "$(patch_synthesis)" \
 	  --work $(ECO_METAL_BUILD)/map --edits $@ --record $(ECO_METAL_BUILD)/record.txt
 
 # the connections, and a scratch layout in which every unchanged net is special

@@ -176,7 +176,14 @@ for name, iterms in sorted(branches.items()):
     old = [iterm for iterm in net.getITerms() if iterm not in iterms and iterm.isInputSignal()]
     if not old:
         old = [iterm for iterm in net.getITerms() if iterm not in iterms]
-    anchor = min(old, key=lambda iterm: abs(center(iterm)[0] - middle[0]) + abs(center(iterm)[1] - middle[1]))
+    # Every old pin carries a via of the held wires, so the branch needs a pin long enough to
+    # have another access point: the tallest of the pins near the nearest one.
+    def reach(iterm):
+        return abs(center(iterm)[0] - middle[0]) + abs(center(iterm)[1] - middle[1])
+
+    nearest = min(reach(iterm) for iterm in old)
+    near = [iterm for iterm in old if reach(iterm) <= nearest + 5 * block.getDbUnitsPerMicron()]
+    anchor = max(near, key=lambda iterm: (iterm.getBBox().dy(), -reach(iterm)))
     branch = odb.dbNet_create(block, name + "__branch")
     for iterm in iterms + [anchor]:
         iterm.disconnect()

@@ -2,7 +2,8 @@
 """Metal-only ECO: maps a netlist patch onto the spare cells of the routed top.
 
 The patch is a small Verilog module whose ports are bound to pins of the routed netlist. It is
-synthesized with only the spare cells' kinds, and each of its gates takes the nearest free spare
+synthesized with only the spare cells' kinds (and tie cells, whose constants the spares' own ties
+give), and each of its gates takes the nearest free spare
 of its kind. The output is a list of connections for the layout step and the ECO record."""
 
 import argparse
@@ -23,36 +24,36 @@ def open_text(path):
     return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
 
 
-# one liberty file with the wanted cells, under the first file's header; the kit's files share
-# their templates, and the synthesis tool fails to merge some of them on its own
-def spare_liberty(paths, masters, out):
-    header = None
-    groups = []
-    for path in paths:
-        text = open_text(path).read()
-        starts = [match for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text)]
-        if not starts:
+# each view cut down to the wanted cells, under its own header
+def spare_liberty(path, masters, out):
+    text = open_text(path).read()
+    starts = list(re.finditer(r"\n\s*cell\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text))
+    kept = []
+    position = 0
+    pieces = []
+    for match in starts:
+        if match.start() < position:
             continue
-        if header is None:
-            header = text[:starts[0].start()]
-        for match in starts:
-            depth = 0
-            index = match.end() - 1
-            while True:
-                if text[index] == "{":
-                    depth += 1
-                elif text[index] == "}":
-                    depth -= 1
-                    if depth == 0:
-                        break
-                index += 1
-            if match.group(1) in masters:
-                groups.append(text[match.start():index + 1])
-    if header is None or not groups:
-        sys.exit("no spare kind in the given views")
-    with open(out, "w") as handle:
-        handle.write(header + "".join(groups) + "\n}\n")
-    return len(groups)
+        depth = 0
+        index = match.end() - 1
+        while True:
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+            index += 1
+        pieces.append(text[position:match.start()])
+        if match.group(1) in masters:
+            pieces.append(text[match.start():index + 1])
+            kept.append(match.group(1))
+        position = index + 1
+    pieces.append(text[position:])
+    if kept:
+        with open(out, "w") as handle:
+            handle.write("".join(pieces))
+    return kept
 
 
 def read_bindings(path):
@@ -139,7 +140,8 @@ def main():
     parser.add_argument("--bind", required=True)
     parser.add_argument("--spares", default="spare_*")
     parser.add_argument("--prefix", default="eco_")
-    parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--synthesize", required=True,
+                        help="command that takes the top's name, the source, the netlist and the views")
     parser.add_argument("--work", required=True)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--record", required=True)
@@ -163,21 +165,38 @@ def main():
     if not spares:
         sys.exit(f"no free cell matches {args.spares}")
 
-    # the patch in the spares' kinds alone
-    library = os.path.join(args.work, "spares.lib")
-    spare_liberty(args.spare_liberty, set(spares), library)
-    liberty_options = f"-liberty {library}"
+    # the patch in the spares' kinds alone, with tie cells for its constants
+    ties = set()
+    for names in spares.values():
+        for spare in names:
+            for net in base.netlist.insts[spare][1].values():
+                driver = base.driver.get(net)
+                if driver is not None and driver[0] != "port":
+                    ties.add(base.netlist.insts[driver[0]][0])
+    libraries = []
+    found = set()
+    for index, path in enumerate(args.spare_liberty):
+        out = os.path.join(args.work, f"spares_{index}.lib")
+        kept = spare_liberty(path, set(spares) | ties, out)
+        if kept:
+            libraries.append(out)
+            found.update(kept)
+    if set(spares) - found:
+        sys.exit("no view of " + " ".join(sorted(set(spares) - found)))
     mapped_path = os.path.join(args.work, "patch_mapped.v")
-    script = (f"read_verilog -sv {args.patch}; hierarchy -top {args.top}; proc; flatten; opt; "
-              f"synth -top {args.top} -flatten; splitnets; rename -wire t:$_*DFF*; "
-              f"dfflibmap {liberty_options}; abc {liberty_options}; opt_clean -purge; "
-              f"write_verilog -noattr -noexpr {mapped_path}")
-    result = subprocess.run([args.yosys, "-q", "-p", script], capture_output=True, text=True)
-    with open(os.path.join(args.work, "yosys.log"), "w") as handle:
+    command = args.synthesize.split() + [args.top, args.patch, mapped_path] + libraries
+    result = subprocess.run(command, capture_output=True, text=True)
+    with open(os.path.join(args.work, "synthesis.log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
-    if result.returncode != 0:
-        sys.exit(f"synthesis of the patch failed: {result.stderr.strip()[-400:]}")
+    if result.returncode != 0 or not os.path.exists(mapped_path):
+        sys.exit(f"synthesis of the patch failed: {(result.stdout + result.stderr).strip()[-400:]}")
     gates, aliases = read_mapped(mapped_path)
+    for name, (master, connections) in list(gates.items()):
+        if master in ties:
+            value = "1" if master.startswith("TIEHI") else "0"
+            for net in connections.values():
+                aliases[net] = f"1'b{value}"
+            del gates[name]
     for name, (master, _) in gates.items():
         if master not in spares:
             sys.exit(f"the patch maps {name} to {master}, which no spare provides")
