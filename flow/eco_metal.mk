@@ -9,9 +9,6 @@ ECO_METAL_BIND ?=
 ECO_METAL_TOP_LAYER ?= M4
 ECO_METAL_BUILD = $(ECO_BUILD)/metal
 ECO_METAL_WORK = $(ECO_METAL_BUILD)/work
-ECO_METAL_LEFS = $(TOP_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(TOP_KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_KIT_DIR)/lef/fakeram_256x128.lef \
-  $(TOP_KIT_DIR)/lef/fakeregfile_64x64.lef $(TILE_LEF)
 ECO_SPARE_LIBERTY = $(foreach group,INVBUF AO OA SIMPLE,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.lib.gz)) \
   $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_*.lib)
 ECO_METAL_ENV = TILE_LEF=$(TILE_LEF) ECO_TOP_LAYER=$(ECO_METAL_TOP_LAYER) ECO_SCRATCH_DEF=$(ECO_METAL_WORK)/scratch.def
@@ -33,13 +30,11 @@ $(ECO_METAL_BUILD)/edits.txt: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(
 	  --work $(ECO_METAL_BUILD)/map --edits $@ --record $(ECO_METAL_BUILD)/record.txt
 
 # the connections, and a scratch layout in which every unchanged net is special
-$(ECO_METAL_WORK)/scratch.def: $(ECO_METAL_BUILD)/edits.txt $(TOP_BUILD)/6_final.def flow/top/eco_metal_edit.py
+$(ECO_METAL_WORK)/scratch.def: $(ECO_METAL_BUILD)/edits.txt $(TOP_BUILD)/6_final.def flow/top/eco_metal_edit.tcl $(TILE_LEF)
 	mkdir -p $(ECO_METAL_WORK)
-	ECO_LEFS="$(ECO_METAL_LEFS)" ECO_BASE_DEF=$(TOP_BUILD)/6_final.def ECO_EDITS=$< ECO_TOP_LAYER=$(ECO_METAL_TOP_LAYER) \
-	ECO_PATCHED_DEF=$(ECO_METAL_WORK)/patched.def ECO_SCRATCH_DEF=$@ ECO_NETS=$(ECO_METAL_WORK)/nets.txt \
-	  openroad -python -no_splash -exit flow/top/eco_metal_edit.py > $(ECO_METAL_WORK)/edit.log 2>&1 \
-	  || { tail -n 5 $(ECO_METAL_WORK)/edit.log; exit 1; }
-	tail -n 1 $(ECO_METAL_WORK)/edit.log
+	$(ECO_METAL_ENV) ECO_BASE_DEF=$(TOP_BUILD)/6_final.def ECO_EDITS=$< ECO_PATCHED_DEF=$(ECO_METAL_WORK)/patched.def \
+	ECO_NETS=$(ECO_METAL_WORK)/nets.txt $(call place_and_route,flow/top/eco_metal_edit.tcl,$(ECO_METAL_WORK)/edit.log)
+	grep '^eco metal edit' $(ECO_METAL_WORK)/edit.log
 
 $(ECO_METAL_WORK)/routed.def: $(ECO_METAL_WORK)/scratch.def flow/top/eco_metal_route.tcl $(TILE_LEF)
 	$(ECO_METAL_ENV) ECO_ROUTE_DRC=$(ECO_METAL_WORK)/route.drc ECO_ROUTED_DEF=$@ \
