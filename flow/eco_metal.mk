@@ -92,6 +92,19 @@ $(ECO_METAL_BUILD)/masks.txt: $(ECO_METAL_BUILD)/6_final.gds $(TOP_BUILD)/6_fina
 	mv $@.part $@
 	tail -n 4 $@
 
+# the ECO record: the spares used, the taps, the spares left, the nets routed and the masks
+.PHONY: eco-metal-record
+eco-metal-record: $(ECO_METAL_BUILD)/eco_record.txt
+	cat $<
+
+$(ECO_METAL_BUILD)/eco_record.txt: $(ECO_METAL_BUILD)/masks.txt $(ECO_METAL_BUILD)/compare.txt
+	{ echo "# written by make eco-metal-record from the metal-only ECO's build folder"; \
+	  cat $(ECO_METAL_BUILD)/record.txt; \
+	  awk '$$1 == "whole" { whole++ } $$1 == "branch" { print "branch " $$2 " to " $$4 } \
+	    END { print "nets routed whole " whole }' $(ECO_METAL_WORK)/nets.txt; \
+	  grep -E '^(layers that differ|placements of cells)' $(ECO_METAL_BUILD)/masks.txt; \
+	  head -n 1 $(ECO_METAL_BUILD)/compare.txt; } > $@
+
 # both checks made to fail: the ECO'd netlist against the base's RTL, and the masks with the top
 # layer of the change left out of the allowed ones
 ECO_METAL_NEGATIVE = $(CHECKS_BUILD)/eco_metal_negative
