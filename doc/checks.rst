@@ -333,6 +333,62 @@ removed cell left out::
 ``make eco-bench`` runs the bench on the patched RTL, with the runs of
 ``ECO_BENCH_RUNS`` besides the sign-off runs.
 
+Metal-only ECO
+--------------
+
+A change can also be made to the routed top in metal alone, with its spare
+cells (``flow/eco_metal.mk``). The change comes as a small Verilog module in
+``eco/`` (``ECO_METAL_PATCH``) whose ports stand for pins of the routed
+netlist (``ECO_METAL_BIND``: a register's output, the net behind an input
+port's buffer, the net that a pin will leave, the pin that the patch will
+drive, or the nearest leaf of a clock tree). Synthesis maps the module onto
+views cut down to the spares' kinds and tie cells, and each gate takes the
+nearest free spare of its kind (``flow/top/eco_spares.py``). A constant stays
+on the spare's own tie. A tapped input takes the copy of its signal, behind
+buffers, that lies nearest to the gate that reads it.
+
+The layout step (``flow/top/eco_metal_edit.tcl``) makes the connections in
+the routed DEF. A net that loses a pin loses its wires and is routed again
+whole, as is every new net. A net that only gains a load keeps its wires; if
+they reach above ``ECO_METAL_TOP_LAYER`` (M4), the new loads are routed as a
+branch to one of its old pins, so that its upper wires stay. The router then
+works on a scratch copy of the layout in which every other net is special,
+with its wires and patches as fixed shapes (grown by the extra spacing of a
+non-default rule), and routes only the changed nets, on M2 to
+``ECO_METAL_TOP_LAYER`` (``flow/top/eco_metal_route.tcl``). Their wires are
+spliced into the routed DEF (``flow/top/eco_metal_splice.py``), and the
+result takes the top's final stage and GDS merge unchanged. The router's
+count on the scratch layout includes spacing and area faults between the
+held shapes, which the scratch layout cuts into pieces; it is not judged. The
+final stage's ``check_drc`` and ``check_wiring`` on the spliced layout, and
+the sign-off command's DRC, are.
+
+The stage's own checks are these.
+
+- ``make eco-metal-compare`` compares every register, clock-gate, macro and
+  output-port input of the ECO'd netlist with the patched RTL's netlist
+  (``flow/top/eco_compare.py``), by random simulation and then an SMT solver,
+  with the spare flops matched to their registers through the ECO record.
+  Any difference or unmatched input fails it.
+- ``make eco-metal-masks`` compares the GDS of the base and of the ECO layer
+  by layer (``scripts/gds_layer_diff.py``): the top cell's wires by an
+  exclusive or, its vias as sets of placements of each via cell, and its cell
+  placements and the cells' contents as they are. A difference outside
+  ``ECO_METAL_LAYERS`` fails it.
+- ``make eco-metal-negative`` shows both failing: the ECO'd netlist of
+  release 1.3 against the RTL of release 1.2 differs at three inputs
+  (``ahb_hrdata[0]``, ``[1]`` and ``[5]``), and the masks fail once M4 is left
+  out of the allowed layers::
+
+     differences outside the allowed layers: M4
+
+``make eco-metal-record`` writes the ECO record: every spare used with its
+cluster, its function and the distance to its farthest load, the taps, the
+spares left in each cluster, the branches and the layers that changed. The
+sign-off configuration of the change keeps ``base_layers``, ports, pins, pin
+order and outline against the routed base and holds every layer above the
+changed ones (``[frozen]``).
+
 Pin plan
 --------
 
