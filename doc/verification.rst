@@ -354,9 +354,6 @@ Runs
        31 among them. Each landing is checked as in ``apply_traffic``, and
        375 frames are compared.
      - F3
-
-Each run takes under a second in Verilator, and all sixteen take about 9 s.
-In the four-state simulator they take about 25 s together.
    * - ``bus_error``
      - Release 1.3 alone. Each cause of an ERROR response sets ``bus_error``,
        read right behind the ERROR, and a write of 1 clears it. The causes are
@@ -379,8 +376,8 @@ In the four-state simulator they take about 25 s together.
        applies that the fabric reset stops.
      - CR-2
 
-Each run takes under a second in Verilator, and the fifteen of release 1.2
-take about 8 s. In the four-state simulator they take about 30 s together.
+Each run takes under a second in Verilator, and the sixteen of release 1.2
+take about 9 s. In the four-state simulator they take about 25 s together.
 
 Every run also holds each transfer to the slave's own wait states (none for a
 write, one for a global read or an ERROR, three for a tile read) and allows one
@@ -412,7 +409,7 @@ The sign-off bench takes twelve runs at most, and the twelve above fill it.
 ``apply_traffic``, ``apply_window`` and ``apply_bound`` run as the extra runs
 of ``make sim-verilator`` (``VERIF_EXTRA_RUNS``), and the top's sign-off
 configuration takes each as a bench of its own. ``tick_phase`` is a fourth
-extra run, which the sign-off configuration does not take yet.
+extra run, which the configuration of release 1.3 takes as a bench of its own.
 ``VERIF_RTL_DIR`` points the build at another copy of the RTL.
 ``apply_traffic`` fails on release 1.0, and ``apply_window`` and
 ``apply_bound`` fail on releases 1.0 and 1.1, whose handshake takes 36 cycles
@@ -420,17 +417,21 @@ from the commit seen to the first tick that may carry the apply.
 
 ``bus_error`` belongs to release 1.3 and fails on the RTL of release 1.2,
 which reads the old ``ID`` and has no ``bus_error``. ``make sim-verilator``
-runs it on ``rtl/`` after the fifteen runs, from ``tests/cases/release_1.3``,
+runs it on ``rtl/`` after the sixteen runs, from ``tests/cases/release_1.3``,
 as an expected miss (``VERIF_MISS_RUNS``). An expected miss must end with
 ``BENCH FAIL`` after a clean exit, and it counts neither as a pass nor as a
 failure. A pass, a case that cannot be read, a watchdog or a simulator error
-fails the target. ``make eco-bench ECO_PATCHES=eco/cr2/rtl.patch`` runs all
-sixteen runs on the patched copy of the RTL from the cases of release 1.3,
-with no expected miss. A sign-off configuration of release 1.3 takes the
-twelve sign-off runs with ``+cases=tests/cases/release_1.3`` added to each,
-and ``apply_traffic``, ``apply_window``, ``apply_bound`` and ``bus_error`` as
-extra benches with the same plusarg, all with ``tests/cases/release_1.3`` as
-their data.
+fails the target. ``make eco-bench`` runs all seventeen runs on the patched
+copy of the RTL from the cases of release 1.3, with no expected miss.
+
+The sign-off configuration of release 1.3 (``dbf_top_eco``) takes eleven of
+the twelve sign-off runs and ``bus_error``, each with
+``+cases=tests/cases/release_1.3``, so that sign-off's gate-level runs also
+take ``bus_error`` on the netlist of the metal-only change. ``nco_phase``,
+whose tile datapath the change leaves alone, joins ``apply_traffic``,
+``apply_window``, ``apply_bound`` and ``tick_phase`` as a bench of its own
+there, with the same cases; those count for coverage and mutants but are not
+simulated on the netlists.
 
 Running
 -------
