@@ -30,7 +30,8 @@ $(ECO_METAL_BUILD)/edits.txt: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(
 	  --work $(ECO_METAL_BUILD)/map --edits $@ --record $(ECO_METAL_BUILD)/record.txt
 
 # the connections, and a scratch layout in which every unchanged net is special
-$(ECO_METAL_WORK)/scratch.def: $(ECO_METAL_BUILD)/edits.txt $(TOP_BUILD)/6_final.def flow/top/eco_metal_edit.tcl $(TILE_LEF)
+$(ECO_METAL_WORK)/scratch.def: $(ECO_METAL_BUILD)/edits.txt $(TOP_BUILD)/6_final.def flow/top/eco_metal_edit.tcl \
+    flow/top/eco_metal_connect.tcl $(TILE_LEF)
 	mkdir -p $(ECO_METAL_WORK)
 	$(ECO_METAL_ENV) ECO_BASE_DEF=$(TOP_BUILD)/6_final.def ECO_EDITS=$< ECO_PATCHED_DEF=$(ECO_METAL_WORK)/patched.def \
 	ECO_NETS=$(ECO_METAL_WORK)/nets.txt $(call place_and_route,flow/top/eco_metal_edit.tcl,$(ECO_METAL_WORK)/edit.log)
@@ -40,12 +41,13 @@ $(ECO_METAL_WORK)/routed.def: $(ECO_METAL_WORK)/scratch.def flow/top/eco_metal_r
 	$(ECO_METAL_ENV) ECO_ROUTE_DRC=$(ECO_METAL_WORK)/route.drc ECO_ROUTED_DEF=$@ \
 	  $(call place_and_route,flow/top/eco_metal_route.tcl,$(ECO_METAL_WORK)/route.log)
 
-# the routed nets' wires in the patched layout, which becomes the ECO's database
-$(ECO_METAL_BUILD)/5_eco.odb: $(ECO_METAL_WORK)/routed.def flow/top/eco_metal_splice.py flow/top/eco_metal_load.tcl
-	python3 flow/top/eco_metal_splice.py --patched $(ECO_METAL_WORK)/patched.def --routed $< \
-	  --nets $(ECO_METAL_WORK)/nets.txt --out $(ECO_METAL_WORK)/5_eco.def
-	$(ECO_METAL_ENV) ECO_SPLICED_DEF=$(ECO_METAL_WORK)/5_eco.def ECO_OUTPUT=$@ \
-	  $(call place_and_route,flow/top/eco_metal_load.tcl,$(ECO_METAL_WORK)/load.log)
+# the connections and the routed nets' wires made in the base's own database
+$(ECO_METAL_BUILD)/5_eco.odb: $(ECO_METAL_WORK)/routed.def $(TOP_BUILD)/6_final.odb flow/top/eco_metal_apply.tcl \
+    flow/top/eco_metal_connect.tcl
+	$(ECO_METAL_ENV) ECO_BASE_DB=$(TOP_BUILD)/6_final.odb ECO_BASE_DEF=$(TOP_BUILD)/6_final.def \
+	ECO_EDITS=$(ECO_METAL_BUILD)/edits.txt ECO_NETS=$(ECO_METAL_WORK)/nets.txt ECO_ROUTED_DEF=$< ECO_OUTPUT=$@ \
+	  $(call place_and_route,flow/top/eco_metal_apply.tcl,$(ECO_METAL_WORK)/apply.log)
+	grep '^eco metal apply' $(ECO_METAL_WORK)/apply.log
 
 eco-metal-route: $(ECO_METAL_BUILD)/5_eco.odb
 

@@ -15,58 +15,8 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
 
-proc find_named {kind name} {
-  set found [$::block find$kind $name]
-  if {$found eq "NULL"} {
-    set found [$::block find$kind [string map {[ \\[ ] \\]} $name]]
-  }
-  return $found
-}
-
-# the connections
-set lost [dict create]
-set gained [dict create]
-set created [dict create]
-set edits [open $::env(ECO_EDITS)]
-set number 0
-while {[gets $edits line] >= 0} {
-  incr number
-  set words [regexp -all -inline {\S+} $line]
-  if {![llength $words]} continue
-  lassign $words action name pin net_name
-  if {$action eq "net"} {
-    if {[find_named Net $name] ne "NULL"} {
-      error "edits line $number: net $name exists"
-    }
-    odb::dbNet_create $block $name
-    dict set created $name 1
-    continue
-  }
-  set inst [find_named Inst $name]
-  if {$inst eq "NULL"} {
-    error "edits line $number: no instance $name"
-  }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "edits line $number: $name has no pin $pin"
-  }
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    dict set lost [$old getName] 1
-    $iterm disconnect
-  }
-  if {$action eq "connect"} {
-    set net [find_named Net $net_name]
-    if {$net eq "NULL"} {
-      error "edits line $number: no net $net_name"
-    }
-    $iterm connect $net
-    dict lappend gained [$net getName] $iterm
-  } elseif {$action ne "disconnect"} {
-    error "edits line $number: cannot read '$line'"
-  }
-}
-close $edits
+source [file join [file dirname [file normalize [info script]]] eco_metal_connect.tcl]
+lassign [apply_edits $::env(ECO_EDITS)] lost gained created
 
 proc wire_shapes {wire} {
   set shapes {}
