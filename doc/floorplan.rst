@@ -476,6 +476,53 @@ two state bits. The layout picture with the spare cells marked is
      - 483.4, 344.4, 192.3, 19.8
      - 97.7, 97.7, 98.0, 97.7
 
+Release 1.3 (change request CR-2) is the first change made with these cells.
+It takes 28 of them: one flop for ``bus_error`` and 27 gates for its set and
+clear, the ``STATUS`` bit and the new ``ID``. Each gate took the nearest free
+cell of its kind to the logic that it joins, which lies between the AHB
+slave's registers (around x = 134 um) and the read data registers (around x =
+195 um). The ``ahb`` and ``regs`` clusters therefore gave most of them, and
+``station1``, ``station6`` and ``timers``, whose clusters lie nearest after
+those two, gave the rest. The table gives what each cluster has left after
+release 1.3, from the ECO record (``make eco-metal-record``, run record
+"top-22").
+
+.. list-table:: Spare cells after release 1.3
+   :header-rows: 1
+
+   * - Cluster
+     - Used by release 1.3
+     - Left
+     - Kinds used up
+   * - ``ahb``
+     - 1 ``DFFASRHQNx1``, 4 ``INVx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AOI21x1``
+     - 10
+     - ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``
+   * - ``regs``
+     - 4 ``INVx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AO22x1``
+     - 11
+     - ``INVx2``, ``NAND2x1``, ``NOR2x1``
+   * - ``station1``
+     - 1 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AOI21x1``
+     - 16
+     - ``NOR2x1``, ``AOI21x1``
+   * - ``timers``
+     - 1 ``NAND2x1``, 2 ``NOR2x1``
+     - 17
+     - ``NOR2x1``
+   * - ``station6``
+     - 1 ``NOR2x1``, 1 ``AOI21x1``
+     - 18
+     - ``AOI21x1``
+   * - ``egress``, ``fifo``, ``station2`` to ``station5``, ``station7``
+     - none
+     - 20 each
+     - none
+
+212 spare cells remain, 23 of them flops. A later fix to the AHB slave or the
+global registers now finds its inverters and two-input gates a cluster
+further away, about 40 um more of wire.
+
 Clock plan
 ----------
 

@@ -609,6 +609,88 @@ The changes are smaller at TT and FF, up to 171 ps and 121 ps (the same
 the tiles, so their clock-to-output follows the spine's wiring to the west
 edge.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is change request CR-2, made in metal alone on the routed top of
+release 1.2. Two programming changes follow from it (interface description,
+"Global registers" and "Changes from release 1.2"):
+
+- ``STATUS`` bit 5, ``bus_error``, is set by every ERROR response of the
+  slave, whatever its cause, and stays set until a write of ``STATUS`` with
+  bit 5 at 1 clears it. A write with bit 5 at 0 leaves it alone, the fabric
+  reset clears it and a sample reset does not. A driver that reloads weights
+  by DMA reads it after each block to find a refused transfer.
+- ``ID`` reads 0x0DBF0002 (0x0DBF0001 in release 1.2), so that software can
+  tell the two apart.
+
+Nothing else of the programming interface changes, and neither do the port
+list, the port timing budgets or the reset and bring-up sequences. The tile
+is that of release 1.0, byte for byte.
+
+Every cell of the top, the fill among them, stands where release 1.2 put it.
+The change takes 28 of the 240 spare cells (floorplan document, "Spare
+cells") and rewires them on M1 to M4. The new register ``bus_error`` is a
+spare ``DFFASRHQNx1``, clocked from the nearest leaf of the ``fabric_clk``
+register tree and reset synchronously by the fabric reset through its D
+input, as the RTL's other fabric registers are, with its own set and reset
+left tied off. It stays off the scan chains: joining a chain would lengthen
+chain 16 or 17 and shift every later bit of the scan patterns of release
+1.2, and scan testing would gain one register. Its fan-in is therefore not
+covered by scan test. The masks below come from a layer-by-layer comparison
+of the two GDS files (``make eco-metal-masks``, run record "top-22").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Release 1.3 against 1.2
+   * - FEOL and cell layers, the cells and their placements
+     - identical (114,137 placements)
+   * - M1, V1
+     - 68 vias of M1 to M2 removed and 71 added; M1 wires identical
+   * - M2, V2
+     - 0.62 um\ :sup:`2` of wire removed and 4.95 um\ :sup:`2` added; 103
+       vias of M2 to M3 removed and 192 added
+   * - M3, V3
+     - 0.32 um\ :sup:`2` removed and 9.24 um\ :sup:`2` added; 17 vias of
+       M3 to M4 removed and 267 added
+   * - M4
+     - 0.26 um\ :sup:`2` removed and 26.20 um\ :sup:`2` added
+   * - V4 to M9 and the pad layer
+     - identical
+
+Seven masks change (M1, V1, M2, V2, M3, V3 and M4). Three nets that the
+change taps kept their wires on M5 and M6; their new loads are joined to
+them by branches on M2 to M4. No net of the change needed a layer above M4.
+
+The views compare with those of release 1.2 as follows (``make
+eco-view-delta``, the first entry of every delay and constraint table at each
+corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View of the top
+     - Release 1.3 against 1.2
+   * - abstract (LEF)
+     - identical
+   * - netlist, parasitics
+     - 12,177 cells as before, 28 spare cells connected; 66 nets routed
+       again or for the first time and 3 nets given a branch
+   * - scan chains
+     - unchanged
+   * - timing views, at SS
+     - setup of ``ahb_hwdata[5]`` 248 ps longer (-256.4 to -8.8 ps), since it
+       now also clears ``bus_error``; the minimum period of ``fabric_clk``
+       341 ps longer (1,361.9 to 1,702.6 ps, against its 2.5 ns period); the
+       minimum period of ``sample_clk`` 2.8 ps longer; every other arc within
+       0.3 ps
+   * - hand-off constraints
+     - written again from the new layout, with the same port delays
+
+At TT and FF the ``ahb_hwdata[5]`` setup arc moves by 150 ps and 93 ps.
+
 Hand-off views
 --------------
 
