@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci ci-steps ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top
+.PHONY: all ci ci-steps ci-model ci-signoff-tile ci-signoff-top ci-signoff-eco ci-tile-flow ci-early-tile ci-early-top
 all: tile-place top-place
 
 # Release 1.3: change request CR-2 as a metal-only ECO on the routed top of release 1.2, whose
@@ -29,7 +29,7 @@ include flow/eco.mk
 include flow/eco_metal.mk
 
 # continuous integration: each step below runs alone and the summary counts them
-CI_STEPS = ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top
+CI_STEPS = ci-model ci-signoff-tile ci-signoff-top ci-signoff-eco ci-tile-flow ci-early-tile ci-early-top
 
 ci:
 	bash scripts/ci_checks.sh
@@ -45,6 +45,10 @@ ci-signoff-tile:
 
 ci-signoff-top:
 	signoff run signoff/dbf_top.toml --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_top
+
+# the top of the current ECO, on its patched RTL and bench
+ci-signoff-eco: eco-rtl
+	signoff run $(SIGNOFF_TOP_CONFIG) --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_eco
 
 ci-tile-flow: tile-place tile-check tile-equiv
 
