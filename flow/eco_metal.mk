@@ -15,31 +15,39 @@ ECO_METAL_ENV = TILE_LEF=$(TILE_LEF) ECO_TOP_LAYER=$(ECO_METAL_TOP_LAYER) ECO_SC
 
 .PHONY: eco-metal-map eco-metal-route eco-metal-final eco-metal-compare eco-metal-masks
 
-# the patch in spare cells, each the nearest free one of its kind
-eco-metal-map: $(ECO_METAL_BUILD)/edits.txt
+# The patch in spare cells, each the nearest free one of its kind; the connections, and a
+# scratch layout in which every unchanged net is special; and the changed nets routed in it. A
+# spare whose pin the held wires shut in (no access point) is left out, and the three steps run
+# again, up to ECO_METAL_TRIALS times.
+ECO_METAL_TRIALS ?= 5
+ECO_METAL_AVOID = $(ECO_METAL_BUILD)/avoid.txt
+
+eco-metal-map: $(ECO_METAL_WORK)/routed.def
 	cat $(ECO_METAL_BUILD)/record.txt
 
-$(ECO_METAL_BUILD)/edits.txt: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(ECO_METAL_PATCH) $(ECO_METAL_BIND) \
-    flow/top/eco_spares.py flow/top/eco_patch.py $(TILE_ROUTED_VIEWS)/dbf_tile_TT.lib tools/synth_patch.sh
-	rm -rf $(ECO_METAL_BUILD)/map
-	mkdir -p $(ECO_METAL_BUILD)/map
-	python3 flow/top/eco_spares.py --base-netlist $(TOP_BUILD)/6_final.v --base-def $(TOP_BUILD)/6_final.def \
-	  --liberty $(ECO_LIBERTY) --spare-liberty $(ECO_SPARE_LIBERTY) --patch $(ECO_METAL_PATCH) \
-	  --top $(ECO_METAL_MODULE) --bind $(ECO_METAL_BIND) --spares 'spare_*' --prefix $(ECO_PREFIX) \
-	  --synthesize "$(patch_synthesis)" \
-	  --work $(ECO_METAL_BUILD)/map --edits $@ --record $(ECO_METAL_BUILD)/record.txt
-
-# the connections, and a scratch layout in which every unchanged net is special
-$(ECO_METAL_WORK)/scratch.def: $(ECO_METAL_BUILD)/edits.txt $(TOP_BUILD)/6_final.def flow/top/eco_metal_edit.tcl \
-    flow/top/eco_metal_connect.tcl $(TILE_LEF)
-	mkdir -p $(ECO_METAL_WORK)
-	$(ECO_METAL_ENV) ECO_BASE_DEF=$(TOP_BUILD)/6_final.def ECO_EDITS=$< ECO_PATCHED_DEF=$(ECO_METAL_WORK)/patched.def \
-	ECO_NETS=$(ECO_METAL_WORK)/nets.txt $(call place_and_route,flow/top/eco_metal_edit.tcl,$(ECO_METAL_WORK)/edit.log)
-	grep '^eco metal edit' $(ECO_METAL_WORK)/edit.log
-
-$(ECO_METAL_WORK)/routed.def: $(ECO_METAL_WORK)/scratch.def flow/top/eco_metal_route.tcl $(TILE_LEF)
-	$(ECO_METAL_ENV) ECO_ROUTE_DRC=$(ECO_METAL_WORK)/route.drc ECO_ROUTED_DEF=$@ \
-	  $(call place_and_route,flow/top/eco_metal_route.tcl,$(ECO_METAL_WORK)/route.log)
+$(ECO_METAL_WORK)/routed.def: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(ECO_METAL_PATCH) $(ECO_METAL_BIND) \
+    flow/top/eco_spares.py flow/top/eco_patch.py $(TILE_ROUTED_VIEWS)/dbf_tile_TT.lib tools/synth_patch.sh \
+    flow/top/eco_metal_edit.tcl flow/top/eco_metal_connect.tcl flow/top/eco_metal_route.tcl $(TILE_LEF)
+	rm -rf $(ECO_METAL_BUILD)/map $(ECO_METAL_WORK)
+	mkdir -p $(ECO_METAL_BUILD)/map $(ECO_METAL_WORK)
+	: > $(ECO_METAL_AVOID)
+	for trial in $$(seq $(ECO_METAL_TRIALS)); do \
+	  python3 flow/top/eco_spares.py --base-netlist $(TOP_BUILD)/6_final.v --base-def $(TOP_BUILD)/6_final.def \
+	    --liberty $(ECO_LIBERTY) --spare-liberty $(ECO_SPARE_LIBERTY) --patch $(ECO_METAL_PATCH) \
+	    --top $(ECO_METAL_MODULE) --bind $(ECO_METAL_BIND) --spares 'spare_*' --prefix $(ECO_PREFIX) \
+	    --synthesize "$(patch_synthesis)" --avoid $(ECO_METAL_AVOID) --work $(ECO_METAL_BUILD)/map \
+	    --edits $(ECO_METAL_BUILD)/edits.txt --record $(ECO_METAL_BUILD)/record.txt || exit 1; \
+	  $(ECO_METAL_ENV) ECO_BASE_DEF=$(TOP_BUILD)/6_final.def ECO_EDITS=$(ECO_METAL_BUILD)/edits.txt \
+	  ECO_PATCHED_DEF=$(ECO_METAL_WORK)/patched.def ECO_NETS=$(ECO_METAL_WORK)/nets.txt \
+	    $(call place_and_route,flow/top/eco_metal_edit.tcl,$(ECO_METAL_WORK)/edit.log) || exit 1; \
+	  grep '^eco metal edit' $(ECO_METAL_WORK)/edit.log; \
+	  if $(ECO_METAL_ENV) ECO_ROUTE_DRC=$(ECO_METAL_WORK)/route.drc ECO_ROUTED_DEF=$@.part \
+	    $(call place_and_route,flow/top/eco_metal_route.tcl,$(ECO_METAL_WORK)/route.log); then \
+	    mv $@.part $@; exit 0; fi; \
+	  shut=$$(grep -o 'No access point for spare_[A-Za-z0-9_]*' $(ECO_METAL_WORK)/route.log | awk '{ print $$5 }'); \
+	  test -n "$$shut" || { grep ERROR $(ECO_METAL_WORK)/route.log; exit 1; }; \
+	  echo "trial $$trial: shut in: $$shut"; echo "$$shut" >> $(ECO_METAL_AVOID); \
+	done; exit 1
 
 # the connections and the routed nets' wires made in the base's own database
 $(ECO_METAL_BUILD)/5_eco.odb: $(ECO_METAL_WORK)/routed.def $(TOP_BUILD)/6_final.odb flow/top/eco_metal_apply.tcl \

@@ -14,21 +14,36 @@ source [file join [file dirname [file normalize [info script]]] eco_metal_connec
 apply_edits $::env(ECO_EDITS)
 
 set whole {}
+set trims [dict create]
 set branches [dict create]
 set nets [open $::env(ECO_NETS)]
 while {[gets $nets line] >= 0} {
   lassign $line kind name branch
   if {$kind eq "whole"} {
     lappend whole $name
+  } elseif {$kind eq "trim"} {
+    set boxes {}
+    foreach {x1 y1 x2 y2} [lrange $line 2 end] {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+    dict set trims $name $boxes
   } elseif {$kind eq "branch"} {
     dict set branches $name $branch
   }
 }
 close $nets
 
-set routed [def_net_statements $::env(ECO_ROUTED_DEF) [concat $whole [dict values $branches]]]
-set old [def_net_statements $::env(ECO_BASE_DEF) [dict keys $branches]]
 set wired 0
+set routed [def_net_statements $::env(ECO_ROUTED_DEF) [concat $whole [dict values $branches]]]
+set old [def_net_statements $::env(ECO_BASE_DEF) [concat [dict keys $branches] [dict keys $trims]]]
+dict for {name boxes} $trims {
+  set key [string map {\\ ""} $name]
+  dict set old $key [trim_wires [dict get $old $key] $boxes]
+  if {![dict exists $branches $name]} {
+    encode_wires [find_named Net $name] [list [dict get $old $key]]
+    incr wired
+  }
+}
 foreach name $whole {
   set net [find_named Net $name]
   set key [string map {\\ ""} $name]

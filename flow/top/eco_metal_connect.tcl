@@ -7,7 +7,8 @@ proc find_named {kind name} {
 }
 
 # The ECO's connections, line by line: a new net, a pin moved onto a net, or a pin left open.
-# Returns the nets that lost a pin, those that gained one (with the pins) and the new ones.
+# Returns the nets that lost pins and those that gained pins (each with the pins), and the new
+# nets.
 proc apply_edits {path} {
   set lost [dict create]
   set gained [dict create]
@@ -41,7 +42,7 @@ proc apply_edits {path} {
     $inst setDoNotTouch 0
     set old [$iterm getNet]
     if {$old ne "NULL"} {
-      dict set lost [$old getName] 1
+      dict lappend lost [$old getName] $iterm
       set old_kept [$old isDoNotTouch]
       $old setDoNotTouch 0
       $iterm disconnect
@@ -168,4 +169,45 @@ proc encode_wires {net statements} {
   }
   $encoder end
   return $paths
+}
+
+# A DEF statement's wires without the pieces on M1 and M2 that reach into any of the boxes (the
+# pins that the net lost), so that the rest of its wires stay as they are.
+proc trim_wires {text boxes} {
+  set tech [[ord::get_db] getTech]
+  set start [string first "+ ROUTED" $text]
+  set tokens [regexp -all -inline {\S+} [string range $text [expr {$start + 8}] end]]
+  set pieces {}
+  set piece {}
+  foreach token [concat $tokens NEW] {
+    if {$token eq "NEW" || $token eq ";"} {
+      if {[llength $piece]} {
+        lappend pieces $piece
+      }
+      set piece {}
+    } else {
+      lappend piece $token
+    }
+  }
+  set kept {}
+  set x 0
+  set y 0
+  foreach piece $pieces {
+    set level [[$tech findLayer [lindex $piece 0]] getRoutingLevel]
+    set inside 0
+    foreach {open px py close} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} [join $piece " "]] {
+      if {$px ne "*"} { set x $px }
+      if {$py ne "*"} { set y $py }
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          set inside 1
+        }
+      }
+    }
+    if {!($inside && $level <= 2)} {
+      lappend kept [join $piece " "]
+    }
+  }
+  return "+ ROUTED [join $kept { NEW }]"
 }

@@ -1,9 +1,9 @@
 # Metal-only ECO, first step: the spares' new connections in the routed top, and a scratch
-# layout in which only the changed nets can be routed. Nets that lose a pin lose their wires and
-# are routed again whole, as are new nets. A net that only gains a load and has wires above the
-# ECO's top layer keeps them, and its new loads are routed as a branch to one of its old pins.
-# In the scratch layout every other net is special, so the router keeps its wires and routes
-# round them.
+# layout in which only the changed nets can be routed. New nets are routed whole, and so are
+# nets that change pins and lie on the ECO's top layer and below. A changed net with wires above
+# that layer keeps them: a pin that it loses takes its pieces on M1 and M2 with it, and its new
+# loads are routed as a branch to one of its old pins. In the scratch layout every other net is
+# special, so the router keeps its wires and routes round them.
 source [file join [file dirname [file normalize [info script]]] ../common/kit.tcl]
 source [file join [file dirname [file normalize [info script]]] ../common/load.tcl]
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
@@ -61,17 +61,37 @@ proc top_wire_level {net} {
   return $level
 }
 
-# nets routed whole, and nets that keep their wires and take a branch
+# nets routed whole, nets trimmed at the pins that they lost, and nets that take a branch
 set whole $created
-foreach name [dict keys $lost] {
-  if {[find_named Net $name] ne "NULL"} {
+set trims [dict create]
+set upper [dict create]
+foreach name [concat [dict keys $lost] [dict keys $gained]] {
+  set net [find_named Net $name]
+  if {$net ne "NULL" && ![dict exists $created $name]} {
+    dict set upper $name [expr {[top_wire_level $net] > $top_level}]
+  }
+}
+dict for {name iterms} $lost {
+  if {[dict exists $created $name] || [find_named Net $name] eq "NULL"} continue
+  if {[dict get $upper $name]} {
+    set boxes {}
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set trims $name $boxes
+  } else {
     dict set whole $name 1
   }
+}
+set statements [def_net_statements $::env(ECO_BASE_DEF) [dict keys $trims]]
+dict for {name boxes} $trims {
+  encode_wires [find_named Net $name] [list [trim_wires [dict get $statements [string map {\\ ""} $name]] $boxes]]
 }
 set branches [dict create]
 dict for {name iterms} $gained {
   if {[dict exists $whole $name]} continue
-  if {[top_wire_level [find_named Net $name]] > $top_level} {
+  if {[dict get $upper $name]} {
     dict set branches $name $iterms
   } else {
     dict set whole $name 1
@@ -159,6 +179,9 @@ set lines {}
 foreach name [lsort [dict keys $whole]] {
   lappend lines "whole $name"
 }
+dict for {name boxes} $trims {
+  lappend lines "trim $name [join [concat {*}$boxes] { }]"
+}
 foreach name [lsort [dict keys $branches]] {
   set net [find_named Net $name]
   set iterms [dict get $branches $name]
@@ -172,11 +195,14 @@ foreach name [lsort [dict keys $branches]] {
   set middle_x [expr {$sum_x / [llength $iterms]}]
   set middle_y [expr {$sum_y / [llength $iterms]}]
   set old {}
-  foreach iterm [$net getITerms] {
-    if {[lsearch -exact $iterms $iterm] < 0 && [$iterm isInputSignal]} {
-      lassign [pin_center $iterm] x y
-      lappend old [list $iterm [expr {abs($x - $middle_x) + abs($y - $middle_y)}] [[$iterm getBBox] dy]]
+  foreach input {1 0} {
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $iterms $iterm] < 0 && (!$input || [$iterm isInputSignal])} {
+        lassign [pin_center $iterm] x y
+        lappend old [list $iterm [expr {abs($x - $middle_x) + abs($y - $middle_y)}] [[$iterm getBBox] dy]]
+      }
     }
+    if {[llength $old]} break
   }
   set nearest [lindex [lsort -integer -index 1 $old] 0 1]
   set limit [expr {$nearest + 5 * [$block getDbUnitsPerMicron]}]
@@ -198,4 +224,5 @@ write_def $::env(ECO_SCRATCH_DEF)
 set output [open $::env(ECO_NETS) w]
 puts $output [join $lines \n]
 close $output
-puts "eco metal edit: [dict size $whole] nets routed whole, [dict size $branches] branches, $held nets held"
+puts "eco metal edit: [dict size $whole] nets routed whole, [dict size $trims] trimmed, [dict size $branches]\
+  branches, $held nets held"

@@ -140,6 +140,7 @@ def main():
     parser.add_argument("--bind", required=True)
     parser.add_argument("--spares", default="spare_*")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--avoid", help="a file of spares that the router found shut in, one a line")
     parser.add_argument("--synthesize", required=True,
                         help="command that takes the top's name, the source, the netlist and the views")
     parser.add_argument("--work", required=True)
@@ -153,10 +154,11 @@ def main():
     places = read_placement(args.base_def)
     bindings = read_bindings(args.bind)
 
-    # free spares by kind
+    # free spares by kind, less those that the held wires shut in
+    avoid = set(open(args.avoid).read().split()) if args.avoid else set()
     spares = defaultdict(list)
     for name, (master, connections) in base.netlist.insts.items():
-        if not fnmatch.fnmatchcase(name, args.spares):
+        if not fnmatch.fnmatchcase(name, args.spares) or name in avoid:
             continue
         outputs = [pin for pin in connections if eco_patch.pin_direction(cells[master], pin) == "output"]
         if outputs:
@@ -301,9 +303,19 @@ def main():
     everything = [p for points in anchors.values() for p in points]
     middle = centroid(everything)
     position = {name: centroid(anchors[name]) if anchors[name] else middle for name in gates}
+    # a gate that drives a pin of the routed netlist stays beside that pin
+    drivers = {}
+    for name, (master, connections) in gates.items():
+        for pin, net in connections.items():
+            if net in bindings["output"] and eco_patch.pin_direction(cells[master], pin) == "output":
+                drivers[name] = inst_place(moved_pins[net][0])
+    position.update(drivers)
     for _ in range(8):
         updated = {}
         for name, (master, connections) in gates.items():
+            if name in drivers:
+                updated[name] = drivers[name]
+                continue
             points = list(anchors[name])
             for net in connections.values():
                 points += [position[other] for other, _ in net_gates[net] if other != name]
@@ -319,7 +331,7 @@ def main():
         return "1" if master.startswith("TIEHI") else "0" if master.startswith("TIELO") else None
 
     # the nearest free spare of each gate's kind, anchored gates first
-    order = sorted(gates, key=lambda name: (-len(anchors[name]), name))
+    order = sorted(gates, key=lambda name: (name not in drivers, -len(anchors[name]), name))
     used = {}
     taken = set()
     for name in order:
