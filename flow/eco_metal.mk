@@ -111,7 +111,9 @@ $(ECO_METAL_BUILD)/eco_record.txt: $(ECO_METAL_BUILD)/masks.txt $(ECO_METAL_BUIL
 	{ echo "# written by make eco-metal-record from the metal-only ECO's build folder"; \
 	  cat $(ECO_METAL_BUILD)/record.txt; \
 	  awk '$$1 == "whole" { whole++ } $$1 == "branch" { print "branch " $$2 " to " $$4 } \
+	    $$1 == "trim" { print "cut " $$2 " in the pin that it lost, its wires above kept" } \
 	    END { print "nets routed whole " whole }' $(ECO_METAL_WORK)/nets.txt; \
+	  sed 's/^/shut in by held wires, left out: /' $(ECO_METAL_AVOID); \
 	  grep -E '^(layers that differ|placements of cells)' $(ECO_METAL_BUILD)/masks.txt; \
 	  head -n 1 $(ECO_METAL_BUILD)/compare.txt; } > $@
 
