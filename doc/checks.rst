@@ -343,25 +343,36 @@ netlist (``ECO_METAL_BIND``: a register's output, the net behind an input
 port's buffer, the net that a pin will leave, the pin that the patch will
 drive, or the nearest leaf of a clock tree). Synthesis maps the module onto
 views cut down to the spares' kinds and tie cells, and each gate takes the
-nearest free spare of its kind (``flow/top/eco_spares.py``). A constant stays
-on the spare's own tie. A tapped input takes the copy of its signal, behind
+nearest free spare of its kind (``flow/top/eco_spares.py``), except that a
+gate which drives a pin of the routed netlist takes the spare nearest that
+pin. A constant stays on the spare's own tie. A tapped input takes the copy of its signal, behind
 buffers, that lies nearest to the gate that reads it.
 
 The layout step (``flow/top/eco_metal_edit.tcl``) makes the connections in
-the routed DEF. A net that loses a pin loses its wires and is routed again
-whole, as is every new net. A net that only gains a load keeps its wires; if
-they reach above ``ECO_METAL_TOP_LAYER`` (M4), the new loads are routed as a
-branch to one of its old pins, so that its upper wires stay. The router then
-works on a scratch copy of the layout in which every other net is special,
-with its wires and patches as fixed shapes (grown by the extra spacing of a
-non-default rule), and routes only the changed nets, on M2 to
-``ECO_METAL_TOP_LAYER`` (``flow/top/eco_metal_route.tcl``). Their wires are
-spliced into the routed DEF (``flow/top/eco_metal_splice.py``), and the
-result takes the top's final stage and GDS merge unchanged. The router's
-count on the scratch layout includes spacing and area faults between the
-held shapes, which the scratch layout cuts into pieces; it is not judged. The
-final stage's ``check_drc`` and ``check_wiring`` on the spliced layout, and
-the sign-off command's DRC, are.
+the routed DEF. New nets are routed whole, and so are changed nets that lie
+on ``ECO_METAL_TOP_LAYER`` (M4) and below. A changed net with wires above that
+layer keeps them. A pin that it loses takes only the net's pieces on M1 and M2
+inside that pin with it, so the old run stays as a dead end of the net, and
+a load that it gains is routed as a branch to one of its old pins (the
+tallest within 5 um of the nearest, since the held via takes one access
+point). The router works on a scratch copy of the layout in which every other
+net is special, with its wires and patches as fixed shapes (grown by the
+extra spacing of a non-default rule), and routes only the changed nets, on
+M2 to ``ECO_METAL_TOP_LAYER`` (``flow/top/eco_metal_route.tcl``). The
+router's count on the scratch layout includes spacing and area faults
+between the held shapes, which the scratch layout cuts into pieces; it is not
+judged. Where the held wires shut a spare's pin in (no access point), the
+spare is left out and the mapping is made again, up to five times. The
+connections and the new wires then go into the base's own database
+(``flow/top/eco_metal_apply.tcl``, through the database's wire encoder), so
+that every held wire keeps the encoding that the router gave it: read back
+from its DEF instead, the top of release 1.2 extracted about a third more
+resistance on the same shapes, and its sample clock arrived 11 ps later. The
+result takes the top's final stage and GDS merge unchanged; their
+``check_drc`` and ``check_wiring`` and the sign-off command's DRC and routing
+checks judge it. ``check_wiring`` counts each joint of a kept dead end as a
+fault (130 in release 1.3, all on the three cut nets); the sign-off
+command's routing check finds no open, short or rule violation in them.
 
 The stage's own checks are these.
 

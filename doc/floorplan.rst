@@ -479,13 +479,18 @@ two state bits. The layout picture with the spare cells marked is
 Release 1.3 (change request CR-2) is the first change made with these cells.
 It takes 28 of them: one flop for ``bus_error`` and 27 gates for its set and
 clear, the ``STATUS`` bit and the new ``ID``. Each gate took the nearest free
-cell of its kind to the logic that it joins, which lies between the AHB
-slave's registers (around x = 134 um) and the read data registers (around x =
-195 um). The ``ahb`` and ``regs`` clusters therefore gave most of them, and
-``station1``, ``station6`` and ``timers``, whose clusters lie nearest after
-those two, gave the rest. The table gives what each cluster has left after
-release 1.3, from the ECO record (``make eco-metal-record``, run record
-"top-22").
+cell of its kind to the logic that it joins, and each gate that drives a pin
+of the old logic the one nearest that pin. The logic lies between the AHB
+slave's registers (around x = 134 um), the global registers' read terms
+(around x = 146 um) and the read data registers (around x = 260 um), so the
+``ahb`` and ``regs`` clusters gave most of the cells, and ``station1``,
+``station2``, ``station6`` and ``timers`` the rest. One ``NOR2x1`` of
+``station6`` (``spare_station6_nor2x1_0``) cannot be used in metal alone:
+the wires above it leave its output no access point. The table gives what
+each cluster has left after release 1.3, from the ECO record
+(``runs/eco/cr2_record.txt``, run record "top-22"), and
+``doc/images/dbf_top_eco_spares.png`` marks the cells taken and the new
+nets.
 
 .. list-table:: Spare cells after release 1.3
    :header-rows: 1
@@ -503,25 +508,29 @@ release 1.3, from the ECO record (``make eco-metal-record``, run record
      - 11
      - ``INVx2``, ``NAND2x1``, ``NOR2x1``
    * - ``station1``
-     - 1 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AOI21x1``
-     - 16
-     - ``NOR2x1``, ``AOI21x1``
+     - 1 ``NAND2x1``, 2 ``NOR2x1``
+     - 17
+     - ``NOR2x1``
    * - ``timers``
      - 1 ``NAND2x1``, 2 ``NOR2x1``
      - 17
      - ``NOR2x1``
    * - ``station6``
      - 1 ``NOR2x1``, 1 ``AOI21x1``
-     - 18
+     - 18, one ``NOR2x1`` of them shut in
+     - ``NOR2x1``, ``AOI21x1``
+   * - ``station2``
+     - 1 ``AOI21x1``
+     - 19
      - ``AOI21x1``
-   * - ``egress``, ``fifo``, ``station2`` to ``station5``, ``station7``
+   * - ``egress``, ``fifo``, ``station3`` to ``station5``, ``station7``
      - none
      - 20 each
      - none
 
-212 spare cells remain, 23 of them flops. A later fix to the AHB slave or the
-global registers now finds its inverters and two-input gates a cluster
-further away, about 40 um more of wire.
+212 spare cells remain, 23 of them flops, one of them shut in. A later fix
+to the AHB slave or the global registers finds its inverters and two-input
+gates a cluster further away, about 40 um more of wire.
 
 Clock plan
 ----------

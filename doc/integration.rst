@@ -635,10 +635,12 @@ spare ``DFFASRHQNx1``, clocked from the nearest leaf of the ``fabric_clk``
 register tree and reset synchronously by the fabric reset through its D
 input, as the RTL's other fabric registers are, with its own set and reset
 left tied off. It stays off the scan chains: joining a chain would lengthen
-chain 16 or 17 and shift every later bit of the scan patterns of release
-1.2, and scan testing would gain one register. Its fan-in is therefore not
-covered by scan test. The masks below come from a layer-by-layer comparison
-of the two GDS files (``make eco-metal-masks``, run record "top-22").
+chain 16 or 17 and move every later bit of the scan patterns of release 1.2,
+for one more register under test. Its fan-in is therefore not covered by
+scan test. The tiles' read data keep their paths: the change joins the read
+data registers' last gates at the inputs that carry the global registers'
+terms. The masks below come from a layer-by-layer comparison of the two GDS
+files (``make eco-metal-masks``, run record "top-22").
 
 .. list-table::
    :header-rows: 1
@@ -648,21 +650,22 @@ of the two GDS files (``make eco-metal-masks``, run record "top-22").
    * - FEOL and cell layers, the cells and their placements
      - identical (114,137 placements)
    * - M1, V1
-     - 68 vias of M1 to M2 removed and 71 added; M1 wires identical
+     - 65 vias of M1 to M2 removed and 71 added; M1 wires identical
    * - M2, V2
-     - 0.62 um\ :sup:`2` of wire removed and 4.95 um\ :sup:`2` added; 103
+     - 0.64 um\ :sup:`2` of wire removed and 4.55 um\ :sup:`2` added; 104
        vias of M2 to M3 removed and 192 added
    * - M3, V3
-     - 0.32 um\ :sup:`2` removed and 9.24 um\ :sup:`2` added; 17 vias of
-       M3 to M4 removed and 267 added
+     - 0.37 um\ :sup:`2` removed and 9.34 um\ :sup:`2` added; 17 vias of
+       M3 to M4 removed and 238 added
    * - M4
-     - 0.26 um\ :sup:`2` removed and 26.20 um\ :sup:`2` added
+     - 0.29 um\ :sup:`2` removed and 33.00 um\ :sup:`2` added
    * - V4 to M9 and the pad layer
      - identical
 
-Seven masks change (M1, V1, M2, V2, M3, V3 and M4). Three nets that the
-change taps kept their wires on M5 and M6; their new loads are joined to
-them by branches on M2 to M4. No net of the change needed a layer above M4.
+Seven masks change (M1, V1, M2, V2, M3, V3 and M4). Six nets with wires on
+M5 to M7 keep them: three take a branch to a new load, and three that lose a
+pin are cut only in that pin, so their old runs stay as dead ends. No net of
+the change needed a layer above M4.
 
 The views compare with those of release 1.2 as follows (``make
 eco-view-delta``, the first entry of every delay and constraint table at each
@@ -676,20 +679,20 @@ corner).
    * - abstract (LEF)
      - identical
    * - netlist, parasitics
-     - 12,177 cells as before, 28 spare cells connected; 66 nets routed
-       again or for the first time and 3 nets given a branch
+     - 12,177 cells as before, 28 spare cells connected; 63 nets routed
+       again or for the first time, 3 cut and 6 given a branch
    * - scan chains
      - unchanged
    * - timing views, at SS
-     - setup of ``ahb_hwdata[5]`` 248 ps longer (-256.4 to -8.8 ps), since it
+     - setup of ``ahb_hwdata[5]`` 249 ps longer (-256.4 to -7.7 ps), since it
        now also clears ``bus_error``; the minimum period of ``fabric_clk``
-       341 ps longer (1,361.9 to 1,702.6 ps, against its 2.5 ns period); the
-       minimum period of ``sample_clk`` 2.8 ps longer; every other arc within
-       0.3 ps
+       106 ps longer (1,361.9 to 1,468.1 ps, against its 2.5 ns period);
+       sample inputs' setup up to 4.6 ps longer (``sample_data[76]``); every
+       other arc within 0.5 ps
    * - hand-off constraints
      - written again from the new layout, with the same port delays
 
-At TT and FF the ``ahb_hwdata[5]`` setup arc moves by 150 ps and 93 ps.
+At TT and FF the ``ahb_hwdata[5]`` setup arc moves by 153 ps and 94 ps.
 
 Hand-off views
 --------------
