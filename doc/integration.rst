@@ -663,9 +663,9 @@ files (``make eco-metal-masks``, run record "top-22").
      - identical
 
 Seven masks change (M1, V1, M2, V2, M3, V3 and M4). Six nets with wires on
-M5 to M7 keep them: three take a branch to a new load, and three that lose a
-pin are cut only in that pin, so their old runs stay as dead ends. No net of
-the change needed a layer above M4.
+M5 to M7 keep them and take a branch on M2 to M4 to their new load. Three of
+them also lose a pin and are cut only inside it, so their old runs to it stay
+as dead ends. No net of the change needed a layer above M4.
 
 The views compare with those of release 1.2 as follows (``make
 eco-view-delta``, the first entry of every delay and constraint table at each
