@@ -18,6 +18,7 @@ HANDOFF_TOP = $(ECO_FINAL)
 HANDOFF_TOP_STEPS = eco-views eco-handoff-sdc-check eco-flat
 SIGNOFF_TOP_CONFIG = signoff/dbf_top_eco.toml
 SIGNOFF_PROJECT_CHECKS = tile-scan-shift sim-verilator eco-checks eco-metal-compare eco-metal-masks eco-metal-negative
+SIGNOFF_EXTRA_STEPS = eco-synth
 
 include tools/tools.mk
 include flow/tile.mk
@@ -112,6 +113,7 @@ handoff: tile-final tile-views $(HANDOFF_TOP_STEPS)
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
 SIGNOFF_TOP_CONFIG ?= signoff/dbf_top.toml
 SIGNOFF_PROJECT_CHECKS ?= tile-scan-shift top-scan-shift targets-check scan-exception-check sim-verilator
-signoff: handoff top-frozen-start top-pin-plan
+SIGNOFF_EXTRA_STEPS ?=
+signoff: handoff top-frozen-start top-pin-plan $(SIGNOFF_EXTRA_STEPS)
 	SIGNOFF_TOP_CONFIG=$(SIGNOFF_TOP_CONFIG) SIGNOFF_PROJECT_CHECKS="$(SIGNOFF_PROJECT_CHECKS)" \
 	  bash scripts/signoff_all.sh
