@@ -17,7 +17,8 @@ ECO_FINAL = $(BUILD)/eco/metal
 HANDOFF_TOP = $(ECO_FINAL)
 HANDOFF_TOP_STEPS = eco-views eco-handoff-sdc-check eco-flat
 SIGNOFF_TOP_CONFIG = signoff/dbf_top_eco.toml
-SIGNOFF_PROJECT_CHECKS = tile-scan-shift sim-verilator eco-checks eco-metal-compare eco-metal-masks eco-metal-negative
+SIGNOFF_PROJECT_CHECKS = tile-scan-shift sim-verilator eco-checks eco-metal-limits eco-metal-compare eco-metal-masks \
+  eco-metal-negative
 SIGNOFF_EXTRA_STEPS = eco-synth
 
 include tools/tools.mk

@@ -82,6 +82,18 @@ $(ECO_METAL_BUILD)/6_final.gds: $(ECO_METAL_BUILD)/6_final.odb $(TILE_GDS) flow/
 eco-metal-final: $(ECO_METAL_BUILD)/6_final.gds
 	cat $(ECO_METAL_BUILD)/reports/6_final.func.summary.txt $(ECO_METAL_BUILD)/reports/6_final.shift.summary.txt
 
+# the final stage's slew, load and fanout limits in both modes, which the change must not break;
+# $(call eco_limits,REPORTS) fails on a missing report or a violation
+eco_limits = for mode in func shift; do \
+    test -f $(1)/6_final.$$mode.limits.txt || { echo "no $$mode limits report"; exit 1; }; \
+  done; \
+  ! grep -H VIOLATED $(1)/6_final.func.limits.txt $(1)/6_final.shift.limits.txt
+
+.PHONY: eco-metal-limits
+eco-metal-limits: $(ECO_METAL_BUILD)/6_final.odb
+	$(call eco_limits,$(ECO_METAL_BUILD)/reports)
+	echo "limits: no violation in either mode"
+
 # every register, clock-gate, macro and port input of the ECO'd netlist against the patched RTL's
 # synthesis, the new registers matched through the record
 eco-metal-compare: $(ECO_METAL_BUILD)/compare.txt
@@ -117,11 +129,12 @@ $(ECO_METAL_BUILD)/eco_record.txt: $(ECO_METAL_BUILD)/masks.txt $(ECO_METAL_BUIL
 	  grep -E '^(layers that differ|placements of cells)' $(ECO_METAL_BUILD)/masks.txt; \
 	  head -n 1 $(ECO_METAL_BUILD)/compare.txt; } > $@
 
-# both checks made to fail: the ECO'd netlist against the base's RTL, and the masks with the top
-# layer of the change left out of the allowed ones
+# the checks made to fail: the ECO'd netlist against the base's RTL, the masks with the top
+# layer of the change left out of the allowed ones, and the limits with the slew that the patch
+# gave before it had buffers
 ECO_METAL_NEGATIVE = $(CHECKS_BUILD)/eco_metal_negative
 .PHONY: eco-metal-negative
-eco-metal-negative: $(ECO_METAL_BUILD)/compare.txt $(ECO_METAL_BUILD)/masks.txt
+eco-metal-negative: $(ECO_METAL_BUILD)/compare.txt $(ECO_METAL_BUILD)/masks.txt $(ECO_METAL_BUILD)/6_final.odb
 	rm -rf $(ECO_METAL_NEGATIVE) && mkdir -p $(ECO_METAL_NEGATIVE)
 	! python3 flow/top/eco_compare.py --layout $(ECO_METAL_BUILD)/6_final.v --new $(TOP_BUILD)/1_synth.v \
 	  --liberty $(ECO_LIBERTY) --ignore 'port/scan_out*' --report $(ECO_METAL_NEGATIVE)/compare.txt \
@@ -132,3 +145,9 @@ eco-metal-negative: $(ECO_METAL_BUILD)/compare.txt $(ECO_METAL_BUILD)/masks.txt
 	  --top dbf_top --layer-names $(TOP_KIT_DIR)/KLayout/asap7.lyp \
 	  --allow $(filter-out $(lastword $(ECO_METAL_LAYERS)),$(ECO_METAL_LAYERS)) > $(ECO_METAL_NEGATIVE)/masks.txt
 	grep 'differences outside the allowed layers: $(lastword $(ECO_METAL_LAYERS))' $(ECO_METAL_NEGATIVE)/masks.txt
+	mkdir -p $(ECO_METAL_NEGATIVE)/reports
+	cp $(ECO_METAL_BUILD)/reports/6_final.func.limits.txt $(ECO_METAL_BUILD)/reports/6_final.shift.limits.txt \
+	  $(ECO_METAL_NEGATIVE)/reports/
+	echo 'spare_station2_aoi21x1_0/A1           320.00  390.55  -70.55 (VIOLATED)' \
+	  >> $(ECO_METAL_NEGATIVE)/reports/6_final.func.limits.txt
+	! ( $(call eco_limits,$(ECO_METAL_NEGATIVE)/reports) )

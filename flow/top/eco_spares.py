@@ -140,6 +140,8 @@ def main():
     parser.add_argument("--bind", required=True)
     parser.add_argument("--spares", default="spare_*")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--buffer-beyond", type=float, default=60.0,
+                        help="a gate's net longer than this (um, half perimeter) takes a spare buffer")
     parser.add_argument("--avoid", help="a file of spares that the router found shut in, one a line")
     parser.add_argument("--synthesize", required=True,
                         help="command that takes the top's name, the source, the netlist and the views")
@@ -348,6 +350,44 @@ def main():
         taken.add(best)
         position[name] = places[best]
 
+    # A long net of a gate other than a buffer or inverter gets the nearest free spare buffer
+    # beside that gate, since the spares' gates are of the weakest drive.
+    buffer_kind = next((master for master in spares if master.startswith("BUF")), None)
+    buffers = {}
+    for name in sorted(gates):
+        master, connections = gates[name]
+        if master.startswith(("BUF", "INV")):
+            continue
+        for pin, net in list(connections.items()):
+            if eco_patch.pin_direction(cells[master], pin) != "output":
+                continue
+            points = [position[name]]
+            points += [position[other] for other, other_pin in net_gates[net] if other != name]
+            if net in bindings["output"]:
+                points.append(inst_place(moved_pins[net][0]))
+            span = (max(p[0] for p in points) - min(p[0] for p in points)
+                    + max(p[1] for p in points) - min(p[1] for p in points))
+            if span <= args.buffer_beyond:
+                continue
+            free = [spare for spare in spares.get(buffer_kind, []) if spare not in taken]
+            if not free:
+                sys.exit(f"no free spare buffer left for {net} ({span:.1f} um)")
+            spare = min(free, key=lambda candidate: (distance(places[candidate], position[name]), candidate))
+            drive = f"{net}_drive"
+            connections[pin] = drive
+            net_gates[drive] = [(name, pin)]
+            buffer = f"{name}_buffer"
+            pins = {"A": drive, "Y": net}
+            buffers[buffer] = (buffer_kind, pins)
+            used[buffer] = spare
+            taken.add(spare)
+            position[buffer] = places[spare]
+            anchors[buffer] = []
+            net_gates[net] = [(other, other_pin) for other, other_pin in net_gates[net] if other != name]
+            net_gates[net].append((buffer, "Y"))
+            net_gates[drive].append((buffer, "A"))
+    gates.update(buffers)
+
     # the tapped copy of each input nearest to each gate that reads it
     net_names = {}
     edits = []
@@ -407,7 +447,7 @@ def main():
         spare = used[name]
         cluster = spare.split("_")[1] if spare.count("_") >= 3 else "-"
         reach = max((distance(places[spare], p) for p in loads_of[output]), default=0.0)
-        function = registers.get(name) or output
+        function = registers.get(name) or (f"buffer of {output}" if name in buffers else output)
         inputs = ",".join(f"{pin}={connections[pin]}" for pin in sorted(connections)
                           if eco_patch.pin_direction(cells[master], pin) == "input")
         rows.append(f"{spare} {cluster} {master} {function} {reach:.1f} {inputs}")
