@@ -116,14 +116,21 @@ $(ECO_TOP)/frozen.toml: $(ECO_TOP)/6_final.odb $(TOP_BUILD)/6_final.def flow/top
 ECO_FINAL ?= $(ECO_TOP)
 ECO_MAKE = $(MAKE) TOP_BUILD=$(ECO_FINAL) -o $(ECO_FINAL)/6_final.odb -o $(ECO_FINAL)/5_eco.odb
 
+# The sub-make takes the ECO's database as old, so what it wrote from an earlier database is
+# removed first: $(call eco_stale,OUTPUT,FILES) removes FILES where OUTPUT is older than it.
+eco_stale = if [ -e $(1) ] && [ $(ECO_FINAL)/6_final.odb -nt $(1) ]; then rm -rf $(2); fi
+
 .PHONY: eco-views eco-handoff-sdc-check eco-flat eco-checks
 eco-views: $(ECO_FINAL)/6_final.gds tile-views
+	$(call eco_stale,$(ECO_FINAL)/views/dbf_top.lef,$(ECO_FINAL)/views)
 	$(ECO_MAKE) top-views
 
 eco-handoff-sdc-check: $(ECO_FINAL)/6_final.gds tile-final tile-views
+	$(call eco_stale,$(ECO_FINAL)/handoff/dbf_top_func.sdc,$(ECO_FINAL)/handoff)
 	$(ECO_MAKE) handoff-sdc-check
 
 eco-flat: $(ECO_FINAL)/6_final.gds tile-views
+	$(call eco_stale,$(ECO_FINAL)/reports/flat_ports_func.csv,$(ECO_FINAL)/reports/flat_ports_*.csv)
 	$(ECO_MAKE) top-flat
 
 # the chains are those of the base, which the ECO leaves as they are
