@@ -477,10 +477,11 @@ two state bits. The layout picture with the spare cells marked is
      - 97.7, 97.7, 98.0, 97.7
 
 Release 1.3 (change request CR-2) is the first change made with these cells.
-It takes 28 of them: one flop for ``bus_error`` and 27 gates for its set and
-clear, the ``STATUS`` bit and the new ``ID``. Each gate took the nearest free
-cell of its kind to the logic that it joins, and each gate that drives a pin
-of the old logic the one nearest that pin. The logic lies between the AHB
+It takes 33 of them: one flop for ``bus_error``, 27 gates for its set and
+clear, the ``STATUS`` bit and the new ``ID``, and 5 buffers. Each gate took
+the nearest free cell of its kind to the logic that it joins, each gate that
+drives a pin of the old logic the one nearest that pin, and each gate of the
+weakest drive whose net spans more than 60 um a buffer beside it. The logic lies between the AHB
 slave's registers (around x = 134 um), the global registers' read terms
 (around x = 146 um) and the read data registers (around x = 260 um), so the
 ``ahb`` and ``regs`` clusters gave most of the cells, and ``station1``,
@@ -500,35 +501,36 @@ nets.
      - Left
      - Kinds used up
    * - ``ahb``
-     - 1 ``DFFASRHQNx1``, 4 ``INVx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AOI21x1``
-     - 10
-     - ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``
+     - 1 ``DFFASRHQNx1``, 4 ``INVx2``, 2 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``,
+       1 ``AOI21x1``
+     - 8
+     - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``
    * - ``regs``
      - 4 ``INVx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AO22x1``
      - 11
      - ``INVx2``, ``NAND2x1``, ``NOR2x1``
+   * - ``timers``
+     - 1 ``BUFx2``, 1 ``NAND2x1``, 2 ``NOR2x1``
+     - 16
+     - ``NOR2x1``
    * - ``station1``
      - 1 ``NAND2x1``, 2 ``NOR2x1``
      - 17
      - ``NOR2x1``
-   * - ``timers``
-     - 1 ``NAND2x1``, 2 ``NOR2x1``
-     - 17
-     - ``NOR2x1``
    * - ``station6``
-     - 1 ``NOR2x1``, 1 ``AOI21x1``
-     - 18, one ``NOR2x1`` of them shut in
+     - 1 ``BUFx2``, 1 ``NOR2x1``, 1 ``AOI21x1``
+     - 17, one ``NOR2x1`` of them shut in
      - ``NOR2x1``, ``AOI21x1``
    * - ``station2``
-     - 1 ``AOI21x1``
-     - 19
+     - 1 ``BUFx2``, 1 ``AOI21x1``
+     - 18
      - ``AOI21x1``
    * - ``egress``, ``fifo``, ``station3`` to ``station5``, ``station7``
      - none
      - 20 each
      - none
 
-212 spare cells remain, 23 of them flops, one of them shut in. A later fix
+207 spare cells remain, 23 of them flops, one of them shut in. A later fix
 to the AHB slave or the global registers finds its inverters and two-input
 gates a cluster further away, about 40 um more of wire.
 

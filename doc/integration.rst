@@ -629,7 +629,7 @@ list, the port timing budgets or the reset and bring-up sequences. The tile
 is that of release 1.0, byte for byte.
 
 Every cell of the top, the fill among them, stands where release 1.2 put it.
-The change takes 28 of the 240 spare cells (floorplan document, "Spare
+The change takes 33 of the 240 spare cells (floorplan document, "Spare
 cells") and rewires them on M1 to M4. The new register ``bus_error`` is a
 spare ``DFFASRHQNx1``, clocked from the nearest leaf of the ``fabric_clk``
 register tree and reset synchronously by the fabric reset through its D
@@ -650,15 +650,15 @@ files (``make eco-metal-masks``, run record "top-22").
    * - FEOL and cell layers, the cells and their placements
      - identical (114,137 placements)
    * - M1, V1
-     - 65 vias of M1 to M2 removed and 71 added; M1 wires identical
+     - 79 vias of M1 to M2 removed and 85 added; M1 wires identical
    * - M2, V2
-     - 0.64 um\ :sup:`2` of wire removed and 4.55 um\ :sup:`2` added; 104
-       vias of M2 to M3 removed and 192 added
+     - 0.74 um\ :sup:`2` of wire removed and 4.88 um\ :sup:`2` added; 123
+       vias of M2 to M3 removed and 205 added
    * - M3, V3
-     - 0.37 um\ :sup:`2` removed and 9.34 um\ :sup:`2` added; 17 vias of
-       M3 to M4 removed and 238 added
+     - 0.43 um\ :sup:`2` removed and 9.40 um\ :sup:`2` added; 17 vias of
+       M3 to M4 removed and 255 added
    * - M4
-     - 0.29 um\ :sup:`2` removed and 33.00 um\ :sup:`2` added
+     - 0.29 um\ :sup:`2` removed and 32.64 um\ :sup:`2` added
    * - V4 to M9 and the pad layer
      - identical
 
@@ -679,7 +679,7 @@ corner).
    * - abstract (LEF)
      - identical
    * - netlist, parasitics
-     - 12,177 cells as before, 28 spare cells connected; 63 nets routed
+     - 12,177 cells as before, 33 spare cells connected; 73 nets routed
        again or for the first time, 3 cut and 6 given a branch
    * - scan chains
      - unchanged
