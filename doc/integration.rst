@@ -684,15 +684,17 @@ corner).
    * - scan chains
      - unchanged
    * - timing views, at SS
-     - setup of ``ahb_hwdata[5]`` 249 ps longer (-256.4 to -7.7 ps), since it
+     - setup of ``ahb_hwdata[5]`` 250 ps longer (-256.4 to -6.8 ps), since it
        now also clears ``bus_error``; the minimum period of ``fabric_clk``
-       106 ps longer (1,361.9 to 1,468.1 ps, against its 2.5 ns period);
-       sample inputs' setup up to 4.6 ps longer (``sample_data[76]``); every
-       other arc within 0.5 ps
+       102 ps longer (1,361.9 to 1,464.0 ps, against its 2.5 ns period);
+       sample inputs' setup up to 2.7 ps longer (``sample_data[63]``); every
+       other arc within 0.3 ps
    * - hand-off constraints
      - written again from the new layout, with the same port delays
 
-At TT and FF the ``ahb_hwdata[5]`` setup arc moves by 153 ps and 94 ps.
+At TT and FF the ``ahb_hwdata[5]`` setup arc moves by 153 ps and 95 ps.
+The views compared are those of the fresh clone of release 1.3 (run record
+"release-1.3") against release 1.2's, rebuilt in the same build.
 
 Hand-off views
 --------------
