@@ -217,15 +217,25 @@ pass. ``fabric_clk`` kept more than 590 ps of setup slack.
      - 0
      - 0
      - 5,386
+   * - ``tile-15``
+     - the same layout; whole sign-off run with ``--record`` for release 1.3,
+       on the bench with release 1.2's cases: SIGNOFF PASS, every figure
+       equal to ``tile-14``
+     - +50.6 (sign-off)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,386
 
 The records are ``tile-06.rst`` (the first routed tile, its clock tree and
 its first sign-off), ``tile-07.rst`` (crossings and the IR drop beside the
 weight register file, which led to ``tile-08``), ``tile-09.rst`` (the
 first whole sign-off pass), ``tile-10.rst`` (the tile hardened again on
 the budgets revised from flat timing) and ``tile-11.rst`` (the ECO stage and
-the sign-off run on the die-area goal). ``tile-13`` and ``tile-14`` need no
+the sign-off run on the die-area goal). ``tile-13`` to ``tile-15`` need no
 record of their own: their layout is that of ``tile-11``, and the report
-excerpt of ``tile-14`` is ``excerpts/dbf_tile_signoff.txt``.
+excerpt of ``tile-15`` is ``excerpts/dbf_tile_signoff.txt``.
 
 Top
 ---
@@ -263,9 +273,12 @@ records the fix of the apply landing window on the bench, ``top-21.rst`` the
 top of release 1.2, laid out again with the pin plan, the second placement
 and the spare cells, and ``release-1.2.rst`` ``make signoff`` in a fresh
 clone of release 1.2. ``tick-phase.rst`` records review case F3, the
-reference model's tick over the whole range of ``tick_phase``, on the bench.
-clone of release 1.2. ``cr2-bus-error.rst`` records the bench runs of change
-request CR-2 on the RTL of releases 1.2 and 1.3.
+reference model's tick over the whole range of ``tick_phase``, on the bench,
+``cr2-bus-error.rst`` the bench runs of change request CR-2 on the RTL of
+releases 1.2 and 1.3, ``top-22.rst`` the metal-only ECO that makes release
+1.3 from the routed top of release 1.2 (its record is
+``eco/cr2_record.txt``), and ``release-1.3.rst`` ``make signoff`` in a fresh
+clone of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -484,5 +497,18 @@ request CR-2 on the RTL of releases 1.2 and 1.3.
      - 0
      - +13.6
      - 0
+     - 0
+     - 1,736
+   * - ``top-22``
+     - top
+     - release 1.3: change request CR-2 as a metal-only ECO on the routed
+       ``top-21``, 33 spare cells rewired on M1 to M4, no cell added, moved
+       or removed, V4 to M9 unchanged; flat timing: every path meets and
+       every timed row holds its budget; whole sign-off run of
+       ``dbf_top_eco`` with ``--record``: SIGNOFF PASS
+     - +72.1 (sign-off)
+     - 0
+     - +13.6
+     - none (no global route of the whole top)
      - 0
      - 1,736

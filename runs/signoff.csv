@@ -29,3 +29,18 @@ dbf_top,setup_slack_ns,0.07143
 dbf_top,synth_cells,5564
 dbf_top,timed_endpoints,12457
 dbf_top,wire_length_um,284157
+dbf_top_eco,bench_egress_msps,250
+dbf_top_eco,bench_element_msps,31.25
+dbf_top_eco,cell_area_um2,1735.95
+dbf_top_eco,core_area_um2,29356
+dbf_top_eco,die_area_um2,150116
+dbf_top_eco,excepted_endpoints,444
+dbf_top_eco,exceptions,12
+dbf_top_eco,hold_slack_ns,0.013631
+dbf_top_eco,max_delays_ns,1
+dbf_top_eco,period_ns,1
+dbf_top_eco,power_mw,198.822
+dbf_top_eco,setup_slack_ns,0.072124
+dbf_top_eco,synth_cells,5567
+dbf_top_eco,timed_endpoints,12459
+dbf_top_eco,wire_length_um,286226
