@@ -51,7 +51,7 @@ stage (`flow/eco_metal.mk`). Both levels give SIGNOFF PASS in whole runs
 recorded with `--record`: the tile in `tile-15` (28 checks) and the ECO'd
 top in `top-22` (configuration `dbf_top_eco`, 30 checks, `frozen` and
 `levels` among them). `make signoff` in a fresh clone of `5d5272c` rebuilt
-both levels and the change bit-identical to the runs' layouts in 1 h 17 min
+both levels and the change bit-identical to the runs' layouts in 1 h 16 min
 and ended with SIGNOFF PASS at both levels, every figure equal to
 `runs/signoff.csv`, and all of the project's own checks passing
 (`runs/release-1.3.rst`). `make ci` passed in a fresh clone of `5d5272c`
