@@ -4,22 +4,8 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci ci-steps ci-model ci-signoff-tile ci-signoff-top ci-signoff-eco ci-tile-flow ci-early-tile ci-early-top
+.PHONY: all ci ci-steps ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top
 all: tile-place top-place
-
-# Release 1.3: change request CR-2 as a metal-only ECO on the routed top of release 1.2, whose
-# RTL and flows stay as they are in rtl/ and flow/
-ECO_PATCHES = eco/cr2/rtl.patch
-ECO_METAL_PATCH = eco/cr2/metal_patch.v
-ECO_METAL_MODULE = cr2_metal_patch
-ECO_METAL_BIND = eco/cr2/metal.bind
-ECO_FINAL = $(BUILD)/eco/metal
-HANDOFF_TOP = $(ECO_FINAL)
-HANDOFF_TOP_STEPS = eco-views eco-handoff-sdc-check eco-flat
-SIGNOFF_TOP_CONFIG = signoff/dbf_top_eco.toml
-SIGNOFF_PROJECT_CHECKS = tile-scan-shift sim-verilator eco-checks eco-metal-limits eco-metal-compare eco-metal-masks \
-  eco-metal-negative
-SIGNOFF_EXTRA_STEPS = eco-synth
 
 include tools/tools.mk
 include flow/tile.mk
@@ -28,10 +14,9 @@ include tb/sim.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
-include flow/eco_metal.mk
 
 # continuous integration: each step below runs alone and the summary counts them
-CI_STEPS = ci-model ci-signoff-tile ci-signoff-top ci-signoff-eco ci-tile-flow ci-early-tile ci-early-top
+CI_STEPS = ci-model ci-signoff-tile ci-signoff-top ci-tile-flow ci-early-tile ci-early-top
 
 ci:
 	bash scripts/ci_checks.sh
@@ -47,10 +32,6 @@ ci-signoff-tile:
 
 ci-signoff-top:
 	signoff run signoff/dbf_top.toml --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_top
-
-# the top of the current ECO, on its patched RTL and bench
-ci-signoff-eco: eco-rtl
-	signoff run $(SIGNOFF_TOP_CONFIG) --only $(SIGNOFF_CHECKS) -j 4 --out $(BUILD)/ci/signoff_eco
 
 ci-tile-flow: tile-place tile-check tile-equiv
 

@@ -80,11 +80,11 @@
       "+test=chain_head",
       "+test=markers",
       "+test=align",
-      "+test=nco_phase",
       "+test=restart",
       "+test=errors",
       "+test=reset_pulse",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=bus_error"
     ]
   },
   "macros": [

@@ -152,10 +152,10 @@ eco-view-delta: eco-views
 	done
 	cmp $(TOP_BUILD)/views/dbf_top.lef $(ECO_FINAL)/views/dbf_top.lef && echo "abstract unchanged"
 
-# The bench on the patched RTL, from the cases of release 1.3: every run, with those that the
-# sign-off bench has no room for and those of the change, none of them an expected miss.
-ECO_CASE_DIR ?= $(VERIF_RELEASE_CASE_DIR)
-ECO_BENCH_RUNS ?= $(VERIF_EXTRA_RUNS) $(VERIF_RELEASE_RUNS)
+# The bench on the patched RTL: every run, with those that the sign-off bench has no room for,
+# none of them an expected miss.
+ECO_CASE_DIR ?= $(VERIF_CASE_DIR)
+ECO_BENCH_RUNS ?= $(VERIF_EXTRA_RUNS)
 .PHONY: eco-bench
 eco-bench: $(ECO_RTL_DIR)/patched
 	$(MAKE) sim-verilator VERIF_RTL_DIR=$(ECO_RTL_DIR) VERIF_CASE_DIR=$(ECO_CASE_DIR) \

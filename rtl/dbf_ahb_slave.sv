@@ -22,7 +22,8 @@ module dbf_ahb_slave (
   output logic        cfg_write,
   output logic [6:0]  cfg_addr,
   output logic [31:0] cfg_wdata,
-  input  logic [31:0] cfg_rdata [8]
+  input  logic [31:0] cfg_rdata [8],
+  output logic        error_response
 );
 
   typedef enum logic [3:0] {
@@ -133,6 +134,9 @@ module dbf_ahb_slave (
       endcase
     end
   end
+
+  // the first cycle of each ERROR response, for the sticky status bit
+  assign error_response = (state == ERROR_FIRST);
 
   // address of the transfer in its data phase
   always_ff @(posedge clk) begin

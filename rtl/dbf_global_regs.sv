@@ -24,10 +24,11 @@ module dbf_global_regs (
   input  logic        mirror_locked,
   input  logic        sample_reset,
   input  logic        overflow_seen,
-  input  logic        underflow_seen
+  input  logic        underflow_seen,
+  input  logic        error_response
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h0DBF_0001;
+  localparam logic [31:0] DESIGN_ID = 32'h0DBF_0002;
 
   localparam logic [2:0] INDEX_ID = 3'd0;
   localparam logic [2:0] INDEX_CONTROL = 3'd1;
@@ -63,6 +64,7 @@ module dbf_global_regs (
   logic fifo_overflow;
   logic fifo_underflow;
   logic apply_dropped;
+  logic bus_error;
 
   // staged registers and the armed bank
   assign staged_write = write && ((write_index == INDEX_CONTROL)
@@ -206,10 +208,12 @@ module dbf_global_regs (
       fifo_overflow <= 1'b0;
       fifo_underflow <= 1'b0;
       apply_dropped <= 1'b0;
+      bus_error <= 1'b0;
     end else begin
       fifo_overflow <= overflow_seen || (fifo_overflow && !(status_write && write_data[0]));
       fifo_underflow <= underflow_seen || (fifo_underflow && !(status_write && write_data[1]));
       apply_dropped <= (apply_write && busy) || (apply_dropped && !(status_write && write_data[2]));
+      bus_error <= error_response || (bus_error && !(status_write && write_data[5]));
     end
   end
 
@@ -222,7 +226,7 @@ module dbf_global_regs (
       INDEX_PULSE_FRAMES: read_data = {16'd0, pulse_frames};
       INDEX_BANK_ARM: read_data = {31'd0, bank_arm};
       INDEX_APPLY: read_data = {31'd0, busy};
-      INDEX_STATUS: read_data = {27'd0, mirror_locked, sample_reset, apply_dropped, fifo_underflow, fifo_overflow};
+      INDEX_STATUS: read_data = {26'd0, bus_error, mirror_locked, sample_reset, apply_dropped, fifo_underflow, fifo_overflow};
       INDEX_FRAME_COUNT: read_data = mirror_frame_count;
       INDEX_PULSE_COUNT: read_data = mirror_pulse_count;
       default: read_data = '0;

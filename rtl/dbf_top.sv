@@ -41,6 +41,7 @@ module dbf_top
   logic fabric_rst_synced_n;
   logic top_sample_rst_n;
   logic top_fabric_rst_n;
+  logic error_response;
   logic [7:0] tile_sample_rst_n;
   logic [7:0] tile_fabric_rst_n;
   logic [47:0] tile_sample_data [8];
@@ -628,7 +629,8 @@ module dbf_top
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata)
+    .cfg_rdata      (cfg_rdata),
+    .error_response (error_response)
   );
 
   dbf_global_regs u_global_regs (
@@ -657,7 +659,8 @@ module dbf_top
     .mirror_locked          (mirror_locked),
     .sample_reset           (sample_reset),
     .overflow_seen          (overflow_seen),
-    .underflow_seen         (underflow_seen)
+    .underflow_seen         (underflow_seen),
+    .error_response         (error_response)
   );
 
   dbf_mirror u_mirror (

@@ -28,9 +28,13 @@ start = "build/contract/build/top/2_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 lays the top out again on the outline, ports, pins and pin order of release 1.1, which the chip is built around"
 
-# The bench takes twelve runs at most, and the twelve sign-off runs fill it. The run with
-# configuration traffic behind every apply joins as a second bench of the same top, for coverage
-# and mutants.
+# The bench takes twelve runs at most, and the twelve sign-off runs fill it. The runs that have no
+# room join as benches of their own of the same top, for coverage and mutants.
+[[extra_bench]]
+top = "dbf_tb"
+files = ["rtl/models/fakeregfile_64x64.sv", "tb/dbf_tb.sv"]
+plusargs = ["+test=nco_phase"]
+
 [[extra_bench]]
 top = "dbf_tb"
 files = ["rtl/models/fakeregfile_64x64.sv", "tb/dbf_tb.sv"]
@@ -45,6 +49,11 @@ plusargs = ["+test=apply_window"]
 top = "dbf_tb"
 files = ["rtl/models/fakeregfile_64x64.sv", "tb/dbf_tb.sv"]
 plusargs = ["+test=apply_bound"]
+
+[[extra_bench]]
+top = "dbf_tb"
+files = ["rtl/models/fakeregfile_64x64.sv", "tb/dbf_tb.sv"]
+plusargs = ["+test=tick_phase"]
 
 [[mode]]
 name = "func"
