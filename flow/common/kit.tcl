@@ -23,7 +23,7 @@ proc kit_macro_lefs {} {
   lmap master $kit_macro_masters { string cat $kit_dir/lef/$master.lef }
 }
 
-# corner is SS (setup, 0.63 V 100 C), TT (typical, for the views) or FF (hold, 0.77 V 25 C)
+# corner is SS (setup, 0.63 V 100 C), TT (typical, for the views) or FF (hold, 0.77 V 0 C)
 proc kit_cell_libs {corner vts} {
   global kit_lib_dir
   set files {}
