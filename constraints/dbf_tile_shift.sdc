@@ -23,8 +23,10 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
-# every flop takes its scan input, and the clock gates stay open
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes its scan input. The constant goes on the flops' select pins alone: held
+# at 1 on a clock gate's test enable it would stop the timer from passing any clock edge through
+# the gate, and every register behind a gate would go untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -51,6 +53,8 @@ set_output_delay {*}$sample_outside -max 4000 [get_ports {ring_out_*}]
 set_output_delay {*}$sample_outside -min -55 [get_ports {ring_out_*}]
 set_output_delay {*}$sample_outside -max 4550 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$sample_outside -min 60 [get_ports {scan_out[0] scan_out[1]}]
+set_input_delay {*}$sample_outside -max 4600 [get_ports {scan_en}]
+set_input_delay {*}$sample_outside -min 30 [get_ports {scan_en}]
 
 # fabric domain ports, chain 2
 set fabric_outside [at_mean_arrival fabric_clk]
@@ -64,6 +68,8 @@ set_output_delay {*}$fabric_outside -max 4000 [get_ports {cfg_rdata*}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {cfg_rdata*}]
 set_output_delay {*}$fabric_outside -max 4000 [get_ports {scan_out[2]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[2]}]
+set_input_delay {*}$fabric_outside -max 4600 [get_ports {scan_en}] -add_delay
+set_input_delay {*}$fabric_outside -min 30 [get_ports {scan_en}] -add_delay
 
 # crossings
 # no chain mixes the clocks, and functional crossings carry nothing while shifting; they keep
@@ -72,3 +78,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks sample_clk]
 set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks sample_clk]
+# scan_en reaches the clock gates of both domains; like the chains, it must settle within one
+# shift period at every gate, so the crossing bound above does not apply to it
+set_max_delay 10000 -from [get_ports scan_en]

@@ -10,8 +10,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the chains shift while scan enable is held high
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes its scan input. The constant goes on the flops' select pins alone: held
+# at 1 on a clock gate's test enable it would stop the timer from passing any clock edge through
+# the gate, and every register behind a gate would go untimed. This holds for the tiles' flops
+# in flat timing too.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -60,3 +63,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_
 set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks fabric_clk]
 # as above, in the other direction
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks sample_clk]
+# scan_en reaches the clock gates of both domains and the tiles; like the chains, it must settle
+# within one shift period at every gate, so the crossing bound above does not apply to it
+set_max_delay 10000 -from [get_ports scan_en]

@@ -24,7 +24,7 @@ after the rebudget, for every group, instance, check and corner.
 
 Every row must parse, every group must appear in the tables with all eight
 instances, and every port delay of a constraint set must be one group's
-budget, or the script stops with an error. The table's exit status is 1 where
+budget (scan_en aside), or the script stops with an error. The table's exit status is 1 where
 a row after the rebudget misses its budget or its slack.
 """
 import argparse
@@ -127,6 +127,9 @@ GROUP_PORTS = {
     "fabric_reset": "fabric_rst_n", "fabric_scan_in": "scan_in[2]", "read_data": "cfg_rdata*",
     "fabric_scan_out": "scan_out[2]",
 }
+# scan_en selects the mode and holds its value while the chains shift, so it has no budget
+STATIC_DELAY = re.compile(r"^set_input_delay \{\*\}\$(sample|fabric)_outside -(max|min) \d+ \[get_ports \{scan_en\}\]"
+                          r"( -add_delay)?$")
 DELAY = re.compile(r"^set_(input|output)_delay \{\*\}\$(sample|fabric)_outside -(max|min) (-?\d+) "
                    r"\[get_ports \{([^}]*)\}\]$")
 
@@ -142,6 +145,8 @@ def read_sdc(path, mode):
     for number, line in enumerate(lines, start=1):
         line = line.strip()
         if not line.startswith(("set_input_delay", "set_output_delay")):
+            continue
+        if STATIC_DELAY.match(line):
             continue
         match = DELAY.match(line)
         if not match or match.group(5) not in groups:
