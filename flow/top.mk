@@ -186,7 +186,7 @@ FLAT_TILE_SDC_func = constraints/dbf_tile.sdc
 FLAT_TILE_SDC_shift = constraints/dbf_tile_shift.sdc
 # read after the mode's constraints, in flat timing alone
 FLAT_EXTRA_SDC_func =
-FLAT_EXTRA_SDC_shift = constraints/dbf_flat_shift.sdc
+FLAT_EXTRA_SDC_shift =
 
 top-flat: $(TOP_BUILD)/reports/flat_ports_func.csv $(TOP_BUILD)/reports/flat_ports_shift.csv
 	cat $(TOP_BUILD)/reports/flat_func.summary.txt $(TOP_BUILD)/reports/flat_shift.summary.txt
@@ -199,6 +199,20 @@ $(TOP_BUILD)/reports/flat_ports_%.csv: $(TOP_BUILD)/6_final.odb $(TILE_LEF) $(FL
 	FLAT_EXTRA_SDC="$(FLAT_EXTRA_SDC_$*)" \
 	  sta -no_splash -threads $(TOP_THREADS) -exit flow/top/flat_timing.tcl > $(TOP_BUILD)/logs/7_flat_$*.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/7_flat_$*.log; exit 1; }
+
+# Flat timing on a broken input: the memories slowed past any margin must fail the run through
+# its overall worst paths.
+FLAT_NEGATIVE = $(BUILD)/checks/negative_flat
+.PHONY: flat-negative
+flat-negative: $(TOP_BUILD)/6_final.odb $(TILE_LEF)
+	rm -rf $(FLAT_NEGATIVE) && mkdir -p $(FLAT_NEGATIVE)
+	! FLAT_MODE=func FLAT_REPORTS=$(FLAT_NEGATIVE) FLAT_TOP_NETLIST=$(TOP_BUILD)/6_final.v \
+	FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef FLAT_TILE_NETLIST=$(TILE_ROUTED_VIEWS)/dbf_tile.v \
+	FLAT_TILE_SPEF=$(TILE_ROUTED_VIEWS)/dbf_tile.spef FLAT_TOP_SDC=$(FLAT_TOP_SDC_func) FLAT_TILE_SDC=$(FLAT_TILE_SDC_func) \
+	FLAT_EXTRA_SDC=tests/cases/flat_bad_derate.sdc \
+	  sta -no_splash -threads $(TOP_THREADS) -exit flow/top/flat_timing.tcl > $(FLAT_NEGATIVE)/flat.log 2>&1
+	cat $(FLAT_NEGATIVE)/flat_func.summary.txt
+	grep -E '^func: [1-9][0-9]* overall worst paths fail' $(FLAT_NEGATIVE)/flat_func.summary.txt
 
 # The contract with the chip is the outline, ports, pins and pin order of release 1.1's top, which
 # kept those of release 1.0. Sign-off's [frozen] table compares against that top's floorplan, built

@@ -100,6 +100,19 @@ if {[info exists ::env(FLAT_EXTRA_SDC)]} {
 }
 set_propagated_clock [all_clocks]
 
+# The memories have a typical view only, so their own arcs carry twice the derate, as in the
+# tile's constraints; the top's constraints alone would give them the 5% of every other cell.
+set macro_cells {}
+foreach master $kit_macro_masters {
+  set cells [get_lib_cells -quiet */$master]
+  if {![llength $cells]} {
+    error "no timing view of $master"
+  }
+  lappend macro_cells {*}$cells
+}
+set_timing_derate -cell_delay -early 0.90 $macro_cells
+set_timing_derate -cell_delay -late 1.10 $macro_cells
+
 # The tile's budgets, read from its own constraint file: it is run in an interpreter of its own
 # that records every input and output delay and takes the rest as given.
 proc tile_budgets {path} {
@@ -351,29 +364,40 @@ foreach key [lsort [dict keys $worst]] {
   lassign [dict get $worst $key] slack group tile
   puts $summary [format "%-5s %-12s worst boundary slack %8.1f ps (%s, %s)" $mode $key $slack $group $tile]
 }
+# the worst path of the whole design, setup and hold at both corners, which must meet as well
+set negative {}
 foreach {side corner} {max SS min SS max FF min FF} {
   set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   set check [expr {$side eq "max" ? "setup" : "hold"}]
-  if {[llength $ends]} {
-    set end [lindex $ends 0]
-    puts $summary [format "%-5s %-5s %-6s worst slack %8.1f ps, %s to %s" $mode $check $corner [get_property $end slack] \
-      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
-    set heading [open $paths_file a]
-    puts $heading "\n$mode $corner $check overall worst path"
-    close $heading
-    sta::redirect_file_append_begin $paths_file
-    sta::report_path_end $end
-    sta::redirect_file_end
+  if {![llength $ends]} {
+    puts $summary [format "%-5s %-5s %-6s no path" $mode $check $corner]
+    lappend negative "$check $corner no path"
+    continue
   }
+  set end [lindex $ends 0]
+  set slack [get_property $end slack]
+  puts $summary [format "%-5s %-5s %-6s worst slack %8.1f ps, %s to %s" $mode $check $corner $slack \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  if {$slack < 0} {
+    lappend negative "$check $corner [format %.1f $slack] ps"
+  }
+  set heading [open $paths_file a]
+  puts $heading "\n$mode $corner $check overall worst path"
+  close $heading
+  sta::redirect_file_append_begin $paths_file
+  sta::report_path_end $end
+  sta::redirect_file_end
 }
 puts $summary "$mode: unannotated drivers: $unloaded without a load, [llength $loaded_gaps] with loads\
 [expr {[llength $loaded_gaps] ? " ([join [lrange $loaded_gaps 0 9] {, }])" : ""}]"
 puts $summary "$mode: $failing of the worst boundary paths fail"
 puts $summary "$mode: [llength $untimed] rows without a path that the constraints do not explain\
 [expr {[llength $untimed] ? "([join [lrange $untimed 0 9] {, }])" : ""}]"
+puts $summary "$mode: [llength $negative] overall worst paths fail\
+[expr {[llength $negative] ? " ([join $negative {, }])" : ""}]"
 close $summary
-if {$failing || [llength $loaded_gaps] || [llength $untimed]} {
+if {$failing || [llength $loaded_gaps] || [llength $untimed] || [llength $negative]} {
   puts "flat timing, $mode: $failing boundary paths fail, [llength $loaded_gaps] loaded drivers lack parasitics,\
-    [llength $untimed] rows have no path"
+    [llength $untimed] rows have no path, [llength $negative] overall worst paths fail"
   exit 1
 }
