@@ -4,15 +4,15 @@ dbf_tile,bench_element_msps,31.25
 dbf_tile,cell_area_um2,5335.87
 dbf_tile,core_area_um2,13642.2
 dbf_tile,die_area_um2,14696.6
-dbf_tile,excepted_endpoints,496
-dbf_tile,exceptions,10
+dbf_tile,excepted_endpoints,902
+dbf_tile,exceptions,11
 dbf_tile,hold_slack_ns,0.008164
-dbf_tile,max_delays_ns,1
+dbf_tile,max_delays_ns,11
 dbf_tile,period_ns,1
 dbf_tile,power_mw,24.1256
 dbf_tile,setup_slack_ns,0.050559
 dbf_tile,synth_cells,26039
-dbf_tile,timed_endpoints,34302
+dbf_tile,timed_endpoints,34588
 dbf_tile,wire_length_um,118782
 dbf_top,bench_egress_msps,250
 dbf_top,bench_element_msps,31.25
