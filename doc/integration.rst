@@ -505,10 +505,12 @@ Reset of one domain
 -------------------
 
 A sample reset alone stops the ring output (zero words) and the tiles' sample
-path. The fabric side keeps its registers, and the top applies the committed
-settings by itself with the first tick after the reset. The tile contributes
-again after the start-up period (Ironbridge-DBF interface, "Start-up
-period").
+path. The fabric side keeps its registers. As the reset ends, the top takes
+its chain-head mode, tick phase and ``PULSE_FRAMES`` from the committed set,
+or their reset values if no host apply has written one since the last fabric
+reset, and applies the committed settings by itself with the first tick after
+the reset. The tile contributes again after the start-up period
+(Ironbridge-DBF interface, "Start-up period").
 
 A fabric reset alone clears the host-visible registers and the committed set,
 but the sample path keeps running on the settings it had. Automatic applies

@@ -331,10 +331,10 @@ first entered.
 
 The top also sets ``sync_apply`` by itself, when no host apply holds it off,
 with the tick that follows the tick of a marker frame by
-``APPLY_MARKER_FRAMES`` frames, and with the first tick after a sample reset.
-So every chip in the panel reloads its NCO phase on the same frame at every
-pulse, and a chip whose sample domain was reset alone is back in step at the
-next pulse. A chip whose tick runs ``k`` frames behind the chain head's
+``APPLY_MARKER_FRAMES`` = 2 frames, and with the first tick after a sample
+reset. So every chip in the panel reloads its NCO phase on the same frame at
+every pulse, and a chip whose sample domain was reset alone is back in step at
+the next pulse. A chip whose tick runs ``k`` frames behind the chain head's
 reloads its phase ``k`` frames later, so its programmed phase is the head's
 plus ``16 k`` times the step, modulo 2^32.
 
@@ -342,7 +342,10 @@ Automatic applies need a committed set that a host apply has written since
 the last fabric reset. A fabric reset clears the staged and committed
 registers and the flag that records such an apply, so after a fabric reset
 alone the tiles keep their shadows, and automatic applies resume only after
-the host's next apply.
+the host's next apply. When a sample reset ends, the top takes chain-head
+mode, tick phase and ``PULSE_FRAMES`` from the committed set if a host apply
+has written one since the last fabric reset, and their reset values
+otherwise.
 
 The enable, NCO step and phase, delay, tick phase and chain-head mode change
 only through an apply.
@@ -353,10 +356,12 @@ Weight bank switching
 The tile keeps the bank named by each marker until the frame for which it
 applies, and the current bank, which the MAC reads. The current bank changes
 when the MAC starts the first frame for which a marker names another bank.
-A switch is pending from a marker that names a bank other than the current
-one until one whole frame after the current bank last changed, and for as long
-as any marker still in flight names another bank. A pending switch and the
-current bank each cross to the fabric domain through their own synchronizer.
+After a sample reset the current bank is 0, so a first marker that names bank 1
+starts a switch. A switch is pending from a marker that names a bank other than
+the current one until one whole frame after the current bank last changed, and
+for as long as any marker still in flight names another bank. A pending switch
+and the current bank each cross to the fabric domain through their own
+synchronizer.
 
 The configuration port accepts a weight write when the sample domain is out
 of reset and either no marker has been seen since that reset, or no switch is
@@ -377,24 +382,30 @@ Top
 
 In chain-head mode the pulse-timing counters run the tick freely with the
 programmed phase and originate frames of zero sums at each tick, with a marker
-in the first frame of each pulse carrying the armed bank. The first frame
-after a sample reset and the first frame after entering chain-head mode also
-carry a marker. A new tick phase in chain-head mode moves the tick by the new
-phase less the old, modulo 32 cycles, by lengthening one interval, and the
-count of frames in the pulse runs on. Ring ingress is then ignored.
+in the first frame of each pulse carrying the armed bank. Ring ingress is then
+ignored. The first frame after a sample reset also carries a marker. The tick
+of the apply that enters chain-head mode originates the first frame, with a
+marker. The tick of the apply that leaves it originates no frame and releases
+none. A new tick phase in chain-head mode moves the tick by the new phase less
+the old, modulo 32 cycles, by lengthening one interval, and the count of
+frames in the pulse runs on. A new ``PULSE_FRAMES`` takes effect at its apply.
+When the count of frames in the pulse, the frame of the apply's tick included,
+has already reached it, the next frame starts a new pulse.
 
 Otherwise the ingress frames pass the deskew FIFO, 16 words deep. After a
 sample reset, a change of tick phase or of mode, or a FIFO error, the FIFO is
-emptied, words are dropped until the next ingress frame start, and the tick is
-placed ``tick_phase`` cycles after the arrival of that frame start. Each tick
-then releases the frame at the head of the FIFO. The tick interval stays 32
-cycles while ingress frames arrive every 32 cycles, and a move of the tick only
-ever lengthens one interval. A tick with no frame at the head of the FIFO
-releases nothing and sets the underflow bit. A release takes the frame's
-words from the FIFO in order, one every four cycles. A word that is missing or
-out of order ends the release there, sets the underflow bit and empties the
-FIFO, so a partial frame goes out. A word that arrives at a full FIFO is
-dropped, sets the overflow bit and empties the FIFO. Both bits are sticky.
+emptied, words are dropped until the next ingress frame start, and the tiles
+see the tick ``tick_phase`` + 5 cycles after that frame start arrives at
+``ring_in``, so the frame leaves the egress ``tick_phase`` + 48 cycles after it
+arrived. Each tick then releases the frame at the head of the FIFO. The tick
+interval stays 32 cycles while ingress frames arrive every 32 cycles, and a
+move of the tick only ever lengthens one interval. A tick with no frame at the
+head of the FIFO releases nothing and sets the underflow bit. A release takes
+the frame's words from the FIFO in order, one every four cycles. A word that is
+missing or out of order ends the release there, sets the underflow bit and
+empties the FIFO, so a partial frame goes out. A word that arrives at a full
+FIFO is dropped, sets the overflow bit and empties the FIFO. Both bits are
+sticky.
 
 The frame of each tick reaches tile 0 ``FRAME_AT_TILE0`` cycles after the
 tick reaches the tiles. The constant is chosen so that tile 3 reads its
