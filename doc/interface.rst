@@ -156,7 +156,8 @@ Tile registers
 
 ``cfg_addr`` is a word address. A read of an unlisted address or of a
 write-only word returns zero. A write to a read-only or unlisted word is
-ignored.
+ignored. Bits that a register's fields do not list read as zero, and writes to
+them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +261,8 @@ Global registers
 ----------------
 
 Byte addresses from 0x0000. Tile ``t`` answers at 0x1000 + 0x200 t, word
-address ``(haddr - base) >> 2``.
+address ``(haddr - base) >> 2``. Bits that a register's fields do not list
+read as zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +315,10 @@ address ``(haddr - base) >> 2``.
      - read
      - 0
      - markers released since the sample reset, mirrored
+
+In ``FRAME_COUNT`` a frame counts when its beam 0 word is released, and in
+``PULSE_COUNT`` a marker, together with its automatic apply, when its beam 1
+word is released, also in a partial frame.
 
 Addresses 0x020 to 0xFFF, and every address above the last tile, are
 unmapped and answer with ERROR. So do a size other than a word, an unaligned
@@ -468,39 +474,58 @@ Requests that meet
        fabric cycles for the end of the last handshake, so that it can land a
        tick later than the rule of "Apply during traffic" gives.
    * - Apply while no tick runs
-     - With chain-head mode off and no ingress frame start taken, the apply
-       makes a tick of its own one frame after the sample side sees the
-       commit, and lands with it. Where that tick falls within the crossing
-       latency of the commit is open. This is how chain-head mode is first
+     - From one frame after the commit is seen, while the chip is neither
+       chain head nor locked and 32 cycles have passed since the last tick,
+       the apply makes its own tick. An ingress frame start that reaches
+       ``ring_in`` at least 4 cycles before the tiles would see that tick, and
+       at least ``27 - p`` cycles after the tick before it, places the tick
+       instead, and the apply lands with the first tick at least one frame
+       after the commit. A later one is passed over if it arrives less than
+       ``27 - p`` cycles after the own tick, or 3 cycles before it when the
+       apply changes the tick phase. Here ``p`` is the tick phase in force
+       when the frame start arrives. This is how chain-head mode is first
        entered.
-   * - Apply while ``fabric_clk`` is stopped
-     - An apply whose commit is made before the clock stops lands at its
-       usual tick and at no other. Its handshake ends, and ``APPLY.busy``
-       clears, once the clock runs again.
+   * - Reset or clock stop during an apply
+     - A sample reset, a fabric reset or a stop of ``fabric_clk`` between the
+       ``APPLY`` write and its landing: the apply lands at most once, with the
+       set copied for it, and a fabric reset may drop it. Its landing tick,
+       and whether the first tick after a sample reset makes its automatic
+       apply, are free, but an apply whose commit is made before the clock
+       stops lands at its usual tick. ``busy`` clears once both domains run.
    * - Sample reset of one cycle
      - The words that the feed register in front of tile 0 and the seven hop
        stations hold as the reset acts go on in their usual cycles, pass the
        later tiles with nothing added and leave the egress. Every other word
        in the ring is lost.
    * - FIFO full and FIFO empty
-     - A word that arrives when the FIFO holds 16 words is dropped and sets
-       ``fifo_overflow``. A tick with no frame start at the head sets
+     - A word that reaches ``ring_in`` in cycle ``a`` is counted in the FIFO
+       from cycle ``a + 1`` and can be taken from cycle ``a + 3``. The release
+       of the tick that the tiles see in cycle ``t`` takes beam ``b`` from the
+       FIFO in cycle ``t + 1 + 4b``. A word that arrives while the FIFO holds
+       16 words is dropped and sets ``fifo_overflow``, even when a word leaves
+       in the cycle from which it would be counted, and the word leaving still
+       goes out. A tick with no frame start at the head sets
        ``fifo_underflow``, and so does a release whose next word is missing
        or carries another beam, after the words before it have gone out as a
        partial frame. Both empty the FIFO and relock the tick at the next
        ingress frame start, with no tick before it, and both bits stay set
-       until written with 1.
-   * - Ingress frame start next to a tick that moves the tick later
+       until written with 1. A FIFO error cancels the release of a tick that
+       the top has already sent towards the tiles. The tiles still see that
+       tick, which releases nothing and counts as a frame for them.
+   * - Ingress frame start next to a tick that moves the tick
      - The tick that brings a new ``tick_phase`` empties the FIFO two cycles
        before the tiles see it, and a word that arrives in that cycle is
        written after the emptying, so a frame start that arrives then or
-       later places the new tick. With ingress frames every 32 cycles, the
+       later can place the new tick. With ingress frames every 32 cycles, the
        next frame start arrives ``27 - p`` cycles after a tick at phase
-       ``p``, which is before the tick from phase 28 on. Up to phase 29 it
-       places the tick, and a move to a later phase ``p'`` lengthens one
-       interval to ``32 + p' - p`` cycles. At phase 30 it arrives before the
+       ``p``, which is before the tick from phase 28 on. In a move to a later
+       phase ``p'`` it places the tick up to phase 29, and one interval
+       lengthens to ``32 + p' - p`` cycles. At phase 30 it arrives before the
        emptying and is dropped, so the frame start after it places the tick
-       and the move to 31 gives one interval of 65 cycles.
+       and the move to 31 gives one interval of 65 cycles. A move to an
+       earlier phase ``p'`` passes over the next frame start, whose tick
+       would come less than 32 cycles after the tick that moves it, so one
+       interval is ``64 - p + p'`` cycles.
    * - Marker next to a frame start
      - A marker is carried by the frame bits of the beam 1 and beam 2 words of
        its own frame, so it cannot be separated from that frame. Its
