@@ -636,29 +636,19 @@ Not covered
 -----------
 
 After the tick moves to an earlier phase, the frames are judged only once the
-tick is back on its new grid. The register ``FRAME_COUNT`` is not read after a
-partial frame, because the specification does not say whether a release that
-ends early counts. An overflow while a release is in progress is not exercised.
-The commit crossing's outcomes of 19 and 21 cycles need a synchronizer to
-resolve a near edge early, which zero-delay simulation never does, and no run
-judges a landing in the open band 11 to 13 cycles after a tick, which the model
-refuses. No run writes an ``APPLY`` that changes anything in the first fabric
-cycles after ``busy`` clears. No run leaves chain-head mode once its tick is
-fixed. There the model sends a frame at the tick that leaves the mode and the
-RTL sends none, and the specification does not say which is right. Gate-level
-runs and timing in both modes are checked by sign-off, and the scan chains by
-the scan shift simulation (layout checks document, "Scan shift simulation").
-ends early counts. An overflow while a release is in progress is not
-exercised. The commit crossing's outcomes of 19 and 21 cycles need a
+tick is back on its new grid. An overflow while a release is in progress is
+not exercised. The commit crossing's outcomes of 19 and 21 cycles need a
 synchronizer to resolve a near edge early, which zero-delay simulation never
 does, and no run judges a landing in the open band 11 to 13 cycles after a
 tick, which the model refuses. No run writes an ``APPLY`` that changes
-anything in the first fabric cycles after ``busy`` clears. The testbench
-asserts a fabric reset only between transfers, so no run cuts a transfer with
-it, whose outcome the specification does not give. After a fabric reset the
-mirrored ``locked`` bit and counts come from a snapshot that may be as old as
-the start of the reset, which the model's status lag does not cover, and the
-runs read only ``STATUS`` there, whose ``locked`` bit does not change.
-Gate-level runs and timing in both modes are checked by sign-off, and the scan
-chains by the scan shift simulation (layout checks document, "Scan shift
-simulation").
+anything in the first fabric cycles after ``busy`` clears. No run leaves
+chain-head mode once its tick is fixed. There the model sends a frame at the
+tick that leaves the mode and the RTL sends none, and the specification does
+not say which is right. The testbench asserts a fabric reset only between
+transfers, so no run cuts a transfer with it, whose outcome the specification
+does not give. After a fabric reset the mirrored ``locked`` bit and counts
+come from a snapshot that may be as old as the start of the reset, which the
+model's status lag does not cover, and the runs read only ``STATUS`` there,
+whose ``locked`` bit does not change. Gate-level runs and timing in both modes
+are checked by sign-off, and the scan chains by the scan shift simulation
+(layout checks document, "Scan shift simulation").
