@@ -1502,6 +1502,13 @@ class Chip:
         start = max(s for s, _ in self.reset_spans if s <= cycle)
         return sum(1 for c in history if start < c <= cycle)
 
+    def count_range(self, history, cycle):
+        """The least and greatest count that a read may show. Across the start of a
+        sample reset the mirror may still show the count from before it, or already
+        the reset value."""
+        counts = [self.count_at(history, c) for c in range(cycle - STATUS_LAG, cycle + CROSSING_AFTER + 1)]
+        return min(counts), max(counts)
+
     def changed_near(self, history, cycle, before=STATUS_LAG, after=CROSSING_AFTER):
         return any(cycle - before <= change[0] <= cycle + after for change in history)
 
@@ -1550,7 +1557,7 @@ class Chip:
                     mask |= 1 << 3
                 locked = self.state_at(self.lock_history, cycle)
                 value |= int(bool(locked)) << 4
-                if not self.changed_near(self.lock_history, cycle) and not self.in_sample_reset(cycle, STATUS_LAG):
+                if not self.changed_near(self.lock_history, cycle):
                     mask |= 1 << 4
                 if self.registers["bus_error"]:
                     value |= int(bool(fabric["bus_error"])) << 5
@@ -1558,12 +1565,10 @@ class Chip:
                         mask |= 1 << 5
                 return value, mask, None, None
             if word == 0x018:
-                return 0, 0, self.count_at(self.release_history, cycle - STATUS_LAG), \
-                    self.count_at(self.release_history, cycle + CROSSING_AFTER)
+                return (0, 0) + self.count_range(self.release_history, cycle)
             if word == 0x01C:
                 markers = [tick + 2 * SLOT for tick in self.pulse_history]
-                return 0, 0, self.count_at(markers, cycle - STATUS_LAG), \
-                    self.count_at(markers, cycle + CROSSING_AFTER)
+                return (0, 0) + self.count_range(markers, cycle)
             return 0, 0, None, None
         tile = self.tiles[tile_index]
         if word < 4:
