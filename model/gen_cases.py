@@ -1443,11 +1443,72 @@ def bus_error():
     return s
 
 
+def mirror_reads(s, cycle):
+    s.read(cycle, GLOBAL_STATUS)
+    s.read(cycle + 20, GLOBAL_FRAMES)
+    s.read(cycle + 40, GLOBAL_PULSES)
+
+
+def reset_at(s, at, length):
+    """A sample reset of exactly `length` cycles from `at`, with the samples
+    held at zero until the first tick after it. Returns that tick."""
+    release = at + length
+    taken = s.frame_start_after(release + model.RESET_RELEASE)
+    tick = taken + model.INGRESS_TO_TICK + s.tick_phase
+    s.add(at, "gate", on=0)
+    s.add(at, "sample_reset", level=0)
+    s.add(release, "sample_reset", level=1)
+    s.add(tick - model.SAMPLE_STAGE, "gate", on=1)
+    return tick
+
+
+def mirror_reset():
+    s = Scenario("mirror_reset", 19)
+    steps = standard_stimulus(s)
+    delays = model.aligned_delays(2)
+    landing = bring_up(s, delays, steps)
+
+    # a marker in every frame from here on
+    first = s.frame_start_after(landing + 4 * FRAME)
+    s.add(first - 4, "markers", period=1, offset=0)
+    s.marker_grid = (first, 1)
+    tick = s.tick_after(first + 8 * FRAME)
+
+    # Sample resets of 70 cycles, then of 130 to 170, each starting 0 to 31 cycles after a
+    # tick, with the mirrored registers read before, through and after each reset.
+    lengths = [70] * 32 + [s.random.randint(130, 170) for _ in range(32)]
+    starts = list(range(32)) * 2
+    for position, (length, start) in enumerate(zip(lengths, starts)):
+        at = tick + start
+        mirror_reads(s, at - 100)
+        depths = [22 + position % 7] if length == 70 else [22 + position % 9, 72 + position % 9]
+        for depth in depths:
+            mirror_reads(s, at + depth)
+        after = reset_at(s, at, length)
+        mirror_reads(s, at + length + 30)
+        tick = after + 7 * FRAME
+    s.notes.append(f"{len(lengths)} resets from {landing + 12 * FRAME}")
+
+    # a frame left out just before a reset: its underflow, one to seven cycles ahead of the
+    # reset, must still be seen after it
+    for lead in (2, 3, 5, 8):
+        frame = s.frame_start_after(tick)
+        s.add(frame - 2, "ingress", on=0)
+        s.add(frame + FRAME - 2, "ingress", on=1)
+        empty = frame + model.INGRESS_TO_TICK + s.tick_phase
+        after = reset_at(s, empty + lead, 70)
+        fifo_status(s, after + 4 * FRAME, 2)
+        s.notes.append(f"underflow at {empty}, reset from {empty + lead}")
+        tick = after + 8 * FRAME
+    finish(s, tick)
+    return s
+
+
 RUNS = {"workload": workload, "reset_sample": reset_sample, "reset_fabric": reset_fabric,
         "bank_switch": bank_switch, "chain_head": chain_head, "markers": markers, "align": align,
         "nco_phase": nco_phase, "restart": restart, "errors": errors, "apply_traffic": apply_traffic,
         "apply_window": apply_window, "reset_pulse": reset_pulse, "handshake": handshake,
-        "apply_bound": apply_bound, "tick_phase": tick_phase}
+        "apply_bound": apply_bound, "tick_phase": tick_phase, "mirror_reset": mirror_reset}
 RELEASE_RUNS = {"1.3": {**RUNS, "bus_error": bus_error}}
 
 

@@ -431,3 +431,41 @@ def test_releases_differ_only_in_the_reads_of_id_and_status():
     assert charts["1.2"][0] == charts["1.3"][0]
     changed = {addr for old, new in zip(charts["1.2"][1], charts["1.3"][1]) if old != new for addr in (old[0],)}
     assert changed == {0x000, gen_cases.GLOBAL_STATUS}
+
+
+def test_mirror_shows_reset_values_through_a_sample_reset():
+    scenario = gen_cases.mirror_reset()
+    chip = gen_cases.run_model(scenario)
+    spans = [span for span in chip.reset_spans if span[1] is not None and span[1] - span[0] >= 70]
+    assert len(spans) == 64 + 4
+    inside = before = 0
+    for command in scenario.commands:
+        if command["op"] != "read" or command["addr"] not in (0x014, 0x018, 0x01C):
+            continue
+        cycle = command["cycle"]
+        start, stop = next(((a, b) for a, b in spans if a - 100 <= cycle <= b + 30), (None, None))
+        if start is None:
+            continue
+        if start + model.STATUS_LAG <= cycle <= stop:
+            inside += 1
+            if command["addr"] == 0x014:
+                assert command["mask"] >> 4 & 1 and not command["expect"] >> 4 & 1
+            else:
+                assert (command["low"], command["high"]) == (0, 0)
+        elif cycle == start - 100 and command["addr"] == 0x014:
+            before += 1
+            assert command["mask"] >> 4 & 1 and command["expect"] >> 4 & 1
+    assert inside > 3 * 64 and before == 64
+    underflows = [cycle for cycle, action in chip.sticky_events["underflow"] if action == "set"]
+    assert len(underflows) == 4
+    for cycle in underflows:
+        assert any(0 < start - cycle < 8 for start, _ in spans)
+
+
+def test_count_across_the_start_of_a_sample_reset_may_be_either():
+    chip = gen_cases.run_model(gen_cases.mirror_reset())
+    start = chip.reset_spans[-1][0]
+    history = [start - 70, start - 38, start - 6]
+    assert chip.count_range(history, start + 4) == (0, 3)
+    assert chip.count_range(history, start + model.STATUS_LAG) == (0, 0)
+    assert chip.count_range(history, start - 20) == (1, 2)
