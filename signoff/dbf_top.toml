@@ -81,7 +81,7 @@ reason = "levels of the apply handshake, the armed bank and the mirror's toggles
 
 [[crossing]]
 scheme = "reset"
-from = ["u_fabric_reset_pipe.stage[3]", "u_sample_reset_pipe.stage[1]"]
+from = ["u_fabric_reset_pipe.stage[3]", "u_sample_reset_pipe.stage[1]", "u_mirror.fabric_ready[1]"]
 reason = "each domain's synchronized reset state, a level that the other domain takes in through a two-stage synchronizer of its own"
 
 [[crossing]]
@@ -92,7 +92,7 @@ reason = "committed settings, stable from the commit until the next hold; the sa
 [[crossing]]
 scheme = "qualified"
 from = ["u_mirror.snapshot_frame_count", "u_mirror.snapshot_pulse_count", "u_mirror.snapshot_locked", "u_mirror.snapshot_overflow", "u_mirror.snapshot_underflow"]
-reason = "a snapshot held until its toggle has been acknowledged; the fabric side takes it when the synchronized toggle changes"
+reason = "a snapshot held until its toggle has been acknowledged, through a sample reset too; the fabric side takes it when the synchronized toggle changes, and the sample side clears the toggle only while a fabric reset holds that synchronizer and the acknowledge clear until two fabric cycles after it"
 
 # feed points under the bumps: each rail's bumps 50 um apart on a checkerboard, 16 um pads,
 # three points along every M9 strap of the rail under a pad
