@@ -1475,11 +1475,14 @@ def mirror_reset():
     tick = s.tick_after(first + 8 * FRAME)
 
     # Sample resets of 70 cycles, then of 130 to 170, each starting 0 to 31 cycles after a
-    # tick, with the mirrored registers read before, through and after each reset.
+    # tick, with the mirrored registers read before, through and after each reset. The start
+    # cycles are taken out of order, and the fabric clock's phase moves before each reset, so
+    # that each reset meets the mirror's handshake in another state.
     lengths = [70] * 32 + [s.random.randint(130, 170) for _ in range(32)]
-    starts = list(range(32)) * 2
+    starts = s.random.sample(range(32), 32) + s.random.sample(range(32), 32)
     for position, (length, start) in enumerate(zip(lengths, starts)):
         at = tick + start
+        s.fabric_phase(at - 140, position * 700 % 2500)
         mirror_reads(s, at - 100)
         depths = [22 + position % 7] if length == 70 else [22 + position % 9, 72 + position % 9]
         for depth in depths:
