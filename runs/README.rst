@@ -278,7 +278,8 @@ reference model's tick over the whole range of ``tick_phase``, on the bench,
 releases 1.2 and 1.3, ``top-22.rst`` the metal-only ECO that makes release
 1.3 from the routed top of release 1.2 (its record is
 ``eco/cr2_record.txt``), and ``release-1.3.rst`` ``make signoff`` in a fresh
-clone of release 1.3.
+clone of release 1.3. ``mirror-reset.rst`` records the mend of the status
+mirror across a sample reset, on the bench.
 
 .. list-table::
    :header-rows: 1
