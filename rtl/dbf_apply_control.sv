@@ -7,7 +7,6 @@ module dbf_apply_control
   input  logic        request,
   input  logic        commit_flag,
   input  logic        commit_valid,
-  input  logic        fabric_rst_n,
   input  logic        committed_chain_head,
   input  logic [4:0]  committed_tick_phase,
   input  logic [15:0] committed_pulse_frames,
@@ -22,6 +21,8 @@ module dbf_apply_control
   output logic        load_head_entry,
   output logic        load_relock,
   output logic [5:0]  load_interval,
+  output logic        reset_chain_head,
+  output logic [4:0]  reset_tick_phase,
   output logic        chain_head,
   output logic [4:0]  tick_phase,
   output logic [15:0] pulse_frames
@@ -40,7 +41,6 @@ module dbf_apply_control
   logic request_seen;
   logic commit_seen;
   logic commit_valid_seen;
-  logic fabric_rst_seen;
   logic take_request;
   logic take_commit;
   logic withdrawn;
@@ -53,7 +53,6 @@ module dbf_apply_control
   logic marker_due;
   logic apply_fire;
   logic serve;
-  logic clear_settings;
   logic pending_chain_head;
   logic [4:0] pending_tick_phase;
   logic [15:0] pending_pulse_frames;
@@ -84,14 +83,6 @@ module dbf_apply_control
     .rst_n    (1'b1),
     .async_in (commit_valid),
     .sync_out (commit_valid_seen)
-  );
-
-  // fabric reset state, a level that needs no qualifier
-  dbf_sync u_fabric_reset_sync (
-    .clk      (clk),
-    .rst_n    (1'b1),
-    .async_in (fabric_rst_n),
-    .sync_out (fabric_rst_seen)
   );
 
   // host apply handshake
@@ -200,22 +191,24 @@ module dbf_apply_control
     load_interval <= 6'd31 + {1'b0, pending_tick_phase - tick_phase};
   end
 
-  // Only a host apply changes the settings, and a sample reset alone keeps
-  // them. They clear only while both domains are in reset.
-  assign clear_settings = !rst_n && !fabric_rst_seen;
+  // A sample reset keeps the settings of the last host apply while commit valid is seen, and
+  // clears them otherwise. The pulse timer takes its reset state from the same values, so the
+  // two agree whichever reset cycle the flag changes in.
+  assign reset_chain_head = commit_valid_seen && chain_head;
+  assign reset_tick_phase = commit_valid_seen ? tick_phase : 5'd0;
 
   dbf_clock_gate u_settings_gate (
     .clk       (clk),
-    .enable    (serve || clear_settings),
+    .enable    (serve || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (settings_clk)
   );
 
   always_ff @(posedge settings_clk) begin
-    if (clear_settings) begin
-      chain_head <= 1'b0;
-      tick_phase <= '0;
-      pulse_frames <= '0;
+    if (!rst_n) begin
+      chain_head <= reset_chain_head;
+      tick_phase <= reset_tick_phase;
+      pulse_frames <= commit_valid_seen ? pulse_frames : 16'd0;
     end else begin
       chain_head <= pending_chain_head;
       tick_phase <= pending_tick_phase;

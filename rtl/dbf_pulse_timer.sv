@@ -3,6 +3,8 @@ module dbf_pulse_timer (
   input  logic       rst_n,
   input  logic       chain_head,
   input  logic [4:0] tick_phase,
+  input  logic       reset_chain_head,
+  input  logic [4:0] reset_tick_phase,
   input  logic       load_head,
   input  logic       load_head_entry,
   input  logic       load_relock,
@@ -62,7 +64,7 @@ module dbf_pulse_timer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= chain_head ? HEAD : SEEK;
+      state <= reset_chain_head ? HEAD : SEEK;
     end else if (tick_fire && next_head) begin
       state <= HEAD;
     end else if ((state == RUN) && error) begin
@@ -77,7 +79,7 @@ module dbf_pulse_timer (
   // the count is free while seeking, so it needs no state here
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      countdown <= {1'b0, tick_phase} + 6'd2;
+      countdown <= {1'b0, reset_tick_phase} + 6'd2;
     end else if (accept) begin
       countdown <= {1'b0, tick_phase};
     end else if (tick_fire) begin

@@ -108,6 +108,8 @@ module dbf_top
   logic load_head_entry;
   logic load_relock;
   logic [5:0] load_interval;
+  logic reset_chain_head;
+  logic [4:0] reset_tick_phase;
   logic chain_head;
   logic [4:0] tick_phase;
   logic [15:0] pulse_frames;
@@ -212,6 +214,8 @@ module dbf_top
     .rst_n              (top_sample_rst_n),
     .chain_head         (chain_head),
     .tick_phase         (tick_phase),
+    .reset_chain_head   (reset_chain_head),
+    .reset_tick_phase   (reset_tick_phase),
     .load_head          (load_head),
     .load_head_entry    (load_head_entry),
     .load_relock        (load_relock),
@@ -270,7 +274,6 @@ module dbf_top
     .request                (request),
     .commit_flag            (commit_flag),
     .commit_valid           (commit_valid),
-    .fabric_rst_n           (top_fabric_rst_n),
     .committed_chain_head   (committed_chain_head),
     .committed_tick_phase   (committed_tick_phase),
     .committed_pulse_frames (committed_pulse_frames),
@@ -285,6 +288,8 @@ module dbf_top
     .load_head_entry        (load_head_entry),
     .load_relock            (load_relock),
     .load_interval          (load_interval),
+    .reset_chain_head       (reset_chain_head),
+    .reset_tick_phase       (reset_tick_phase),
     .chain_head             (chain_head),
     .tick_phase             (tick_phase),
     .pulse_frames           (pulse_frames)
