@@ -123,12 +123,15 @@ module dbf_apply_control
   end
 
   // hold and acknowledge cross from registers of their own
+  // The hold is only ever up in HOLD or WAIT, and the term on the state says so. At power-up the
+  // sample side can leave reset while the fabric side's request is still unknown, and without
+  // that term an unknown hold would never clear in a four-state simulation.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      hold <= (take_request && !commit_seen) || (hold && !withdrawn && !serve);
+      hold <= (take_request && !commit_seen) || (hold && (state != IDLE) && !withdrawn && !serve);
       acknowledge <= serve || (acknowledge && (request_seen || commit_seen));
     end
   end
