@@ -599,7 +599,7 @@ class Chip:
             self.burst = command["count"]
         elif op in ("write", "read", "block", "storm", "sequence"):
             self.schedule_bus(command)
-        elif op in ("measure", "end", "chain", "landing"):
+        elif op in ("measure", "end", "chain", "landing", "start"):
             pass
         else:
             raise ValueError(op)
@@ -629,6 +629,15 @@ class Chip:
         request = self.apply_request
         if request is not None and request["base_low"] is None:
             self.released_request(request)
+        # The top keeps the settings of the last host apply if it still sees commit valid in the
+        # last cycle of its reset. A fabric reset whose edge is not yet processed here clears the
+        # flag in time when it fell early enough, and leaves that open when it fell near the rise.
+        for start, _ in self.fabric_spans[1:]:
+            if cycle - PROCESS_DELAY <= start <= cycle + 1:
+                if start >= cycle - CROSSING_AFTER:
+                    raise ValueError(f"fabric reset at {start} near the end of the sample reset at {cycle}: "
+                                     "whether the top keeps its settings is open")
+                self.committed = None
         if self.committed is not None:
             control = self.committed["control"]
             self.shadow = {"tick_phase": (control >> 8) & 31, "chain_head": control & 1,

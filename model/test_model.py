@@ -431,3 +431,44 @@ def test_releases_differ_only_in_the_reads_of_id_and_status():
     assert charts["1.2"][0] == charts["1.3"][0]
     changed = {addr for old, new in zip(charts["1.2"][1], charts["1.3"][1]) if old != new for addr in (old[0],)}
     assert changed == {0x000, gen_cases.GLOBAL_STATUS}
+
+
+def tick_phases(chip, scenario, low, high):
+    base = scenario.ingress_base + model.INGRESS_TO_TICK
+    return {(tick - base) % model.FRAME for tick in chip.ticks if low <= tick < high}
+
+
+def settings_then_resets(fabric_cycle, rise):
+    scenario = gen_cases.Scenario("settings", 21)
+    steps = gen_cases.standard_stimulus(scenario)
+    landing = gen_cases.bring_up(scenario, model.aligned_delays(2), steps)
+    cycle = gen_cases.phase_moves(scenario, landing + 24 * model.FRAME, [12])
+    at = gen_cases.automatic_apply_after(scenario, cycle) + 3 * model.FRAME
+    scenario.add(at - 40, "sample_reset", level=0)
+    scenario.add(at + fabric_cycle, "fabric_reset", level=0)
+    scenario.add(at + fabric_cycle + 30, "fabric_reset", level=1)
+    scenario.add(at + rise, "sample_reset", level=1)
+    scenario.end = at + rise + 12 * model.FRAME
+    scenario.add(scenario.end - 8, "end")
+    return scenario, at + rise
+
+
+def test_fabric_reset_that_falls_in_time_clears_the_settings():
+    # the fabric reset's edge is processed in the cycle of the rise itself
+    scenario, rise = settings_then_resets(0, model.PROCESS_DELAY + model.BUS_START)
+    chip = gen_cases.run_model(scenario)
+    assert chip.shadow["tick_phase"] == 0
+    assert tick_phases(chip, scenario, rise, chip.end) == {0}
+
+
+def test_fabric_reset_near_the_end_of_a_sample_reset_is_refused():
+    for rise in (model.CROSSING_AFTER + model.BUS_START, model.BUS_START - 1):
+        scenario, _ = settings_then_resets(0, rise)
+        with pytest.raises(ValueError, match="whether the top keeps its settings is open"):
+            gen_cases.run_model(scenario)
+
+
+def test_later_fabric_reset_keeps_the_settings():
+    scenario, rise = settings_then_resets(10, 0)
+    chip = gen_cases.run_model(scenario)
+    assert chip.shadow["tick_phase"] == 12
