@@ -469,6 +469,29 @@ def test_fabric_reset_near_the_end_of_a_sample_reset_is_refused():
 
 
 def test_later_fabric_reset_keeps_the_settings():
-    scenario, rise = settings_then_resets(10, 0)
+    scenario, _ = settings_then_resets(10, 0)
     chip = gen_cases.run_model(scenario)
     assert chip.shadow["tick_phase"] == 12
+
+
+def test_sample_reset_after_a_fabric_reset_takes_the_reset_settings():
+    scenario = gen_cases.reset_settings()
+    chip = gen_cases.run_model(scenario)
+    resets = chip.reset_spans[1:]
+    assert len(resets) == 2
+    first, second = (span[1] + model.RESET_RELEASE for span in resets)
+    assert tick_phases(chip, scenario, first - 6 * model.FRAME, first - 120) == {12}
+    assert tick_phases(chip, scenario, first, first + 20 * model.FRAME) == {0}
+    assert tick_phases(chip, scenario, second, chip.end) == {0}
+    assert chip.shadow == {"tick_phase": 0, "chain_head": 0, "pulse": 0}
+    assert chip.locked
+
+
+def test_start_state_leaves_the_expected_egress_as_it_is():
+    with_start = gen_cases.power_up()
+    without = gen_cases.power_up()
+    without.commands = [command for command in without.commands if command["op"] != "start"]
+    assert [command["op"] for command in with_start.commands].count("start") == 1
+    first = gen_cases.run_model(with_start).expected_frames()
+    second = gen_cases.run_model(without).expected_frames()
+    assert [(cycle, compare) for cycle, compare, _ in first[0]] == [(cycle, compare) for cycle, compare, _ in second[0]]
