@@ -304,6 +304,9 @@ TIMED_SLACK = 8
 FABRIC_PERIOD = 2.5
 STATUS_LAG = 24
 PROCESS_DELAY = CROSSING_AFTER + 1
+# the sample side sees a fabric reset through the fabric side's first synchronizer and its own,
+# which a fall this many cycles before the rise of a sample reset reaches in time
+SETTINGS_FABRIC_SEEN = 6
 # an apply of open outcome has landed or been dropped within this many frames
 OPEN_APPLY_FRAMES = 6
 
@@ -629,12 +632,13 @@ class Chip:
         request = self.apply_request
         if request is not None and request["base_low"] is None:
             self.released_request(request)
-        # The top keeps the settings of the last host apply if it still sees commit valid in the
-        # last cycle of its reset. A fabric reset whose edge is not yet processed here clears the
-        # flag in time when it fell early enough, and leaves that open when it fell near the rise.
+        # The top keeps the settings of the last host apply if it still sees commit valid and no
+        # fabric reset in the last cycle of its reset. A fabric reset whose edge is not yet
+        # processed here is seen in time when it fell early enough, and leaves that open when it
+        # fell near the rise.
         for start, _ in self.fabric_spans[1:]:
             if cycle - PROCESS_DELAY <= start <= cycle + 1:
-                if start >= cycle - CROSSING_AFTER:
+                if start >= cycle - SETTINGS_FABRIC_SEEN:
                     raise ValueError(f"fabric reset at {start} near the end of the sample reset at {cycle}: "
                                      "whether the top keeps its settings is open")
                 self.committed = None

@@ -1478,6 +1478,11 @@ def power_up_timer():
     return power_up("power_up_timer", 13)
 
 
+def power_up_short():
+    """Power-up with the shortest sample reset that the reset sequence allows, eight cycles."""
+    return power_up("power_up_short", 8)
+
+
 def settings_resets(s, cycle):
     """A fabric reset of 12 fabric cycles away from an automatic apply, and
     80 cycles after it falls a sample reset of 20 cycles, placed so that the
@@ -1534,7 +1539,7 @@ RUNS = {"workload": workload, "reset_sample": reset_sample, "reset_fabric": rese
         "nco_phase": nco_phase, "restart": restart, "errors": errors, "apply_traffic": apply_traffic,
         "apply_window": apply_window, "reset_pulse": reset_pulse, "handshake": handshake,
         "apply_bound": apply_bound, "tick_phase": tick_phase, "power_up": power_up,
-        "power_up_timer": power_up_timer, "reset_settings": reset_settings}
+        "power_up_timer": power_up_timer, "power_up_short": power_up_short, "reset_settings": reset_settings}
 RELEASE_RUNS = {"1.3": {**RUNS, "bus_error": bus_error}}
 
 

@@ -461,8 +461,14 @@ def test_fabric_reset_that_falls_in_time_clears_the_settings():
     assert tick_phases(chip, scenario, rise, chip.end) == {0}
 
 
+def test_fabric_reset_just_outside_the_open_band_clears_the_settings():
+    scenario, rise = settings_then_resets(0, model.SETTINGS_FABRIC_SEEN + 1 + model.BUS_START)
+    chip = gen_cases.run_model(scenario)
+    assert chip.shadow["tick_phase"] == 0
+
+
 def test_fabric_reset_near_the_end_of_a_sample_reset_is_refused():
-    for rise in (model.CROSSING_AFTER + model.BUS_START, model.BUS_START - 1):
+    for rise in (model.SETTINGS_FABRIC_SEEN + model.BUS_START, model.BUS_START - 1):
         scenario, _ = settings_then_resets(0, rise)
         with pytest.raises(ValueError, match="whether the top keeps its settings is open"):
             gen_cases.run_model(scenario)

@@ -7,6 +7,7 @@ module dbf_apply_control
   input  logic        request,
   input  logic        commit_flag,
   input  logic        commit_valid,
+  input  logic        fabric_rst_n,
   input  logic        committed_chain_head,
   input  logic [4:0]  committed_tick_phase,
   input  logic [15:0] committed_pulse_frames,
@@ -41,6 +42,8 @@ module dbf_apply_control
   logic request_seen;
   logic commit_seen;
   logic commit_valid_seen;
+  logic fabric_rst_seen;
+  logic keep_settings;
   logic take_request;
   logic take_commit;
   logic withdrawn;
@@ -83,6 +86,14 @@ module dbf_apply_control
     .rst_n    (1'b1),
     .async_in (commit_valid),
     .sync_out (commit_valid_seen)
+  );
+
+  // fabric reset state from the fabric side's own synchronizer, a level that needs no qualifier
+  dbf_sync u_fabric_reset_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (fabric_rst_n),
+    .sync_out (fabric_rst_seen)
   );
 
   // host apply handshake
@@ -194,11 +205,14 @@ module dbf_apply_control
     load_interval <= 6'd31 + {1'b0, pending_tick_phase - tick_phase};
   end
 
-  // A sample reset keeps the settings of the last host apply while commit valid is seen, and
-  // clears them otherwise. The pulse timer takes its reset state from the same values, so the
-  // two agree whichever reset cycle the flag changes in.
-  assign reset_chain_head = commit_valid_seen && chain_head;
-  assign reset_tick_phase = commit_valid_seen ? tick_phase : 5'd0;
+  // A sample reset keeps the settings of the last host apply while commit valid is seen and no
+  // fabric reset, and clears them otherwise. The fabric reset comes straight from its first
+  // synchronizer, so that a sample reset of eight cycles that starts with it already sees it.
+  // The pulse timer takes its reset state from the same values, so the two agree whichever
+  // reset cycle the flag changes in.
+  assign keep_settings = commit_valid_seen && fabric_rst_seen;
+  assign reset_chain_head = keep_settings && chain_head;
+  assign reset_tick_phase = keep_settings ? tick_phase : 5'd0;
 
   dbf_clock_gate u_settings_gate (
     .clk       (clk),
@@ -211,7 +225,7 @@ module dbf_apply_control
     if (!rst_n) begin
       chain_head <= reset_chain_head;
       tick_phase <= reset_tick_phase;
-      pulse_frames <= commit_valid_seen ? pulse_frames : 16'd0;
+      pulse_frames <= keep_settings ? pulse_frames : 16'd0;
     end else begin
       chain_head <= pending_chain_head;
       tick_phase <= pending_tick_phase;

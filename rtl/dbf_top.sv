@@ -274,6 +274,7 @@ module dbf_top
     .request                (request),
     .commit_flag            (commit_flag),
     .commit_valid           (commit_valid),
+    .fabric_rst_n           (fabric_rst_synced_n),
     .committed_chain_head   (committed_chain_head),
     .committed_tick_phase   (committed_tick_phase),
     .committed_pulse_frames (committed_pulse_frames),
