@@ -469,3 +469,72 @@ def test_count_across_the_start_of_a_sample_reset_may_be_either():
     assert chip.count_range(history, start + 4) == (0, 3)
     assert chip.count_range(history, start + model.STATUS_LAG) == (0, 0)
     assert chip.count_range(history, start - 20) == (1, 2)
+
+def tick_phases(chip, scenario, low, high):
+    base = scenario.ingress_base + model.INGRESS_TO_TICK
+    return {(tick - base) % model.FRAME for tick in chip.ticks if low <= tick < high}
+
+
+def settings_then_resets(fabric_cycle, rise):
+    scenario = gen_cases.Scenario("settings", 21)
+    steps = gen_cases.standard_stimulus(scenario)
+    landing = gen_cases.bring_up(scenario, model.aligned_delays(2), steps)
+    cycle = gen_cases.phase_moves(scenario, landing + 24 * model.FRAME, [12])
+    at = gen_cases.automatic_apply_after(scenario, cycle) + 3 * model.FRAME
+    scenario.add(at - 40, "sample_reset", level=0)
+    scenario.add(at + fabric_cycle, "fabric_reset", level=0)
+    scenario.add(at + fabric_cycle + 30, "fabric_reset", level=1)
+    scenario.add(at + rise, "sample_reset", level=1)
+    scenario.end = at + rise + 12 * model.FRAME
+    scenario.add(scenario.end - 8, "end")
+    return scenario, at + rise
+
+
+def test_fabric_reset_that_falls_in_time_clears_the_settings():
+    # the fabric reset's edge is processed in the cycle of the rise itself
+    scenario, rise = settings_then_resets(0, model.PROCESS_DELAY + model.BUS_START)
+    chip = gen_cases.run_model(scenario)
+    assert chip.shadow["tick_phase"] == 0
+    assert tick_phases(chip, scenario, rise, chip.end) == {0}
+
+
+def test_fabric_reset_just_outside_the_open_band_clears_the_settings():
+    scenario, rise = settings_then_resets(0, model.SETTINGS_FABRIC_SEEN + 1 + model.BUS_START)
+    chip = gen_cases.run_model(scenario)
+    assert chip.shadow["tick_phase"] == 0
+
+
+def test_fabric_reset_near_the_end_of_a_sample_reset_is_refused():
+    for rise in (model.SETTINGS_FABRIC_SEEN + model.BUS_START, model.BUS_START - 1):
+        scenario, _ = settings_then_resets(0, rise)
+        with pytest.raises(ValueError, match="whether the top keeps its settings is open"):
+            gen_cases.run_model(scenario)
+
+
+def test_later_fabric_reset_keeps_the_settings():
+    scenario, _ = settings_then_resets(10, 0)
+    chip = gen_cases.run_model(scenario)
+    assert chip.shadow["tick_phase"] == 12
+
+
+def test_sample_reset_after_a_fabric_reset_takes_the_reset_settings():
+    scenario = gen_cases.reset_settings()
+    chip = gen_cases.run_model(scenario)
+    resets = chip.reset_spans[1:]
+    assert len(resets) == 2
+    first, second = (span[1] + model.RESET_RELEASE for span in resets)
+    assert tick_phases(chip, scenario, first - 6 * model.FRAME, first - 120) == {12}
+    assert tick_phases(chip, scenario, first, first + 20 * model.FRAME) == {0}
+    assert tick_phases(chip, scenario, second, chip.end) == {0}
+    assert chip.shadow == {"tick_phase": 0, "chain_head": 0, "pulse": 0}
+    assert chip.locked
+
+
+def test_start_state_leaves_the_expected_egress_as_it_is():
+    with_start = gen_cases.power_up()
+    without = gen_cases.power_up()
+    without.commands = [command for command in without.commands if command["op"] != "start"]
+    assert [command["op"] for command in with_start.commands].count("start") == 1
+    first = gen_cases.run_model(with_start).expected_frames()
+    second = gen_cases.run_model(without).expected_frames()
+    assert [(cycle, compare) for cycle, compare, _ in first[0]] == [(cycle, compare) for cycle, compare, _ in second[0]]

@@ -22,6 +22,8 @@ module dbf_apply_control
   output logic        load_head_entry,
   output logic        load_relock,
   output logic [5:0]  load_interval,
+  output logic        reset_chain_head,
+  output logic [4:0]  reset_tick_phase,
   output logic        chain_head,
   output logic [4:0]  tick_phase,
   output logic [15:0] pulse_frames
@@ -41,6 +43,7 @@ module dbf_apply_control
   logic commit_seen;
   logic commit_valid_seen;
   logic fabric_rst_seen;
+  logic keep_settings;
   logic take_request;
   logic take_commit;
   logic withdrawn;
@@ -53,7 +56,6 @@ module dbf_apply_control
   logic marker_due;
   logic apply_fire;
   logic serve;
-  logic clear_settings;
   logic pending_chain_head;
   logic [4:0] pending_tick_phase;
   logic [15:0] pending_pulse_frames;
@@ -86,7 +88,7 @@ module dbf_apply_control
     .sync_out (commit_valid_seen)
   );
 
-  // fabric reset state, a level that needs no qualifier
+  // fabric reset state from the fabric side's own synchronizer, a level that needs no qualifier
   dbf_sync u_fabric_reset_sync (
     .clk      (clk),
     .rst_n    (1'b1),
@@ -132,12 +134,15 @@ module dbf_apply_control
   end
 
   // hold and acknowledge cross from registers of their own
+  // The hold is only ever up in HOLD or WAIT, and the term on the state says so. At power-up the
+  // sample side can leave reset while the fabric side's request is still unknown, and without
+  // that term an unknown hold would never clear in a four-state simulation.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      hold <= (take_request && !commit_seen) || (hold && !withdrawn && !serve);
+      hold <= (take_request && !commit_seen) || (hold && (state != IDLE) && !withdrawn && !serve);
       acknowledge <= serve || (acknowledge && (request_seen || commit_seen));
     end
   end
@@ -200,22 +205,27 @@ module dbf_apply_control
     load_interval <= 6'd31 + {1'b0, pending_tick_phase - tick_phase};
   end
 
-  // Only a host apply changes the settings, and a sample reset alone keeps
-  // them. They clear only while both domains are in reset.
-  assign clear_settings = !rst_n && !fabric_rst_seen;
+  // A sample reset keeps the settings of the last host apply while commit valid is seen and no
+  // fabric reset, and clears them otherwise. The fabric reset comes straight from its first
+  // synchronizer, so that a sample reset of eight cycles that starts with it already sees it.
+  // The pulse timer takes its reset state from the same values, so the two agree whichever
+  // reset cycle the flag changes in.
+  assign keep_settings = commit_valid_seen && fabric_rst_seen;
+  assign reset_chain_head = keep_settings && chain_head;
+  assign reset_tick_phase = keep_settings ? tick_phase : 5'd0;
 
   dbf_clock_gate u_settings_gate (
     .clk       (clk),
-    .enable    (serve || clear_settings),
+    .enable    (serve || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (settings_clk)
   );
 
   always_ff @(posedge settings_clk) begin
-    if (clear_settings) begin
-      chain_head <= 1'b0;
-      tick_phase <= '0;
-      pulse_frames <= '0;
+    if (!rst_n) begin
+      chain_head <= reset_chain_head;
+      tick_phase <= reset_tick_phase;
+      pulse_frames <= keep_settings ? pulse_frames : 16'd0;
     end else begin
       chain_head <= pending_chain_head;
       tick_phase <= pending_tick_phase;

@@ -81,7 +81,7 @@ reason = "levels of the apply handshake, the armed bank and the mirror's toggles
 
 [[crossing]]
 scheme = "reset"
-from = ["u_fabric_reset_pipe.stage[3]", "u_sample_reset_pipe.stage[1]", "u_mirror.fabric_ready[1]"]
+from = ["u_fabric_reset_sync.rst_n", "u_sample_reset_pipe.stage[1]", "u_mirror.fabric_ready[1]"]
 reason = "each domain's synchronized reset state, a level that the other domain takes in through a two-stage synchronizer of its own"
 
 [[crossing]]
