@@ -92,12 +92,6 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc -mode $mode $::env(FLAT_TOP_SDC)
 
-# flat-only additions to the mode's constraints
-if {[info exists ::env(FLAT_EXTRA_SDC)]} {
-  foreach path $::env(FLAT_EXTRA_SDC) {
-    read_sdc -mode $mode $path
-  }
-}
 set_propagated_clock [all_clocks]
 
 # The memories have a typical view only, so their own arcs carry twice the derate, as in the
@@ -112,6 +106,13 @@ foreach master $kit_macro_masters {
 }
 set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
+
+# flat-only additions to the mode's constraints
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+  foreach path $::env(FLAT_EXTRA_SDC) {
+    read_sdc -mode $mode $path
+  }
+}
 
 # The tile's budgets, read from its own constraint file: it is run in an interpreter of its own
 # that records every input and output delay and takes the rest as given.
