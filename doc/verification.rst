@@ -642,9 +642,14 @@ synchronizer to resolve a near edge early, which zero-delay simulation never
 does, and no run judges a landing in the open band 11 to 13 cycles after a
 tick, which the model refuses. No run writes an ``APPLY`` that changes
 anything in the first fabric cycles after ``busy`` clears. No run leaves
-chain-head mode once its tick is fixed. There the model sends a frame at the
-tick that leaves the mode and the RTL sends none, and the specification does
-not say which is right. The testbench asserts a fabric reset only between
+chain-head mode once its tick is fixed; a model test checks that the tick that
+leaves it sends no frame. Whether the tick that enters the mode sends a frame
+is not judged by the model. The model differs from the specification in three
+places that no run reaches: it counts the frames of a pulse as the chain-head
+frame count modulo ``PULSE_FRAMES``, so after a smaller ``PULSE_FRAMES`` its
+pulse boundaries differ; it schedules a marker's automatic apply at the beam 2
+word instead of the beam 1 word; and it counts a frame in ``FRAME_COUNT`` at
+the start of its release instead of at its beam 0 word. The testbench asserts a fabric reset only between
 transfers, so no run cuts a transfer with it, whose outcome the specification
 does not give. After a fabric reset the mirrored ``locked`` bit and counts
 come from a snapshot that may be as old as the start of the reset, which the

@@ -1214,7 +1214,8 @@ class Chip:
             moved = phase != self.shadow["tick_phase"] or chain != self.shadow["chain_head"]
         self.coming = {"tick": tick, "kinds": kinds, "committed": committed, "moved": moved}
         self.coming_take = {"tick": tick, "index": index, "moved": moved, "chain": self.shadow["chain_head"],
-                            "enters": moved and bool(committed["control"] & 1) and not self.shadow["chain_head"]}
+                            "enters": moved and bool(committed["control"] & 1) and not self.shadow["chain_head"],
+                            "leaves": moved and not committed["control"] & 1 and bool(self.shadow["chain_head"])}
         if moved and not self.shadow["chain_head"]:
             self.note("tick_move", tick)
             if self.releasing is not None:
@@ -1245,6 +1246,9 @@ class Chip:
         if self.releasing is not None:
             self.releasing["frame"].uncertain = True
             self.releasing = None
+        # the tick of the apply that leaves chain-head mode originates no frame and releases none
+        if coming["leaves"]:
+            return
         if coming["chain"]:
             self.originate(cycle, tick, coming["index"])
             return

@@ -538,3 +538,24 @@ def test_start_state_leaves_the_expected_egress_as_it_is():
     first = gen_cases.run_model(with_start).expected_frames()
     second = gen_cases.run_model(without).expected_frames()
     assert [(cycle, compare) for cycle, compare, _ in first[0]] == [(cycle, compare) for cycle, compare, _ in second[0]]
+
+
+def test_tick_that_leaves_chain_head_mode_sends_no_frame():
+    scenario = gen_cases.Scenario("leave", 22)
+    steps = gen_cases.standard_stimulus(scenario)
+    landing = gen_cases.bring_up(scenario, model.aligned_delays(2), steps)
+    cycle = landing + 8 * model.FRAME
+    scenario.write(cycle, gen_cases.GLOBAL_CONTROL, 1 | 7 << 8)
+    entered = scenario.apply(gen_cases.quiet_apply(scenario, cycle + 2 * model.FRAME))
+    cycle = entered + 12 * model.FRAME
+    scenario.write(cycle, gen_cases.GLOBAL_CONTROL, 7 << 8)
+    scenario.apply(gen_cases.quiet_apply(scenario, cycle + 2 * model.FRAME))
+    scenario.end = cycle + 16 * model.FRAME
+    scenario.add(scenario.end - 8, "end")
+    chip = gen_cases.run_model(scenario)
+    left = [event[1] for event in chip.events if event[0] == "apply" and "host" in event[2]][-1]
+    ticks = {frame.tick for frame in chip.frames}
+    assert left > cycle
+    assert left - model.FRAME in ticks
+    assert left not in ticks
+    assert any(tick > left for tick in ticks)
