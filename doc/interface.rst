@@ -320,6 +320,13 @@ In ``FRAME_COUNT`` a frame counts when its beam 0 word is released, and in
 ``PULSE_COUNT`` a marker, together with its automatic apply, when its beam 1
 word is released, also in a partial frame.
 
+``STATUS`` bits 0, 1 and 4, ``FRAME_COUNT`` and ``PULSE_COUNT`` are copied
+from the sample domain and show it as it was from 24 sample cycles before to
+12 after the read's address phase. ``locked`` rises when the ingress frame
+start that places the tick is taken, and falls with a FIFO error or a sample
+reset. ``APPLY.busy`` reads clear at most 3 fabric cycles after the tick at
+which its apply lands.
+
 Addresses 0x020 to 0xFFF, and every address above the last tile, are
 unmapped and answer with ERROR. So do a size other than a word, an unaligned
 address and a host access to a tile's ``COMMIT`` word. Every ERROR response
@@ -458,6 +465,21 @@ Requests that meet
        transfer never is. An automatic apply whose tick comes after the sample
        side has seen the request, and up to the landing, is held off; within
        12 sample cycles of the address phase the order is free.
+   * - ``BANK_ARM`` write near a chain-head tick
+     - A chain-head marker carries the ``BANK_ARM`` value written at least 3
+       sample cycles before its frame's tick. Nearer the tick the order is
+       free.
+   * - Fabric reset and automatic applies
+     - After ``fabric_rst_n`` falls, automatic applies stop within 13 sample
+       cycles.
+   * - Fabric reset at the end of a sample reset
+     - A fabric reset whose ``fabric_rst_n`` falls at least 7 sample cycles
+       before ``sample_rst_n`` rises gives the top the reset values of its
+       settings when the sample reset ends. One that falls from 6 cycles before
+       to 1 cycle after the rise may or may not, and a later one leaves the
+       settings as they are. Both pins falling together, with each held low
+       for the time that the reset sequence asks, always give the reset
+       values.
    * - Apply while the sample domain is in reset
      - The request waits for the end of the reset. The sample side sees the
        commit flag 12 to 15 cycles after the first cycle in which the top's
