@@ -103,8 +103,6 @@ read_sdc {handoff_sdc}
 OPENSTA_CAUSES = (
     "output delays with -reference_pin take the late reference arrival for setup and the early one "
     "for hold in OpenSTA, without pessimism removal",
-    "with scan_en at 1 OpenSTA passes only falling edges through the clock gates, so gated registers "
-    "and the ports that refer to them drop out of the shift mode",
     "the place-and-route tool adds delay where several inputs of a cell switch together, which OpenSTA "
     "does not model",
 )

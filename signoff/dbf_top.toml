@@ -26,7 +26,7 @@ report = "build/signoff/dbf_tile/report.json"
 [frozen]
 start = "build/contract/build/top/2_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 lays the top out again on the outline, ports, pins and pin order of release 1.1, which the chip is built around"
+reason = "each full-layer release of the top is laid out on the outline, ports, pins and pin order of release 1.1, which the chip is built around"
 
 # The bench takes twelve runs at most, and the twelve sign-off runs fill it. The runs that have no
 # room join as benches of their own of the same top, for coverage and mutants.
