@@ -8,9 +8,9 @@ tiles around a central spine and holds the ring stations, the deskew FIFO, the
 egress register, the pulse-timing counters and an AHB-Lite register slave.
 The port and register tables are in the interface description. This document
 fixes the function, the number formats and the timing that the reference model
-and the RTL both follow. It describes release 1.3, which is change request CR-2
-made as a metal-only ECO on the routed top of release 1.2. The last section
-lists what differs from release 1.2.
+and the RTL both follow. It describes release 1.4, the top's next full-layer
+version, whose RTL holds change request CR-2. The last section lists what
+differs from release 1.3.
 
 Clocks and resets
 -----------------
@@ -39,22 +39,35 @@ reset in the same cycle. The tile's reset ports are synchronous. A reset of one
 domain leaves the other domain running, and the ports of the domain in reset
 accept nothing. A fabric reset must last at least eight fabric cycles.
 
-A sample reset of any length resets every register that has a reset. The
-registers that only pass words along have none: the feed register in front of
-tile 0, the hop stations, and the pipelines that carry the sample words, the
-tick and the apply to the tiles. A sample reset of two cycles or more still
-clears the ring, because the feed register and each station then take a zero
-word from the block before them, which is in reset. A sample reset that lasts
-a single cycle at the tiles leaves in the ring the word that the feed register
-and each hop station hold as it acts. Each of these words goes on in its
-usual cycles, passes the tiles after it with nothing added, because their
-contribution banks are zero, and leaves the egress. Every other word in the
-ring is lost. A single-cycle reset must not act while the feed register or a
-station holds a frame start. A tick or an apply that reaches the tiles after
-the last cycle of a sample reset, but at most two cycles after its first
-cycle, is not stopped by it. The tiles then count one tick more than the top,
-and the frame before their usual first live frame may already get
-contributions.
+A sample reset of any length resets every register that has a reset, and sets
+the top's settings as "Staged settings and apply" gives. The registers that
+only pass words along have no sample reset: the feed register in front of tile
+0, the hop stations, the pipelines that carry the sample words, the tick and
+the apply to the tiles, and the status mirror's snapshot, its toggle and its
+pending FIFO errors, which the mirror's handshake renews or clears. A sample
+reset of two cycles or more still clears the ring, because the feed register
+and each station then take a zero word from the block before them, which is in
+reset. A sample reset that lasts a single cycle at the tiles leaves in the
+ring the word that the feed register and each hop station hold as it acts.
+Each of these words goes on in its usual cycles, passes the tiles after it
+with nothing added, because their contribution banks are zero, and leaves the
+egress. Every other word in the ring is lost. A single-cycle reset must not
+act while the feed register or a station holds a frame start. A tick or an
+apply that reaches the tiles after the last cycle of a sample reset, but at
+most two cycles after its first cycle, is not stopped by it. The tiles then
+count one tick more than the top, and the frame before their usual first live
+frame may already get contributions.
+
+The top's locked bit, frame and pulse counts and FIFO errors reach the fabric
+domain through the status mirror. The sample side takes a snapshot and flips a
+toggle, and the fabric side copies the snapshot when it sees the toggle change
+and returns the toggle as the acknowledge. A sample reset leaves this handshake
+running: a snapshot in flight is held until it is acknowledged, and the next
+one takes the counters' reset values. While the fabric side sees the sample
+domain in reset, it shows ``locked`` and both counts as 0. A fabric reset holds
+the fabric side's toggle synchronizer and acknowledge clear until two fabric
+cycles after it ends, the sample side clears its toggle and pending errors only
+while it sees that hold, and the mirrored values stay as they are.
 
 The fabric clock may stop, low, while no AHB transfer is in progress, and run
 again later, while the sample domain runs on. An apply lands once, at one
@@ -338,17 +351,23 @@ the next pulse. A chip whose tick runs ``k`` frames behind the chain head's
 reloads its phase ``k`` frames later, so its programmed phase is the head's
 plus ``16 k`` times the step, modulo 2^32.
 
-Automatic applies need a committed set that a host apply has written since
-the last fabric reset. A fabric reset clears the staged and committed
-registers and the flag that records such an apply, so after a fabric reset
-alone the tiles keep their shadows, and automatic applies resume only after
-the host's next apply. When a sample reset ends, the top takes chain-head
-mode, tick phase and ``PULSE_FRAMES`` from the committed set if a host apply
-has written one since the last fabric reset, and their reset values
-otherwise.
+Automatic applies need a committed set that a host apply has written since the
+last fabric reset. A fabric reset clears the staged and committed registers
+and the flag that records such an apply, so after a fabric reset alone the
+tiles keep their shadows, and automatic applies resume only after the host's
+next apply. When a sample reset ends, the top takes chain-head mode, tick
+phase and ``PULSE_FRAMES`` from the committed set if a host apply has written
+one since the last fabric reset, and their reset values otherwise. In each
+cycle of a sample reset the sample side keeps the three settings while it sees
+that flag set and no fabric reset, and clears them otherwise. It takes the
+fabric reset straight from the fabric side's reset synchronizer, ahead of the
+pipeline. The pulse timer takes its reset state from the same values, so it
+leaves reset in chain-head state exactly when chain-head mode stays on. A
+fabric reset whose pin falls near the end of a sample reset leaves the outcome
+open (interface description, "Requests that meet").
 
-The enable, NCO step and phase, delay, tick phase and chain-head mode change
-only through an apply.
+Outside a sample reset, the enable, NCO step and phase, delay, tick phase and
+chain-head mode change only through an apply.
 
 Weight bank switching
 ---------------------
@@ -445,28 +464,38 @@ whose transfer comes later on the bus decides the bit (interface description,
 fabric reset clears and a sample reset leaves as it is. A transfer made before
 the slave leaves reset gets no ERROR and never sets it.
 
-``ID`` reads 0x0DBF0002, so that software can tell the top of release 1.3
-from that of release 1.2.
+``ID`` reads 0x0DBF0002, as in release 1.3, so that software can tell these
+tops from those of releases 1.0 to 1.2, which read 0x0DBF0001.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-Release 1.3 differs from release 1.2 in two registers of the top alone:
+Release 1.4 takes change request CR-2 into the RTL, and the top is laid out
+again from it. Its registers, ``ID``, ports and the timing of every transfer
+and of the apply handshake are those of release 1.3. It mends two faults of
+release 1.3 (design review F4 and F5):
 
 .. list-table::
    :header-rows: 1
 
-   * - Register
-     - Release 1.2
+   * - Behaviour
      - Release 1.3
-   * - ``ID``
-     - 0x0DBF0001
-     - 0x0DBF0002
-   * - ``STATUS`` bit 5
-     - reads zero, writes ignored
-     - ``bus_error``, set by every ERROR response, write 1 to clear
-
-The tiles, the ring, the timing of every transfer and of the apply handshake,
-and the ERROR response itself are those of release 1.2. The RTL of release
-1.2 stays in the project as it is, and the change is a patch that the build
-applies to a copy of it.
+     - Release 1.4
+   * - chain-head mode, tick phase and ``PULSE_FRAMES`` when a sample reset
+       ends
+     - cleared only while both domains were seen in reset, so often kept as
+       the registers held them after a fabric reset and at power-up, and the
+       pulse timer could leave reset in chain-head state with chain-head mode
+       off
+     - from the committed set of a host apply made since the last fabric
+       reset, reset values otherwise, and the pulse timer in step with them
+   * - ``STATUS.locked``, ``FRAME_COUNT`` and ``PULSE_COUNT`` during a sample
+       reset
+     - could show the values from before the reset through the whole reset
+     - 0 within the status lag
+   * - a FIFO error a few cycles before a sample reset
+     - could be lost
+     - shown in ``STATUS``
+   * - the mirrored ``locked`` bit and counts after a fabric reset
+     - 0 until the first copy after the reset
+     - the values from before the reset until that copy
