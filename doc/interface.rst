@@ -276,7 +276,7 @@ read as zero, and writes to them are ignored.
      - ``ID``
      - read
      - 0x0DBF0002
-     - design identifier, 0x0DBF0001 in release 1.2
+     - design identifier, 0x0DBF0001 before release 1.3
    * - 0x004
      - ``CONTROL``
      - staged
@@ -322,10 +322,14 @@ word is released, also in a partial frame.
 
 ``STATUS`` bits 0, 1 and 4, ``FRAME_COUNT`` and ``PULSE_COUNT`` are copied
 from the sample domain and show it as it was from 24 sample cycles before to
-12 after the read's address phase. ``locked`` rises when the ingress frame
-start that places the tick is taken, and falls with a FIFO error or a sample
-reset. ``APPLY.busy`` reads clear at most 3 fabric cycles after the tick at
-which its apply lands.
+12 after the read's address phase. A fabric reset leaves the copies of
+``locked`` and the counts as they are, so after it reads return the values
+copied before the reset until the first copy after it. A FIFO error that comes
+during a fabric reset, or before the fabric logic has been out of reset for 2
+fabric cycles and 3 sample cycles, may be lost, and a later one sets its bit.
+``locked`` rises when the ingress frame start that places the tick is taken,
+and falls with a FIFO error or a sample reset. ``APPLY.busy`` reads clear at
+most 3 fabric cycles after the tick at which its apply lands.
 
 Addresses 0x020 to 0xFFF, and every address above the last tile, are
 unmapped and answer with ERROR. So do a size other than a word, an unaligned
@@ -566,10 +570,12 @@ Requests that meet
    * - Read right after a write to the same register
      - The read returns the written value.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-Release 1.3 changes the value of ``ID`` from 0x0DBF0001 to 0x0DBF0002 and adds
-``STATUS.bus_error``. In release 1.2, bit 5 of ``STATUS`` reads zero and a
-write to it is ignored. The ports, the tile registers, the address map and
-the timing of every transfer are those of release 1.2.
+Release 1.4 keeps the ports, the registers, ``ID`` 0x0DBF0002, the address map
+and the timing of every transfer of release 1.3. It differs only around
+resets, where release 1.3 did not meet this description: the mirrored
+``locked`` bit and counts through a sample reset and after a fabric reset, a
+FIFO error just before a sample reset, and the top's settings when a sample
+reset ends (Ironbridge-DBF specification, "Changes from release 1.3").
