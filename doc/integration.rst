@@ -169,7 +169,7 @@ with 5 fF, except the ring egress and the AHB-Lite outputs, which take 10 fF.
      - in
      - both
      - 400 / 0 and 1000 / 0, held at 0
-     - 4000 / 0 on each clock, held at 1
+     - 4000 / 0 on each clock, held at 1 at the scan flops
      -
 
 The sample, ring and AHB-Lite budgets are the specification's. The resets
@@ -250,10 +250,10 @@ at its pin.
      - 312.0 to 313.4
      - +12.8 to +14.1
 
-The top's registers are 2,195 on ``sample_clk`` and 265 on ``fabric_clk``
-(``top-21``), besides the 24 spare flops, whose clocks are tied.
-The tile's own tree comes on top of the arrival at its clock pin. Its spread
-is inside the tile, and the routed tile (``tile-11``,
+The top's registers are 2,195 on ``sample_clk`` and 265 on ``fabric_clk`` in
+release 1.2's top (``top-21``), besides the 24 spare flops, whose clocks are
+tied. The tile's own tree comes on top of the arrival at its clock pin. Its
+spread is inside the tile, and the routed tile (``tile-11``,
 ``build/tile/reports/6_final.clock_tree.txt``) reports it as follows.
 
 .. list-table:: Tile insertion from its clock pin, tile-11 (ps)
@@ -387,7 +387,8 @@ Scan chains
 The block has 18 scan chains. Chains 0 to 15 run through the tiles alone,
 chain 16 joins the tiles' fabric chains to the top's fabric flops, and chain
 17 holds the top's sample flops. No chain mixes the two clocks, so none needs
-a lockup latch. The lengths come from ``build/top/reports/3_place.scan_chains.txt``
+a lockup latch. The lengths come from
+``build/top/reports/3_place.scan_chains.txt`` of release 1.2's top
 (``top-21``) and ``build/tile/reports/3_place.scan_chains.txt`` (``tile-11``).
 
 .. list-table::
@@ -425,13 +426,15 @@ cycles, or 40.9 us at the shift period. Every scan flop shifts through its
 inverting output, so a bit leaves a chain inverted when the chain has an odd
 number of flops, which is the case for the odd chains 1 to 15.
 
-Both clocks shift at 10 ns (100 MHz). ``scan_en`` is asserted for shift and
-is also the test enable of every clock gate, so the gated clocks run while
-the chains shift. It reaches the top's flops, its clock gates and the tiles'
+Both clocks shift at 10 ns (100 MHz). ``scan_en`` is asserted for shift and is
+also the test enable of every clock gate, so the gated clocks run while the
+chains shift. It reaches the top's flops, its clock gates and the tiles'
 ``scan_en`` pins through a buffer tree, with a buffer of its own beside each
-tile's pin field. The functional constraints hold ``scan_en`` at 0 and the
-shift constraints at 1, so a change of ``scan_en`` is not timed in either
-mode. The tree is held to slew and load only.
+tile's pin field. The functional constraints hold ``scan_en`` at 0, so a
+change of it is not timed there. The shift constraints hold it at 1 on the
+scan flops' SE pins alone, so that the gated clocks reach their registers, and
+time it from the port to the test enable of every clock gate, in the top and
+in the tiles, within one shift period (``set_max_delay 10000``).
 
 The functional constraints take setup checks off every path through the
 tiles' ``scan_in`` and ``scan_out`` pins (``set_false_path -setup
@@ -512,11 +515,11 @@ reset, and applies the committed settings by itself with the first tick after
 the reset. The tile contributes again after the start-up period
 (Ironbridge-DBF interface, "Start-up period").
 
-A fabric reset alone clears the host-visible registers and the committed set,
-but the sample path keeps running on the settings it had. Automatic applies
-stop until the host's next apply, and weight writes are dropped for the first
-four fabric cycles after the reset. The host must program the registers again
-before its next apply.
+A fabric reset alone clears the committed set and the host-visible registers
+other than the mirrored ``locked`` bit and counts, and the sample path keeps
+running on the settings it had. Automatic applies stop until the host's next apply,
+and weight writes are dropped for the first four fabric cycles after the
+reset. The host must program the registers again before its next apply.
 
 Changes in release 1.1
 ----------------------
@@ -698,6 +701,39 @@ At TT and FF the ``ahb_hwdata[5]`` setup arc moves by 153 ps and 95 ps.
 The views compared are those of the fresh clone of release 1.3 (run record
 "release-1.3") against release 1.2's, rebuilt in the same build.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 is the top's next full-layer version. Its RTL holds change
+request CR-2, and the top is laid out again from it on the outline, ports,
+pins and pin order of release 1.1, which the sign-off command's ``frozen``
+check holds (floorplan document, "Pins"). The tile is that of release 1.0,
+byte for byte: its ECO stage found nothing to repair under the new shift
+constraints.
+
+The programming interface, the port list, the port timing budgets and the
+reset and bring-up sequences are those of release 1.3. Two faults of release
+1.3 are mended (Ironbridge-DBF specification, "Changes from release 1.3").
+When a sample reset ends, the top now takes chain-head mode, tick phase and
+``PULSE_FRAMES`` from the committed set only if a host apply has written one
+since the last fabric reset. After a fabric reset and then a sample reset with
+no apply between them, a chain head therefore comes back as a chip that
+follows ring ingress at tick phase 0 until the host applies again, where
+release 1.3 often kept its old settings. The mirrored ``STATUS.locked``,
+``FRAME_COUNT`` and ``PULSE_COUNT`` read 0 through a sample reset and keep
+their values through a fabric reset, and a FIFO error just before a sample
+reset is no longer lost.
+
+Every cell of the top is placed again, the 240 spare cells by the rules of
+release 1.2, and all of them are unused (floorplan document, "Spare cells").
+``bus_error`` is an ordinary scan flop on chain 16, so its fan-in is covered
+by scan test, and the chains are stitched again by location, so the scan
+patterns of release 1.3 do not apply. The shift constraints of both levels now
+hold ``scan_en`` at 1 on the scan flops alone and time it to every clock gate
+(Scan chains above), and the top's port delays stay as they were. The top's
+views, netlist and parasitics are new, and the hand-off constraints are
+written again from the new layout.
+
 Hand-off views
 --------------
 
@@ -772,22 +808,22 @@ tile's 160 (``tile-12``). The kit has no LVS deck, so LVS traced the GDS's
 metal and vias to the cells' pins and extracted no device.
 
 OpenSTA reads the hand-off constraints differently from the place-and-route
-tool in three ways, so its slacks differ from the flow's. It takes the late
+tool in two ways, so its slacks differ from the flow's. It takes the late
 arrival of a ``-reference_pin`` register for setup and the early one for hold,
 without removing common path pessimism, which gives the functional mode's
-output paths 17 to 79 ps more slack. With ``scan_en`` at 1 it disables the unconditional clock arc of
-the clock gates, so in the shift mode the ports that refer to a register
-behind a gate drop out. It does not add the delay that the place-and-route
-tool adds where several inputs of a cell switch together (about 8 ps on the
-tile's worst ``sample_clk`` input path at SS).
+output paths 17 to 79 ps more slack. It does not add the delay that the
+place-and-route tool adds where several inputs of a cell switch together
+(about 8 ps on the tile's worst ``sample_clk`` input path at SS).
 
-The project's flat timing does not lose those registers. In the shift mode it
-reads ``constraints/dbf_flat_shift.sdc`` after the shift constraints, which
-holds ``scan_en`` at 1 on the scan flops' SE pins instead of the port and
-leaves the gates' test enables free, so that the clock passes every gate.
-Read after the tile's own shift constraints on the tile alone, the same file
-gives the place-and-route tool's shift slacks within 3.7 ps (run record
-"flat-shift").
+The shift constraints of both levels, and the hand-off shift constraints
+written from them, hold ``scan_en`` at 1 on the scan flops' SE pins alone and
+leave the clock gates' test enables free. A constant on a gate's test enable
+would make OpenSTA disable the gate's unconditional clock arc, so that the
+registers behind the gate and the ports that refer to them would drop out of
+the shift mode. With the constant on the SE pins, OpenSTA, the
+place-and-route tool and the project's flat timing all pass the clock through
+every gate. On the tile's gated paths OpenSTA and the place-and-route tool
+gave shift slacks within 3.7 ps of each other (run record "flat-shift").
 
 The Liberty writer leaves out exceptions given with ``-through`` or ``-to``.
 The top's views therefore keep setup arcs through the tiles' scan pins that
