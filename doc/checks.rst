@@ -25,7 +25,7 @@ flops in order in ``reports/3_place.scan_chains.txt`` of each level.
      - Chain
      - Clock
      - Flops
-     - Length now
+     - Length
    * - tile
      - 0, 1
      - ``sample_clk``
@@ -52,6 +52,8 @@ flops in order in ``reports/3_place.scan_chains.txt`` of each level.
      - ``sample_clk``
      - the top's sample flops
      - 2,195
+
+The lengths of chains 16 and 17 are those of release 1.2's top (``top-21``).
 
 Every scan flop of the kit (``SDFHx1`` to ``SDFHx4``) has only a ``QN``
 output, so each flop inverts the bit it passes on. The router also puts
@@ -269,37 +271,44 @@ Flat timing
 
 ``flow/top/flat_timing.tcl`` (``make top-flat``) times both levels at once in
 OpenSTA, in each mode at SS and FF: the top's final netlist and SPEF, and the
-tile's netlist with its SPEF read once for each of the eight instances. For
-every port group of the tile and every instance it takes the worst setup and
-hold path through the group's pins and writes one row of the per-port table
-(``reports/flat_ports_func.csv``, ``reports/flat_ports_shift.csv``). A row
-gives the delay of the outside on that path, counted from the instance's mean
-register arrival as the budgets are, the budget from the tile's constraints
-of the same mode, the margin and the slack. The run fails on a boundary path
-with negative slack, on a driver with loads but no parasitics, and on a row
-without a path. The only rows without a path by design are the 64 functional
-setup rows of the four scan groups, whose paths the top's false paths through
-the tile scan pins remove. Margins are judged by ``scripts/rebudget.py
-table``, which exits 1 when a row misses its budget.
+tile's netlist with its SPEF read once for each of the eight instances. It
+reads the top's constraints of the mode, and gives the memories inside the
+tiles, whose views are typical only, the derates of 0.90 and 1.10 of the
+tile's constraints on their own arcs, where the top's constraints alone would
+give them the 5% of every other cell. For every port group of the tile and
+every instance it takes the worst setup and hold path through the group's pins
+and writes one row of the per-port table (``reports/flat_ports_func.csv``,
+``reports/flat_ports_shift.csv``). A row gives the delay of the outside on
+that path, counted from the instance's mean register arrival as the budgets
+are, the budget from the tile's constraints of the same mode, the margin and
+the slack. The run fails on a boundary path with negative slack, on a driver
+with loads but no parasitics, on a row without a path, and on a negative
+overall worst setup or hold slack at either corner or a corner with no path,
+so that a failing path inside a tile fails it too. The only rows without a
+path by design are the 64 functional setup rows of the four scan groups, whose
+paths the top's false paths through the tile scan pins remove. Margins are
+judged by ``scripts/rebudget.py table``, which exits 1 when a row misses its
+budget.
 
-The shift constraints of both levels hold ``scan_en`` at 1 on its port. The
-constant reaches the test enable of every clock gate, and OpenSTA then
-disables the gate's unconditional clock arc, so that no rising edge reaches
-the registers behind it (6,557 of the tile's 8,412 flops). In the shift
-mode flat timing therefore reads ``constraints/dbf_flat_shift.sdc`` after the
-top's shift constraints. It holds ``scan_en`` at 1 on the SE pins of the scan
-flops alone and takes every path from the port off, so the gates pass the
-clock and every register is timed. The constraints of the two levels are not
-changed.
-On the paths compared in run record "flat-shift", flat timing gives the
+The shift constraints of both levels hold ``scan_en`` at 1 on the SE pins of
+the scan flops alone (tile constraints document, "Clocks"), so the clock
+passes every gate and every register of both levels is timed in the shift
+mode. On the paths compared in run record "flat-shift", flat timing gives the
 tile's own shift slack inside a tile to 0.1 ps. On paths across the tile edge
 only the cell at the edge differs, by up to 11.5 ps, because it drives the
 top's wire instead of the port load that the tile assumes.
 
-The check was seen to fail on the layouts of release 1.0 when the shift mode
-ran without that file (``FLAT_EXTRA_SDC_shift`` empty)::
+The row check was seen to fail on the layouts of release 1.0 with the shift
+constraints of that release, which held ``scan_en`` at 1 on its port, so that
+OpenSTA passed no rising edge through a clock gate and timed none of the
+registers behind the gates::
 
    flat timing, shift: 0 boundary paths fail, 0 loaded drivers lack parasitics, 96 rows have no path
+
+``make flat-negative`` runs the functional mode on the routed top with the
+memories' late arcs slowed by 60% (``tests/cases/flat_bad_derate.sdc``, read
+after the derates), which fails paths inside the tiles while no boundary row
+need fail, and passes only if the run fails on its overall worst paths.
 
 Functional ECO
 --------------
@@ -308,8 +317,8 @@ A functional change to the routed top can be made as an ECO on its final
 database (``flow/eco.mk``). The change comes as patches in ``eco/``, named by
 ``ECO_PATCHES``, which make applies to a copy of ``rtl/``. Without a patch
 the stage finds nothing to change. Release 1.1 made change request CR-1 in
-this way, and release 1.2 took the change into ``rtl/``. The stage's own
-checks are these.
+this way, and release 1.2 took the change into ``rtl/``. Release 1.4 names no
+patch. The stage's own checks are these.
 
 The patch keeps the old fan-in cone of a register only where it has the same
 function as the new one over the same named leaves. Random simulation finds
@@ -336,17 +345,25 @@ removed cell left out::
 Metal-only ECO
 --------------
 
-A change can also be made to the routed top in metal alone, with its spare
-cells (``flow/eco_metal.mk``). The change comes as a small Verilog module in
-``eco/`` (``ECO_METAL_PATCH``) whose ports stand for pins of the routed
-netlist (``ECO_METAL_BIND``: a register's output, the net behind an input
-port's buffer, the net that a pin will leave, the pin that the patch will
-drive, or the nearest leaf of a clock tree). Synthesis maps the module onto
-views cut down to the spares' kinds and tie cells, and each gate takes the
-nearest free spare of its kind (``flow/top/eco_spares.py``), except that a
-gate which drives a pin of the routed netlist takes the spare nearest that
-pin. A constant stays on the spare's own tie. A tapped input takes the copy of its signal, behind
-buffers, that lies nearest to the gate that reads it.
+Release 1.3 made change request CR-2 in metal alone, with the spare cells of
+the routed top of release 1.2. Release 1.4 takes the change into ``rtl/`` and
+lays the top out again, so this stage has left the build and CI. Its make
+include (``flow/eco_metal.mk``) and scripts, the change in ``eco/cr2/`` and
+its sign-off configuration (``signoff/dbf_top_eco.toml`` and
+``designs/dbf_top_eco.json``) stay in the tree, and the targets below run at
+commit 5d5272c (release 1.3).
+
+The stage makes a change to the routed top in metal alone, with its spare
+cells. The change comes as a small Verilog module in ``eco/``
+(``ECO_METAL_PATCH``) whose ports stand for pins of the routed netlist
+(``ECO_METAL_BIND``: a register's output, the net behind an input port's
+buffer, the net that a pin will leave, the pin that the patch will drive, or
+the nearest leaf of a clock tree). Synthesis maps the module onto views cut
+down to the spares' kinds and tie cells, and each gate takes the nearest free
+spare of its kind (``flow/top/eco_spares.py``), except that a gate which
+drives a pin of the routed netlist takes the spare nearest that pin. A
+constant stays on the spare's own tie. A tapped input takes the copy of its
+signal, behind buffers, that lies nearest to the gate that reads it.
 
 The layout step (``flow/top/eco_metal_edit.tcl``) makes the connections in
 the routed DEF. New nets are routed whole, and so are changed nets that lie
@@ -434,6 +451,9 @@ Running
        clean session
    * - ``make top-flat``
      - flat timing of both levels in both modes, in ``build/top/reports``
+   * - ``make flat-negative``
+     - flat timing with the memories slowed, which must fail, in
+       ``build/checks/negative_flat``
    * - ``make eco-flat``, ``make eco-checks``
      - flat timing, the scan shift simulation, the targets check, the scan
        exception proof and the bench on the ECO'd top, in
