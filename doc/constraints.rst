@@ -170,7 +170,17 @@ the port budgets count from the measured mean arrival.
 The clocks are asynchronous. Every crossing passes a synchronizer or a staged
 register that is stable when it is read, so each direction keeps a bound of
 one sample period (``set_max_delay 1000 -ignore_clock_latency``) and has no
-hold check. In functional mode ``scan_en`` is held at 0, in shift mode at 1.
+hold check. In functional mode ``scan_en`` is held at 0.
+
+In shift mode ``scan_en`` is held at 1 by case analysis on the SE pins of the
+scan flops alone, not on the port. Held at 1 on a clock gate's test enable,
+the constant would stop OpenSTA from passing any clock edge through the gate,
+and the registers behind the gates, 6,557 of the tile's 8,412 flops, would go
+untimed. ``scan_en`` itself reaches the test enables of the gates of both
+domains, so it is timed to them. It takes input delays of 4,600 ps (max) and
+30 ps (min) on both clocks and a bound of one shift period (``set_max_delay
+10000 -from [get_ports scan_en]``) in place of the crossing bound. It has no
+port budget, and ``scripts/rebudget.py`` passes these lines.
 
 Clock tree
 ----------
@@ -537,13 +547,13 @@ simulation. Later steps only put buffers between the flops.
 
 ``scan_en`` reaches the scan flops and the clock gates' test enables through a
 tree of BUFx4 cells, each driving at most 24 pins, built by location when the
-chains are stitched (361 leaf buffers under 16). In both modes ``scan_en`` is
-a constant, so the tree is held only to slew and load. The shift paths, from
-one flop's output straight into the next one's scan input, get their hold
-repair after the clock tree with the functional clocks and ``scan_en`` left
-free. Without that no path through a scan input would be timed, since the
-functional constraints hold ``scan_en`` at 0. About 2,000 of the 8,412 scan
-inputs get hold buffers.
+chains are stitched (361 leaf buffers under 16). The shift mode times the tree
+to the clock gates' test enables (Clocks above), and the paths to the SE pins
+carry the constant. The shift paths, from one flop's output straight into the
+next one's scan input, get their hold repair after the clock tree with the
+functional clocks and ``scan_en`` left free. Without that no path through a
+scan input would be timed, since the functional constraints hold ``scan_en``
+at 0. About 2,000 of the 8,412 scan inputs get hold buffers.
 
 ECO
 ---
@@ -555,6 +565,8 @@ the sign-off constraints still miss (setup at SS, hold at SS and FF, slew and
 load), repairs only that, and counts the functional mode again in a last
 session before it writes ``6_final``. On the layout of ``tile-10`` nothing
 missed, and the final DEF and netlist of ``tile-11`` are bit-identical to it.
+With the shift constraints that time the gated registers nothing missed
+either, so the tile stays that of release 1.0.
 
 Checks
 ------
