@@ -328,6 +328,8 @@ Scan chains
 
 The top's own flops become scan flops after the floorplan and are stitched by
 location after global placement. Chains 0 to 15 run through the tiles alone.
+The counts of the top's flops below are those of release 1.2's top
+(``top-21``).
 
 .. list-table::
    :header-rows: 1
@@ -476,24 +478,24 @@ two state bits. The layout picture with the spare cells marked is
      - 483.4, 344.4, 192.3, 19.8
      - 97.7, 97.7, 98.0, 97.7
 
-Release 1.3 (change request CR-2) is the first change made with these cells.
-It takes 33 of them: one flop for ``bus_error``, 27 gates for its set and
-clear, the ``STATUS`` bit and the new ``ID``, and 5 buffers. Each gate took
-the nearest free cell of its kind to the logic that it joins, each gate that
-drives a pin of the old logic the one nearest that pin, and each gate of the
-weakest drive whose net spans more than 60 um a buffer beside it. The logic lies between the AHB
-slave's registers (around x = 134 um), the global registers' read terms
-(around x = 146 um) and the read data registers (around x = 260 um), so the
-``ahb`` and ``regs`` clusters gave most of the cells, and ``station1``,
-``station2``, ``station6`` and ``timers`` the rest. One ``NOR2x1`` of
-``station6`` (``spare_station6_nor2x1_0``) cannot be used in metal alone:
-the wires above it leave its output no access point. The table gives what
-each cluster has left after release 1.3, from the ECO record
+Release 1.3 (change request CR-2) made the first change with these cells, in
+metal alone on the routed top of release 1.2. It took 33 of them: one flop
+for ``bus_error``, 27 gates for its set and clear, the ``STATUS`` bit and the
+new ``ID``, and 5 buffers. Each gate took the nearest free cell of its kind to
+the logic that it joins, each gate that drives a pin of the old logic the one
+nearest that pin, and each gate of the weakest drive whose net spans more than
+60 um a buffer beside it. The logic lay between the AHB slave's registers
+(around x = 134 um), the global registers' read terms (around x = 146 um) and
+the read data registers (around x = 260 um), so the ``ahb`` and ``regs``
+clusters gave most of the cells, and ``station1``, ``station2``, ``station6``
+and ``timers`` the rest. One ``NOR2x1`` of ``station6``
+(``spare_station6_nor2x1_0``) could not be used in metal alone, because the
+wires above it left its output no access point. The table gives what each
+cluster had left in release 1.3, from the ECO record
 (``runs/eco/cr2_record.txt``, run record "top-22"), and
-``doc/images/dbf_top_eco_spares.png`` marks the cells taken and the new
-nets.
+``doc/images/dbf_top_eco_spares.png`` marks the cells taken and the new nets.
 
-.. list-table:: Spare cells after release 1.3
+.. list-table:: Spare cells in release 1.3
    :header-rows: 1
 
    * - Cluster
@@ -530,9 +532,9 @@ nets.
      - 20 each
      - none
 
-207 spare cells remain, 23 of them flops, one of them shut in. A later fix
-to the AHB slave or the global registers finds its inverters and two-input
-gates a cluster further away, about 40 um more of wire.
+Release 1.3 left 207 spare cells, 23 of them flops. Release 1.4 takes the
+change into the RTL, where ``bus_error`` is an ordinary register, and places
+the spare cells again with the rest of the top, so all 240 are unused again.
 
 Clock plan
 ----------
