@@ -21,15 +21,16 @@ three frames on, the automatic applies and their hold-off, the chain head's
 markers, the four-stage ring path and the egress. The arithmetic follows the
 number formats exactly.
 
-The model describes release 1.3 and takes release 1.2 as an option. Release
-1.2 reads its own ``ID`` and has no ``bus_error``, so the model leaves bit 5
-out of every expected ``STATUS`` value there. The model keeps ``bus_error`` in
-the order of the transfers on the bus: an ERROR sets it, a write of 1 to bit 5
-or a fabric reset clears it, and a read returns its state after every
-transfer ahead of the read. An erroring read so close to the end of a fabric
-reset that the slave may or may not serve it leaves the bit unknown until the
-next clear, and the model refuses an erroring write there, as it refuses
-every write that would change a register.
+The model gives the registers of release 1.3, which release 1.4 keeps, and can
+still be run as release 1.2, which reads its own ``ID`` and has no
+``bus_error``, so that the model leaves bit 5 out of every expected ``STATUS``
+value there. The model keeps ``bus_error`` in the order of the transfers on
+the bus: an ERROR sets it, a write of 1 to bit 5 or a fabric reset clears it,
+and a read returns its state after every transfer ahead of the read. An
+erroring read so close to the end of a fabric reset that the slave may or may
+not serve it leaves the bit unknown until the next clear, and the model
+refuses an erroring write there, as it refuses every write that would change a
+register.
 
 The AHB side is modelled by transfer. Each transfer takes effect at the cycle
 at which the testbench issues it, placed to within a few sample cycles, and a
@@ -81,16 +82,18 @@ points are:
 
 The model refuses a script that would depend on an outcome that the
 specification leaves to crossing latency or does not give: an apply whose
-landing tick or whose hold-off of an automatic apply differs within the
-bounds above, a staged write while an apply commits, a sample or fabric reset
-during an apply, a fabric reset next to an automatic apply, a write of
-``BANK_ARM`` next to a chain-head marker, a FIFO overflow while a release is
-in progress, a write near the end of a fabric reset that would change a
-register, and a move of the fabric clock's phase during a transfer or an
-apply. An ``APPLY`` write whose address phase comes within 16 cycles of the
-landing of the apply before it, which may be dropped or start an apply that
-waits for the last handshake, is accepted only where the case marks it and
-an apply changes nothing: the committed set in force, and no NCO step.
+landing tick or whose hold-off of an automatic apply differs within the bounds
+above, a staged write while an apply commits, a sample or fabric reset during
+an apply, a fabric reset next to an automatic apply, a write of ``BANK_ARM``
+next to a chain-head marker, a FIFO overflow while a release is in progress, a
+write near the end of a fabric reset that would change a register, a fabric
+reset that falls in the open band at the end of a sample reset (interface
+description, "Requests that meet"), and a move of the fabric clock's phase
+during a transfer or an apply. An ``APPLY`` write whose address phase comes
+within 16 cycles of the landing of the apply before it, which may be dropped
+or start an apply that waits for the last handshake, is accepted only where
+the case marks it and an apply changes nothing: the committed set in force,
+and no NCO step.
 
 A sample reset of one cycle acts in the model in the cycle in which the tiles
 see it, and the words that the feed register and the stations hold then go on
@@ -119,10 +122,9 @@ in flight.
 runs the model on it and writes ``tests/cases/NAME.hex``: the parameters, the
 script with the expected read data, the free zones and, for each expected
 egress frame, its cycle, frame bits, length, live tiles and sums. The files
-are read with ``$readmemh``. The fifteen runs of release 1.2 are written into
-``tests/cases/`` (about 570 kB), and every run of release 1.3, ``bus_error``
-among them, into ``tests/cases/release_1.3/`` (about 600 kB). The two sets
-differ only in the expected ``ID`` and in bit 5 of the ``STATUS`` masks.
+are read with ``$readmemh``. The twenty-two runs are written into
+``tests/cases/`` (about 840 kB), with the registers of release 1.3 and later.
+No cases of release 1.2 are written.
 
 Checks
 ------
@@ -157,8 +159,8 @@ Checks
        four-state simulation.
    * - AHB responses
      - OKAY transfers never show HRESP high, ERROR takes its two cycles, no
-       transfer waits more than 64 cycles, and reads match the model's value
-       under its mask or range.
+       transfer waits more than 64 cycles, no read returns an unknown bit,
+       and reads match the model's value under its mask or range.
    * - Timed transfers
      - A transfer whose landing the model relies on starts within 8 cycles of
        its planned cycle, a transfer aimed at a fabric cycle after a fabric
@@ -307,9 +309,9 @@ Runs
        after each.
      - M3
    * - four-state runs
-     - Every run in the four-state simulator, so that the unknown-output
-       check acts.
-     - DR-8
+     - Every run in the four-state simulator, so that the checks of unknown
+       outputs and unknown read data act.
+     - DR-8, F5
    * - ``apply_traffic``
      - Thirteen applies, each written 0 to 2 cycles after a tick and followed
        by tile transfers in every fabric cycle: weight writes to the bank not
@@ -355,7 +357,7 @@ Runs
        375 frames are compared.
      - F3
    * - ``bus_error``
-     - Release 1.3 alone. Each cause of an ERROR response sets ``bus_error``,
+     - Each cause of an ERROR response sets ``bus_error``,
        read right behind the ERROR, and a write of 1 clears it. The causes are
        a byte read, a halfword write, an unaligned read, an unmapped address
        among the global registers and above the tiles, and a write and a read
@@ -375,63 +377,91 @@ Runs
        again. The egress is compared throughout, without the automatic
        applies that the fabric reset stops.
      - CR-2
+   * - ``mirror_reset``
+     - After bring-up, a marker in every frame and ingress frames every 32
+       cycles. 32 sample resets of 70 cycles and 32 of 130 to 170 cycles,
+       each starting 0 to 31 cycles after a tick, every start cycle once in
+       random order, with the phase of ``fabric_clk`` moved before each.
+       ``STATUS``, ``FRAME_COUNT`` and ``PULSE_COUNT`` are read 100 cycles
+       before each reset, 22 to 120 cycles into it and 30 cycles after it.
+       Four more resets start 2, 3, 5 and 8 cycles after an underflow from a
+       missing frame, and ``STATUS`` is read four frames later.
+     - F5
+   * - ``power_up``, ``power_up_timer``, ``power_up_short``
+     - Both resets low from power-up, ``fabric_rst_n`` for 10 fabric cycles
+       and ``sample_rst_n`` for 12, 13 and 8 cycles, then the bring-up
+       sequence with tick phase 0 and ``PULSE_FRAMES`` 0, and a move of the
+       tick to phase 9. A bound file (``tb/dbf_start_state.sv``) starts the
+       top as a chain head at tick phase 13, with a committed set that looks
+       valid and both reset pipelines out of reset, where a two-state
+       simulator would start them at zero. The chip must come up following
+       ring ingress at tick phase 0.
+     - F4
+   * - ``reset_settings``
+     - Tick phase 12, and later chain-head mode at phase 7, each applied and
+       followed, with no host access, by a fabric reset of 12 fabric cycles
+       and, 80 cycles after it falls, a sample reset of 20 cycles. Each time
+       the chip must come back following ring ingress at tick phase 0.
+     - F4
 
-Each run takes under a second in Verilator, and the sixteen of release 1.2
-take about 9 s. In the four-state simulator they take about 25 s together.
+Each run takes about a second or less in Verilator, and the twenty-two take
+about 8 s together. In the four-state simulator they take about 13 s.
 
 Every run also holds each transfer to the slave's own wait states (none for a
-write, one for a global read or an ERROR, three for a tile read) and allows one
-more on a single tile transfer after each ``APPLY`` write. The project's own
-runs bind a checker into the AHB slave, which fails when the commit and a tile
-access share a fabric cycle and prints, for each commit, the tile accesses due
-in the cycles before, at and after it. A second checker, bound into the top,
-prints for each apply the cycles from the address phase of its ``APPLY``
-write, or from the end of a sample reset, to the commit seen by the sample
-side, and from there to the first tick that may carry the apply. It fails
-when the commit is seen outside the model's bounds, unless the request
-waited for the last acknowledge. The sign-off bench reaches no signal inside
-``dut``, so it leaves both checkers out.
+write, one for a global read or an ERROR, three for a tile read) and allows
+one more on a single tile transfer after each ``APPLY`` write. The project's
+own runs bind a checker into the AHB slave, which fails when the commit and a
+tile access share a fabric cycle and prints, for each commit, the tile
+accesses due in the cycles before, at and after it. A second checker, bound
+into the top, prints for each apply the cycles from the address phase of its
+``APPLY`` write, or from the end of a sample reset, to the commit seen by the
+sample side, and from there to the first tick that may carry the apply. It
+fails when the commit is seen outside the model's bounds, unless the request
+waited for the last acknowledge. A third bound file
+(``tb/dbf_start_state.sv``) carries out a run's start command, which the
+power-up runs give: it forces the top's settings, a committed set and both
+reset pipelines into a bad state before the first clock edge, and a four-state
+simulator leaves them unknown instead. The sign-off bench reaches no signal
+inside ``dut``, so it leaves all three files out.
 
-Over the fifteen runs the commit was seen 20 cycles after the address phase
-in 39 applies and 22 cycles after it in 39, at the six phases of
-``fabric_clk`` that the runs take, and the first tick that may carry the
-apply came 32 cycles after it in all 98. Each phase gives 20 where the rising
-edge of ``fabric_clk`` at the end of the address phase falls in the second
-half of its sample cycle, and 22 where it falls in the first half. The other
-outcomes of the bound need a synchronizer to resolve an edge that nearly
-meets its clock's: 19 when two of them resolve early, 21 when one does. The
-19 applies of ``handshake`` that waited for the last acknowledge took 25 or
-27 cycles. After a sample reset the commit was seen 15 cycles after the top's
-sample logic ran again in ``reset_sample``, and 13 or 15 in copies of it at
-four other phases (run record "apply-window").
+Over the fifteen runs of release 1.2 the commit was seen 20 cycles after the
+address phase in 39 applies and 22 cycles after it in 39, at the six phases of
+``fabric_clk`` that the runs take, and the first tick that may carry the apply
+came 32 cycles after it in all 98. Each phase gives 20 where the rising edge
+of ``fabric_clk`` at the end of the address phase falls in the second half of
+its sample cycle, and 22 where it falls in the first half. The other outcomes
+of the bound need a synchronizer to resolve an edge that nearly meets its
+clock's: 19 when two of them resolve early, 21 when one does. The 19 applies
+of ``handshake`` that waited for the last acknowledge took 25 or 27 cycles.
+After a sample reset the commit was seen 15 cycles after the top's sample
+logic ran again in ``reset_sample``, and 13 or 15 in copies of it at four
+other phases (run record "apply-window").
 
-The sign-off bench takes twelve runs at most, and the twelve above fill it.
-``apply_traffic``, ``apply_window`` and ``apply_bound`` run as the extra runs
-of ``make sim-verilator`` (``VERIF_EXTRA_RUNS``), and the top's sign-off
-configuration takes each as a bench of its own. ``tick_phase`` is a fourth
-extra run, which the configuration of release 1.3 takes as a bench of its own.
-``VERIF_RTL_DIR`` points the build at another copy of the RTL.
+The sign-off bench takes twelve runs at most, and the twelve sign-off runs
+fill it: ``workload``, ``reset_sample``, ``reset_fabric``, ``bank_switch``,
+``chain_head``, ``markers``, ``align``, ``bus_error``, ``restart``,
+``errors``, ``reset_pulse`` and ``handshake`` (``VERIF_RUNS``). The other runs
+are extra runs of ``make sim-verilator`` (``VERIF_EXTRA_RUNS``). The top's
+sign-off configuration takes ``nco_phase``, ``apply_traffic``,
+``apply_window``, ``apply_bound`` and ``tick_phase`` each as a bench of its
+own, which counts for coverage and mutants but is not simulated on the
+netlists. ``mirror_reset``, ``power_up``, ``power_up_timer``,
+``power_up_short`` and ``reset_settings`` run outside sign-off, on the RTL
+alone. ``VERIF_RTL_DIR`` points the build at another copy of the RTL.
 ``apply_traffic`` fails on release 1.0, and ``apply_window`` and
 ``apply_bound`` fail on releases 1.0 and 1.1, whose handshake takes 36 cycles
 from the commit seen to the first tick that may carry the apply.
 
-``bus_error`` belongs to release 1.3 and fails on the RTL of release 1.2,
-which reads the old ``ID`` and has no ``bus_error``. ``make sim-verilator``
-runs it on ``rtl/`` after the sixteen runs, from ``tests/cases/release_1.3``,
-as an expected miss (``VERIF_MISS_RUNS``). An expected miss must end with
-``BENCH FAIL`` after a clean exit, and it counts neither as a pass nor as a
-failure. A pass, a case that cannot be read, a watchdog or a simulator error
-fails the target. ``make eco-bench`` runs all seventeen runs on the patched
-copy of the RTL from the cases of release 1.3, with no expected miss.
-
-The sign-off configuration of release 1.3 (``dbf_top_eco``) takes eleven of
-the twelve sign-off runs and ``bus_error``, each with
-``+cases=tests/cases/release_1.3``, so that sign-off's gate-level runs also
-take ``bus_error`` on the netlist of the metal-only change. ``nco_phase``,
-whose tile datapath the change leaves alone, joins ``apply_traffic``,
-``apply_window``, ``apply_bound`` and ``tick_phase`` as a bench of its own
-there, with the same cases; those count for coverage and mutants but are not
-simulated on the netlists.
+A run added for a fault that ``rtl/`` mends must fail on the RTL of the last
+release. ``make sim-verilator`` rebuilds the RTL of release 1.3 from commit
+5d5272c with ``eco/cr2/rtl.patch`` and runs ``mirror_reset``, ``power_up``,
+``power_up_timer``, ``power_up_short`` and ``reset_settings`` on it as
+expected misses (``VERIF_MISS_RUNS``), after the runs on ``rtl/``. An expected
+miss must end with ``BENCH FAIL`` after a clean exit, and it counts neither as
+a pass nor as a failure. A pass, a case that cannot be read, a watchdog or a
+simulator error fails the target. On ``rtl/`` all twenty-two runs pass in both
+simulators. ``make eco-bench`` runs every run on the copy of the RTL that the
+patches of ``ECO_PATCHES`` give, with no expected miss.
 
 Running
 -------
@@ -442,15 +472,15 @@ Running
    * - Target
      - Action
    * - ``make cases``
-     - regenerates ``tests/cases/`` and ``tests/cases/release_1.3/`` from
-       the model (about 60 s)
+     - regenerates ``tests/cases/`` from the model (about 20 s)
    * - ``make sim-verilator``
      - builds the testbench with Verilator and runs every run from the
-       project's root, then the expected misses
+       project's root, then the expected misses on release 1.3's RTL
    * - ``make sim-misses``
      - runs the expected misses alone
-   * - ``make eco-bench ECO_PATCHES=eco/cr2/rtl.patch``
-     - runs every run of release 1.3 on the patched copy of the RTL
+   * - ``make eco-bench``
+     - runs every run on the copy of the RTL with the patches of
+       ``ECO_PATCHES``
    * - ``make sim-four-state``
      - runs every run in the four-state simulator, whose command stands in
        ``tools/tools.mk``
@@ -463,8 +493,8 @@ folder with ``+cases=FOLDER`` (``tests/cases`` unless given), and
 ``+period_ns`` must be 1. The sign-off configuration's
 bench takes the plusargs ``+test=workload``, ``+test=reset_sample``,
 ``+test=reset_fabric``, ``+test=bank_switch``, ``+test=chain_head``,
-``+test=markers``, ``+test=align``, ``+test=nco_phase``, ``+test=restart``,
-``+test=errors``, ``+test=reset_pulse`` and ``+test=handshake``, with
+``+test=markers``, ``+test=align``, ``+test=restart``, ``+test=errors``,
+``+test=reset_pulse``, ``+test=handshake`` and ``+test=bus_error``, with
 ``tests/cases`` as its data.
 
 Checks seen to fail
@@ -521,10 +551,24 @@ cleared by the sample reset, a set held off while the sample domain is in
 reset, and an ERROR on ``COMMIT`` that does not set the bit (run record
 "cr2-bus-error"). A copy that sets the bit in the second cycle of the ERROR
 response instead of the first passed, as it must, because no other transfer
-has its data phase in either cycle, so the bus sees the same outcome. The model's tests of ``bus_error`` and of
-the release failed on models with one rule changed, and the expected-miss
-judgment of ``make sim-verilator`` failed on a pass of ``bus_error`` and on a
-case file that cannot be read.
+has its data phase in either cycle, so the bus sees the same outcome. The
+model's tests of ``bus_error`` and of the release failed on models with one
+rule changed, and the expected-miss judgment of ``make sim-verilator`` failed
+on a pass of ``bus_error`` and on a case file that cannot be read. Run on the
+rebuilt RTL of release 1.3, where ``bus_error`` passes, it failed the target
+again.
+
+The runs of the two faults of release 1.3 fail on its RTL: ``mirror_reset``
+with 93 errors, the old values read in 20 of its 64 resets and 3 of its 4
+underflows never shown, ``power_up`` and ``power_up_short`` with 947 errors
+each, ``power_up_timer`` with 128 and ``reset_settings`` with 349 (run
+records "mirror-reset" and "Top settings across resets"). With its start
+cycles in order, every reset of ``mirror_reset`` met the mirror's handshake
+in the same state and release 1.3 passed all 32 short resets, so the starts
+are taken in random order and the phase of ``fabric_clk`` moves before each.
+The check of unknown read data failed the four-state ``mirror_reset`` on an
+unknown ``STATUS.fifo_underflow`` when the mended mirror's clear of its toggle
+was taken out.
 
 Mutants and coverage
 --------------------
@@ -649,11 +693,17 @@ places that no run reaches: it counts the frames of a pulse as the chain-head
 frame count modulo ``PULSE_FRAMES``, so after a smaller ``PULSE_FRAMES`` its
 pulse boundaries differ; it schedules a marker's automatic apply at the beam 2
 word instead of the beam 1 word; and it counts a frame in ``FRAME_COUNT`` at
-the start of its release instead of at its beam 0 word. The testbench asserts a fabric reset only between
-transfers, so no run cuts a transfer with it, whose outcome the specification
-does not give. After a fabric reset the mirrored ``locked`` bit and counts
-come from a snapshot that may be as old as the start of the reset, which the
-model's status lag does not cover, and the runs read only ``STATUS`` there,
-whose ``locked`` bit does not change. Gate-level runs and timing in both modes
-are checked by sign-off, and the scan chains by the scan shift simulation
-(layout checks document, "Scan shift simulation").
+the start of its release instead of at its beam 0 word. The testbench asserts
+a fabric reset only between transfers, so no run cuts a transfer with it,
+whose outcome the specification does not give. After a fabric reset the
+mirrored ``locked`` bit and counts come from a snapshot that may be as old as
+the start of the reset, which the model's status lag does not cover, and the
+runs read only ``STATUS`` there, whose ``locked`` bit does not change. No run
+brings a FIFO error near a fabric reset. No run makes a fabric reset overlap a
+sample reset other than at power-up, or places one in the open band at the end
+of a sample reset, where the pulse timer and chain-head mode must still agree.
+A sample reset shorter than the mirror's handshake can leave a snapshot from
+before it to be shown for a few cycles after it ends, and no run reads there.
+Gate-level runs and timing in both modes are checked by sign-off, and the scan
+chains by the scan shift simulation (layout checks document, "Scan shift
+simulation").
