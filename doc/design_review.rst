@@ -4,13 +4,14 @@ Ironbridge-DBF design review
 The plan was checked against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan later found
 five more cases, marked S. The cases marked M were found when the testbench
-was extended: the plan left a behaviour open, so no test could hold the
-design to it. Change requests after release 1.0 are marked CR, with the run
-that fails on the release 1.0 RTL, and faults found in a release are marked
-F, with the run that fails on that release's RTL or layout, or that the
-reference model could not give. Every fix is in the specification. Runs
-named in the last column are testbench runs, described in the verification
-document.
+was extended: the plan left a behaviour open, so no test could hold the design
+to it. Change requests after release 1.0 are marked CR, with the run that
+fails on the release 1.0 RTL, and faults found in a release are marked F, with
+the run that fails on that release's RTL or layout, or that the reference
+model could not give. Checks found weaker than the requirements are marked F
+too, with the check that covers the case now. Every fix of the design is in
+the specification. Runs named in the last column are testbench runs, described
+in the verification document.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +117,8 @@ document.
      - Moving the tick phase in mid-traffic gives a short frame, in which a
        beam 0 lands in another beam's slot.
      - minor
-     - The tick phase and chain-head mode change only through an apply, and
-       only by lengthening one frame.
+     - Outside a sample reset, the tick phase and chain-head mode change only
+       through an apply, and only by lengthening one frame.
      - ``nco_phase``, ``chain_head`` (no egress frame shorter than 32 cycles)
    * - S1
      - Nothing tied the frame tick, the decimation phase and the NCO phase of
@@ -235,3 +236,68 @@ document.
        specification now states. The interface description gives the ring
        mode's intervals ("Requests that meet").
      - ``tick_phase`` (35 applies over phases 0 to 31, 375 frames compared)
+   * - F4
+     - Both resets at power-up, or a fabric reset and then a sample reset
+       with no apply between them: no host apply has written a committed set
+       since the fabric reset, so chain-head mode, tick phase and
+       ``PULSE_FRAMES`` must take their reset values as the sample reset
+       ends. Release 1.3 cleared them only in cycles in which both domains
+       were seen in reset, which a 12-cycle sample reset that falls with the
+       fabric reset overlaps by one cycle or not at all. It kept the settings
+       that it held, and its pulse timer could leave reset in chain-head
+       state with chain-head mode off.
+     - serious
+     - In each cycle of a sample reset the settings are kept while the
+       sample side sees the committed set of a host apply and no fabric
+       reset, the fabric reset straight from the fabric side's synchronizer,
+       and cleared otherwise. The pulse timer
+       takes its reset state from the same values. A fabric reset that falls
+       from 6 cycles before to 1 cycle after the end of the sample reset
+       leaves the outcome open.
+     - ``power_up``, ``power_up_timer``, ``power_up_short``,
+       ``reset_settings`` (expected misses on the RTL of release 1.3)
+   * - F5
+     - A sample reset cleared the status mirror's snapshot and toggle at
+       once. Where the toggle fell before the fabric side had seen it rise,
+       the fabric side kept its last copy, and reads through the whole reset
+       returned the counts and ``locked`` from before it (20 of the 64
+       resets of ``mirror_reset``). The clear could change the snapshot in
+       the fabric edge that copies it, and it dropped a FIFO error still
+       pending, so 3 of 4 underflows just ahead of a reset were never shown.
+     - serious
+     - A sample reset leaves the handshake alone: a snapshot in flight is
+       held until it is acknowledged, and the next one takes the counters'
+       reset values. The fabric side shows ``locked`` and both counts as 0
+       while it sees the sample domain in reset. A fabric reset holds the
+       toggle synchronizer and the acknowledge clear until two fabric cycles
+       after it ends, and leaves the copies as they are.
+     - ``mirror_reset`` (expected miss on the RTL of release 1.3), four-state
+       runs (unknown read data)
+   * - F6
+     - The shift constraints of both levels held ``scan_en`` at 1 on its
+       port. The constant reached every clock gate's test enable, where
+       OpenSTA passes no rising clock edge through the gate, so an OpenSTA
+       session on these constraints, the hand-off ones among them, left the
+       registers behind the gates (6,557 of the tile's 8,412 flops) untimed
+       in the shift mode, with no warning. Flat timing needed a file of its
+       own to time them.
+     - minor
+     - The constant sits on the scan flops' SE pins alone, so every gated
+       register is timed with its clock, and ``scan_en`` is timed to every
+       gate's test enable, with input delays on both clocks and a bound of
+       one shift period. Flat timing reads the levels' constraints as they
+       are.
+     - shift mode of the tile's sign-off (``tile-16``), flat timing and the
+       hand-off check
+   * - F7
+     - Flat timing failed only on a boundary row of the per-port table. Its
+       overall worst setup and hold slack at each corner went to the summary
+       unread, so a negative path inside a tile would have passed. It read
+       the top's constraints alone, which gave the memories inside the tiles
+       the 5% derate of every cell, where their typical-only views take 10%.
+     - minor
+     - The run also fails on a negative overall worst slack in either mode
+       and corner, or on a corner with no path, and gives the memories' own
+       arcs the 10% derate of the tile's constraints.
+     - ``make flat-negative`` (the memories slowed by 60%, which must fail
+       the run)
