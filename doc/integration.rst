@@ -517,9 +517,9 @@ the reset. The tile contributes again after the start-up period
 
 A fabric reset alone clears the committed set and the host-visible registers
 other than the mirrored ``locked`` bit and counts, and the sample path keeps
-running on the settings it had. Automatic applies stop until the host's next apply,
-and weight writes are dropped for the first four fabric cycles after the
-reset. The host must program the registers again before its next apply.
+running on the settings it had. Automatic applies stop until the host's next
+apply, and weight writes are dropped for the first four fabric cycles after
+the reset. The host must program the registers again before its next apply.
 
 Changes in release 1.1
 ----------------------

@@ -391,11 +391,10 @@ Runs
      - Both resets low from power-up, ``fabric_rst_n`` for 10 fabric cycles
        and ``sample_rst_n`` for 12, 13 and 8 cycles, then the bring-up
        sequence with tick phase 0 and ``PULSE_FRAMES`` 0, and a move of the
-       tick to phase 9. A bound file (``tb/dbf_start_state.sv``) starts the
-       top as a chain head at tick phase 13, with a committed set that looks
-       valid and both reset pipelines out of reset, where a two-state
-       simulator would start them at zero. The chip must come up following
-       ring ingress at tick phase 0.
+       tick to phase 9. A bound file starts the top as a chain head at tick
+       phase 13, with a committed set that looks valid and both reset
+       pipelines out of reset, where a two-state simulator would start them
+       at zero. The chip must come up following ring ingress at tick phase 0.
      - F4
    * - ``reset_settings``
      - Tick phase 12, and later chain-head mode at phase 7, each applied and
@@ -418,11 +417,10 @@ into the top, prints for each apply the cycles from the address phase of its
 sample side, and from there to the first tick that may carry the apply. It
 fails when the commit is seen outside the model's bounds, unless the request
 waited for the last acknowledge. A third bound file
-(``tb/dbf_start_state.sv``) carries out a run's start command, which the
-power-up runs give: it forces the top's settings, a committed set and both
-reset pipelines into a bad state before the first clock edge, and a four-state
-simulator leaves them unknown instead. The sign-off bench reaches no signal
-inside ``dut``, so it leaves all three files out.
+(``tb/dbf_start_state.sv``) sets the start state of the power-up runs before
+the first clock edge, in Verilator alone, since a four-state simulator starts
+those registers unknown. The sign-off bench reaches no signal inside ``dut``,
+so it leaves all three files out.
 
 Over the fifteen runs of release 1.2 the commit was seen 20 cycles after the
 address phase in 39 applies and 22 cycles after it in 39, at the six phases of
