@@ -485,15 +485,15 @@ Running
    * - ``python3 -m pytest model/test_model.py``
      - checks the model itself
 
-Results and logs go to ``build/verif/``, and those of ``make eco-bench`` to
+Results and logs go to ``build/verif/``, those of the expected misses to
+``build/verif/last_release/`` and those of ``make eco-bench`` to
 ``build/verif_eco/``. A run is selected with ``+test=NAME`` and its case
 folder with ``+cases=FOLDER`` (``tests/cases`` unless given), and
-``+period_ns`` must be 1. The sign-off configuration's
-bench takes the plusargs ``+test=workload``, ``+test=reset_sample``,
-``+test=reset_fabric``, ``+test=bank_switch``, ``+test=chain_head``,
-``+test=markers``, ``+test=align``, ``+test=restart``, ``+test=errors``,
-``+test=reset_pulse``, ``+test=handshake`` and ``+test=bus_error``, with
-``tests/cases`` as its data.
+``+period_ns`` must be 1. The sign-off configuration's bench takes the
+plusargs ``+test=workload``, ``+test=reset_sample``, ``+test=reset_fabric``,
+``+test=bank_switch``, ``+test=chain_head``, ``+test=markers``,
+``+test=align``, ``+test=restart``, ``+test=errors``, ``+test=reset_pulse``,
+``+test=handshake`` and ``+test=bus_error``, with ``tests/cases`` as its data.
 
 Checks seen to fail
 -------------------
