@@ -560,8 +560,8 @@ ECO
 
 Routing ends at the filled ``5_route`` database. The ECO stage (``make
 tile-eco``, ``flow/tile/eco.tcl``) reads it in one session a mode, because a
-second SDC read into a session adds to the first. It extracts, counts what
-the sign-off constraints still miss (setup at SS, hold at SS and FF, slew and
+second SDC read into a session adds to the first. It extracts, counts what the
+sign-off constraints still miss (setup at SS, hold at SS and FF, slew and
 load), repairs only that, and counts the functional mode again in a last
 session before it writes ``6_final``. On the layout of ``tile-10`` nothing
 missed, and the final DEF and netlist of ``tile-11`` are bit-identical to it.

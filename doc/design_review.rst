@@ -250,10 +250,9 @@ in the verification document.
      - In each cycle of a sample reset the settings are kept while the
        sample side sees the committed set of a host apply and no fabric
        reset, the fabric reset straight from the fabric side's synchronizer,
-       and cleared otherwise. The pulse timer
-       takes its reset state from the same values. A fabric reset that falls
-       from 6 cycles before to 1 cycle after the end of the sample reset
-       leaves the outcome open.
+       and cleared otherwise. The pulse timer takes its reset state from the
+       same values. A fabric reset that falls from 6 cycles before to 1 cycle
+       after the end of the sample reset leaves the outcome open.
      - ``power_up``, ``power_up_timer``, ``power_up_short``,
        ``reset_settings`` (expected misses on the RTL of release 1.3)
    * - F5
