@@ -54,16 +54,8 @@ pictures: $(BUILD)/tile/3_place.def $(BUILD)/tile/6_final.odb $(TOP_BUILD)/6_fin
 	  LAYOUT_LEFS=$(TILE_LEF) LAYOUT_RESOLUTION=0.25 LAYOUT_HIGHLIGHT="spare_* tie_spare_*" \
 	  openroad -gui -exit scripts/layout_picture.tcl
 
-# the spares that the metal-only ECO took, and its new nets, around the spine's west half
-.PHONY: eco-picture
-eco-picture: $(ECO_FINAL)/6_final.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_FINAL)/6_final.def LAYOUT_PNG=doc/images/dbf_top_eco_spares.png \
-	  LAYOUT_LEFS=$(TILE_LEF) LAYOUT_RESOLUTION=0.08 LAYOUT_AREA="120 95 280 150" \
-	  LAYOUT_HIGHLIGHT="{$$(awk '$$1 ~ /^spare_/ && NF > 3 { print $$1 }' $(ECO_FINAL)/record.txt | tr '\n' ' ')}" \
-	  LAYOUT_HIGHLIGHT_NETS="$(ECO_PREFIX)*" openroad -gui -exit scripts/layout_picture.tcl
-
 # the committed excerpt of flat timing, from the reports of the last flat run; FLAT_RUN names it
-FLAT_RUN ?= top-21
+FLAT_RUN ?= top-23
 .PHONY: flat-excerpt
 flat-excerpt: top-flat
 	python3 scripts/flat_excerpt.py --reports $(TOP_BUILD)/reports --run $(FLAT_RUN) --out runs/flat/worst_paths.txt

@@ -46,14 +46,14 @@ flops in order in ``reports/3_place.scan_chains.txt`` of each level.
      - ``fabric_clk``
      - the pipeline register ``u_fabric_scan_pipe``, chain 2 of tiles 0 to 7
        in ring order, then the top's other fabric flops
-     - 1 + 8 x 231 + 264 = 2,113
+     - 1 + 8 x 231 + 267 = 2,116
    * - top
      - 17
      - ``sample_clk``
      - the top's sample flops
-     - 2,195
+     - 2,197
 
-The lengths of chains 16 and 17 are those of release 1.2's top (``top-21``).
+The lengths of chains 16 and 17 are those of release 1.4's top (``top-23``).
 
 Every scan flop of the kit (``SDFHx1`` to ``SDFHx4``) has only a ``QN``
 output, so each flop inverts the bit it passes on. The router also puts

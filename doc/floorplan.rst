@@ -343,11 +343,11 @@ The counts of the top's flops below are those of release 1.2's top
      - ``scan_in[16]``, the pipeline register ``u_fabric_scan_pipe``, chain 2
        of tiles 0 to 7 in ring order, the top's other fabric flops,
        ``scan_out[16]``
-     - 265
+     - 268
    * - 17
      - ``sample_clk``
      - ``scan_in[17]``, the top's sample flops, ``scan_out[17]``
-     - 2,195
+     - 2,197
 
 Within a chain the flops behind each clock gate form one stretch, so that few
 links join registers on different branches of the clock tree, where skew
@@ -369,7 +369,7 @@ a synchronizer's first stage: such a flop is moved off the end of the chain.
 Every flop's scan output is its inverting ``QN``, so each link inverts. The
 order is written to ``reports/3_place.scan_chains.txt``.
 
-``scan_en`` reaches the 2,460 flops, the clock gates and the tiles' enable
+``scan_en`` reaches the 2,465 flops, the clock gates and the tiles' enable
 pins through a tree built by the stitching script. Its first level has BUFx4
 buffers, each driving at most 24 loads near it. The levels above drive
 buffers spread over the spine, so they have BUFx12f buffers with at most 8

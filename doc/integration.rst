@@ -250,8 +250,8 @@ at its pin.
      - 312.0 to 313.4
      - +12.8 to +14.1
 
-The top's registers are 2,195 on ``sample_clk`` and 265 on ``fabric_clk`` in
-release 1.2's top (``top-21``), besides the 24 spare flops, whose clocks are
+The top's registers are 2,197 on ``sample_clk`` and 268 on ``fabric_clk`` in
+release 1.4's top (``top-23``), besides the 24 spare flops, whose clocks are
 tied. The tile's own tree comes on top of the arrival at its clock pin. Its
 spread is inside the tile, and the routed tile (``tile-11``,
 ``build/tile/reports/6_final.clock_tree.txt``) reports it as follows.
@@ -413,15 +413,15 @@ a lockup latch. The lengths come from
      - ``scan_in[16]``, ``scan_out[16]``
      - ``fabric_clk``
      - the pipeline register ``u_fabric_scan_pipe`` (1), chain 2 of tiles 0
-       to 7 in ring order (8 x 231), then the top's other fabric flops (264)
-     - 2,113
+       to 7 in ring order (8 x 231), then the top's other fabric flops (267)
+     - 2,116
    * - 17
      - ``scan_in[17]``, ``scan_out[17]``
      - ``sample_clk``
      - the top's sample flops
-     - 2,195
+     - 2,197
 
-The block holds 69,756 scan flops. The longest chain takes 4,091 shift
+The block holds 69,761 scan flops. The longest chain takes 4,091 shift
 cycles, or 40.9 us at the shift period. Every scan flop shifts through its
 inverting output, so a bit leaves a chain inverted when the chain has an odd
 number of flops, which is the case for the odd chains 1 to 15.
@@ -733,6 +733,38 @@ hold ``scan_en`` at 1 on the scan flops alone and time it to every clock gate
 (Scan chains above), and the top's port delays stay as they were. The top's
 views, netlist and parasitics are new, and the hand-off constraints are
 written again from the new layout.
+
+The abstract is identical to release 1.3's. No timing arc appears or goes,
+and every port group's arcs move by at most the following (``make
+top-view-delta`` against the views of release 1.3, rebuilt from its commit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Largest change at SS
+     - Largest change at FF
+   * - ``ahb_*``
+     - -109.8 ps (``ahb_hwdata[5]`` setup)
+     - -51.2 ps (``ahb_hrdata[4]`` clock to output)
+   * - ``fabric_clk``
+     - -73.5 ps (minimum period, 1,464.0 to 1,390.5 ps)
+     - -63.4 ps (minimum period)
+   * - ``fabric_rst_n``
+     - +8.8 ps (hold)
+     - +2.9 ps (hold)
+   * - ``ring_in_*``
+     - -41.3 ps (setup)
+     - -24.7 ps (setup)
+   * - ``ring_out_*``
+     - -72.7 ps (clock to output)
+     - -27.4 ps (clock to output)
+   * - ``sample_*``
+     - -157.9 ps (``sample_data[69]`` setup)
+     - -55.9 ps (setup)
+   * - ``scan_*``
+     - -134.8 ps (``scan_out[7]`` clock to output)
+     - +41.5 ps (``scan_out[5]`` clock to output, against a 10 ns shift period)
 
 Hand-off views
 --------------

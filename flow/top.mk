@@ -200,7 +200,7 @@ $(TOP_BUILD)/reports/flat_ports_%.csv: $(TOP_BUILD)/6_final.odb $(TILE_LEF) $(FL
 	  sta -no_splash -threads $(TOP_THREADS) -exit flow/top/flat_timing.tcl > $(TOP_BUILD)/logs/7_flat_$*.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/7_flat_$*.log; exit 1; }
 
-# Flat timing on a broken input: the memories slowed past any margin must fail the run through
+# Flat timing on a broken input: the memories slowed past their margin must fail the run through
 # its overall worst paths.
 FLAT_NEGATIVE = $(BUILD)/checks/negative_flat
 .PHONY: flat-negative

@@ -34,8 +34,16 @@ The flag falls in the first synchronized cycle of a fabric reset and rises
 only with the commit of a host apply, so it records exactly the condition of
 the rule. The pulse timer takes its reset state and its first countdown from
 the same values that the settings take at that edge, so the two agree in
-whichever reset cycle the flag changes. No new signal crosses between the
-domains, and the synchronizer of the fabric reset in the apply control goes.
+whichever reset cycle the flag changes.
+
+Through commit valid alone a fabric reset reached the settings up to about
+10.5 ns after its pin fell, while the shortest sample reset that the reset
+sequence allows (8 cycles), falling with it, ends at the top about 11 ns
+after the fall, so the outcome rested on the clocks' phases. The apply
+control therefore also keeps its synchronizer of the fabric reset, now fed
+from the fabric side's first synchronizer instead of the end of the fabric
+reset pipeline, and keeps the settings only while that shows no reset. The
+fabric reset is then seen within about 8 ns of its fall.
 
 The four-state run of ``power_up`` then showed ``busy`` stuck at 1 (``AHB
 read 0x0010: 0x00000001, expected 0x00000000``). The sample side leaves
@@ -45,8 +53,8 @@ state other than IDLE, which it always has while the hold is up.
 
 The model processed a fabric reset 13 cycles after it fell, so it kept the
 settings for a fabric reset that fell up to 13 cycles before the rise of a
-sample reset, where the top clears them. It now clears them for a fall 13 or
-more cycles before the rise and refuses a fall from 12 cycles before to one
+sample reset, where the top clears them. It now clears them for a fall 7 or
+more cycles before the rise and refuses a fall from 6 cycles before to one
 after as open. No existing case changed.
 
 Runs
@@ -59,7 +67,7 @@ the tick to phase 9. A bound file starts the top as a chain head at phase 13
 with a committed set that looks valid and both reset pipelines out of reset,
 where a two-state simulator would start them at zero. ``power_up_timer`` is
 the same with a 13-cycle sample reset, in whose last cycle alone release 1.3
-saw the fabric reset. ``reset_settings`` applies tick phase 12 and later
+saw the fabric reset, and ``power_up_short`` with an 8-cycle one. ``reset_settings`` applies tick phase 12 and later
 chain-head mode at phase 7, and each time a fabric reset of 12 fabric cycles
 and, 80 cycles after it falls, a sample reset of 20 cycles follow with no
 host access.
@@ -97,6 +105,11 @@ egress 12 cycles late after the resets, at latency 60 instead of 48.
      - no frame, 131 errors
      - 122 of 122
      - 122 of 122
+   * - ``power_up_short``
+     - 4 of 18 frames, 947 errors
+     - not run
+     - 123 of 123
+     - 123 of 123
    * - ``reset_settings``
      - 349 errors
      - 349 errors
@@ -108,9 +121,12 @@ egress 12 cycles late after the resets, at latency 60 instead of 48.
      - pass
      - pass
 
-``make sim-verilator`` gives 20 passed, 0 failed, 3 expected misses, and
-``make sim-four-state`` gives 20 passed, 0 failed. The model's tests give 36
-passed.
+With the mend of the status mirror beside it (run record "mirror-reset"),
+``make sim-verilator`` gives 22 passed, 0 failed and 5 expected misses, and
+``make sim-four-state`` gives 22 passed, 0 failed. The model's tests give 40
+passed. ``power_up_short`` also passed on the RTL before the change of the
+synchronizer's source, at the clock phases of the bench, so no run shows the
+margin that it gains.
 
 Two checks outside the runs were made and are not kept. Verilator's random
 initial values (``+verilator+rand+reset+2``) with seeds 1 to 120 on
@@ -129,5 +145,5 @@ A fabric reset inside the open band, where either outcome is allowed, was
 not simulated against the rule that the pulse timer and the mode agree. The
 logic depth of the new reset value of the timer's countdown (a mask ahead of
 the existing adder) was not synthesized or timed. The sign-off bench does
-not take the three new runs, and its netlist runs leave out the bound start
+not take the four new runs, and its netlist runs leave out the bound start
 state.
