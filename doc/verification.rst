@@ -602,6 +602,10 @@ extra benches (run record "apply-window"):
      - 29 of 30
      - 19 of 20
      - 1
+   * - ``signoff/dbf_top.toml``, release 1.4, ``top-23``
+     - 29 of 30
+     - 19 of 20
+     - 1
 
 The runs ``reset_pulse`` and ``handshake`` catch five mutants of the top that
 the ten runs before them left: ``handshake`` the apply control's return to
@@ -662,6 +666,10 @@ same commit, gave these figures against a bar of 90%:
    * - ``signoff/dbf_top.toml``, release 1.2, with the three extra benches
      - 99.8% (1050 of 1052)
      - 99.8% (400 of 401)
+   * - ``signoff/dbf_top.toml``, release 1.4, ``top-23``, with the five extra
+       benches
+     - 99.8% (1051 of 1053)
+     - 99.8% (404 of 405)
 
 The two branches left at the top of release 1.0 are the withdrawal of an
 apply request before it is served, which only a fabric reset during an apply
@@ -670,7 +678,9 @@ Release 1.1 has no such wait, and only the withdrawal is left. By the twelve
 runs alone, without ``apply_traffic``, release 1.1 reaches 98.6% of its lines
 and 98.8% of its branches, which is what a run with ``--release`` counts. The wait of
 a new apply for the last acknowledge to fall is now reached by ``handshake``.
-Release 1.2 leaves the same two survivors and the same withdrawal uncovered.
+Release 1.2 leaves the same two survivors and the same withdrawal uncovered,
+and so does release 1.4, with 98.6% of lines and 98.8% of branches by the
+twelve runs alone.
 The main bench caught every mutant that is caught, and the three extra
 benches, run on the two survivors, caught neither.
 

@@ -227,15 +227,38 @@ pass. ``fabric_clk`` kept more than 590 ps of setup slack.
      - 0
      - 0
      - 5,386
+   * - ``tile-16``
+     - the same layout, through the ECO stage again under the shift
+       constraints that time the registers behind the clock gates (nothing
+       to repair); whole sign-off run with ``--record``: SIGNOFF PASS, shift
+       +282.6 ps setup and +8.2 ps hold as before, 34,588 timed endpoints
+       (286 more)
+     - +50.6 (sign-off)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,386
+   * - ``tile-17``
+     - the same layout; whole sign-off run with ``--record`` on release
+       1.4's final RTL of the top, whose bench tests the tile: SIGNOFF PASS,
+       every figure equal to ``tile-16``
+     - +50.6 (sign-off)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,386
 
 The records are ``tile-06.rst`` (the first routed tile, its clock tree and
 its first sign-off), ``tile-07.rst`` (crossings and the IR drop beside the
 weight register file, which led to ``tile-08``), ``tile-09.rst`` (the
 first whole sign-off pass), ``tile-10.rst`` (the tile hardened again on
 the budgets revised from flat timing) and ``tile-11.rst`` (the ECO stage and
-the sign-off run on the die-area goal). ``tile-13`` to ``tile-15`` need no
-record of their own: their layout is that of ``tile-11``, and the report
-excerpt of ``tile-15`` is ``excerpts/dbf_tile_signoff.txt``.
+the sign-off run on the die-area goal). ``tile-13`` to ``tile-17`` need no
+record of their own: their layout is that of ``tile-11``, ``top-23.rst``
+gives the shift constraints of ``tile-16``, and the report excerpt of
+``tile-17`` is ``excerpts/dbf_tile_signoff.txt``.
 
 Top
 ---
@@ -278,8 +301,11 @@ reference model's tick over the whole range of ``tick_phase``, on the bench,
 releases 1.2 and 1.3, ``top-22.rst`` the metal-only ECO that makes release
 1.3 from the routed top of release 1.2 (its record is
 ``eco/cr2_record.txt``), and ``release-1.3.rst`` ``make signoff`` in a fresh
-clone of release 1.3. ``mirror-reset.rst`` records the mend of the status
-mirror across a sample reset, on the bench.
+clone of release 1.3. ``mirror-reset.rst`` and ``settings-reset.rst``
+record the mends of the status mirror and of the top's settings across
+resets, on the bench, ``top-23.rst`` the top of release 1.4, laid out again,
+with the shift constraints and flat timing's stricter rule, and
+``release-1.4.rst`` ``make signoff`` in a fresh clone of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -513,3 +539,16 @@ mirror across a sample reset, on the bench.
      - none (no global route of the whole top)
      - 0
      - 1,736
+   * - ``top-23``
+     - top
+     - release 1.4, laid out again from the RTL with CR-2 and the two mends,
+       on release 1.1's pins, with the shift constraints that time the gated
+       registers; flat timing with the stricter rule: every path meets and
+       every timed row holds its budget; whole sign-off run with
+       ``--record``: SIGNOFF PASS after the tile's run on the final RTL
+     - +70.1 (sign-off)
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 1,803

@@ -16,19 +16,19 @@ dbf_tile,timed_endpoints,34588
 dbf_tile,wire_length_um,118782
 dbf_top,bench_egress_msps,250
 dbf_top,bench_element_msps,31.25
-dbf_top,cell_area_um2,1735.95
+dbf_top,cell_area_um2,1803.14
 dbf_top,core_area_um2,29356
 dbf_top,die_area_um2,150116
-dbf_top,excepted_endpoints,444
-dbf_top,exceptions,12
-dbf_top,hold_slack_ns,0.013631
-dbf_top,max_delays_ns,1
+dbf_top,excepted_endpoints,588
+dbf_top,exceptions,13
+dbf_top,hold_slack_ns,0.012648
+dbf_top,max_delays_ns,11
 dbf_top,period_ns,1
-dbf_top,power_mw,198.818
-dbf_top,setup_slack_ns,0.07143
-dbf_top,synth_cells,5564
-dbf_top,timed_endpoints,12457
-dbf_top,wire_length_um,284157
+dbf_top,power_mw,199.159
+dbf_top,setup_slack_ns,0.070063
+dbf_top,synth_cells,5572
+dbf_top,timed_endpoints,12567
+dbf_top,wire_length_um,284983
 dbf_top_eco,bench_egress_msps,250
 dbf_top_eco,bench_element_msps,31.25
 dbf_top_eco,cell_area_um2,1735.95
