@@ -24,7 +24,7 @@ ends. `doc/images/dbf_top_spares.png` marks the spare cells.
 | 1.1 | `d21392e` | change request CR-1 (an `APPLY` lands on its tick whatever the bus traffic) as an ECO on the routed top of 1.0; the tile unchanged | `tile-13`, `top-20`; fresh clone `release-1.1` | in a fresh clone, `git checkout d21392e`, then `make signoff` |
 | 1.2 | `a008841` | the top's next full-layer version: CR-1 in the RTL, the apply landing window and the fabric chain's scan input closed at their cause, spare cells; the tile unchanged | `tile-14`, `top-21`; fresh clone `release-1.2` | in a fresh clone, `git checkout a008841`, then `make signoff` |
 | 1.3 | `5d5272c` | change request CR-2 (`STATUS.bus_error`, `ID` 0x0DBF0002) as a metal-only ECO on the routed top of 1.2, with its spare cells, on M1 to M4; the tile unchanged | `tile-15`, `top-22`; fresh clone `release-1.3` | in a fresh clone, `git checkout 5d5272c`, then `make signoff` |
-| 1.4 | this commit | the top's next full-layer version: CR-2 in the RTL, the top's settings and its status mirror mended across resets, the shift constraints of both levels timing every gated register, flat timing failing on any negative slack; the tile unchanged | `tile-17`, `top-23` | `make signoff` in a fresh clone |
+| 1.4 | `f6cfb1b` | the top's next full-layer version: CR-2 in the RTL, the top's settings and its status mirror mended across resets, the shift constraints of both levels timing every gated register, flat timing failing on any negative slack; the tile unchanged | `tile-17`, `top-23`; fresh clone `release-1.4` | in a fresh clone, `git checkout f6cfb1b`, then `make signoff` |
 
 Each release is rebuilt from its own commit: a fresh clone checked out at it
 and `make signoff` rebuild both levels bit for bit and sign them off (run
@@ -44,9 +44,15 @@ request CR-2 and the mends of two defects of release 1.3, on the outline,
 ports, pins and pin order of release 1.1. The tile is that of release 1.0,
 byte for byte. Both levels give SIGNOFF PASS in whole runs recorded with
 `--record`: the tile in `tile-17` (28 checks) and the top in `top-23`
-(30 checks, `frozen` and `levels` among them).
+(30 checks, `frozen` and `levels` among them). `make signoff` in a fresh
+clone of `f6cfb1b` rebuilt both levels bit-identical to the runs' layouts in
+47 min and ended with SIGNOFF PASS at both levels, every figure equal to
+`runs/signoff.csv`, and all of the project's own checks passing, the five
+expected misses among them (`runs/release-1.4.rst`). `make ci` passed in a
+fresh clone of `f6cfb1b` with an empty HOME (6 of 6 steps). Later commits
+change documents and records only.
 The figures below come from those runs, on the layouts that the flows of
-this commit build.
+commit `f6cfb1b` build.
 
 | Work | State |
 | --- | --- |
