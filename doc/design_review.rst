@@ -198,9 +198,9 @@ in the verification document.
      - serious
      - The count is the fault, so the sample side now serves the apply one
        frame after it sees the flag. The crossing cannot be promised to 20
-       cycles, since the synchronizers allow 19 to 22, so the rule is
-       restated: the second tick up to 10 cycles after the tick, the third
-       from 14, and either from 11 to 13.
+       cycles, since the synchronizers allow 19 to 23, so the rule is
+       restated: the second tick up to 9 cycles after the tick, the third
+       from 14, and either from 10 to 13.
      - ``apply_window`` (both edges at four phases of ``fabric_clk``),
        ``apply_bound``
    * - F2

@@ -569,11 +569,11 @@ The landing rule of an ``APPLY`` write changes. Releases 1.0 and 1.1
 promised the second tick after a tick for an address phase up to 12 sample
 cycles after it, but at some phases of ``fabric_clk`` they landed the apply a
 tick later from 7 cycles on, and at every phase from 9 cycles. Release 1.2
-lands it with the second tick for an address phase up to 10 cycles after the
-tick and with the third from 14 cycles on, and from 11 to 13 cycles either
+lands it with the second tick for an address phase up to 9 cycles after the
+tick and with the third from 14 cycles on, and from 10 to 13 cycles either
 tick can be taken (interface description, "Requests that meet"). A host that
 needs an apply to land with a given tick places the address phase of its
-``APPLY`` write 0 to 10 cycles after the tick two frames earlier, and no
+``APPLY`` write 0 to 9 cycles after the tick two frames earlier, and no
 earlier than the third fabric cycle in which ``busy`` reads clear.
 
 Release 1.2 lays the top out again on the same contract with the chip. Its

@@ -452,13 +452,13 @@ Requests that meet
        20 sample cycles of the address phase of the ``APPLY`` write, whatever
        the traffic on the configuration bus, so a staged write in that time
        may or may not be committed with it. The sample side sees the commit
-       flag 19 to 22 sample cycles after the address phase, depending on the
+       flag 19 to 23 sample cycles after the address phase, depending on the
        phase of ``fabric_clk`` against ``sample_clk``, and the apply lands with
        the first tick at least one frame after that. So a write to ``APPLY``
-       whose address phase comes 0 to 10 sample cycles after a tick lands with
+       whose address phase comes 0 to 9 sample cycles after a tick lands with
        the second tick after that tick, and one whose address phase comes 14 to
        31 cycles after it lands with the third, with or without tile transfers
-       behind it. From 11 to 13 cycles after the tick the order is free, and
+       behind it. From 10 to 13 cycles after the tick the order is free, and
        the apply lands with either of the two. An address phase counts in the
        sample cycle in which the rising edge of ``fabric_clk`` at its end
        falls, and a tick in the cycle in which the tiles see it. A tile

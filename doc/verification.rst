@@ -56,7 +56,7 @@ sample cycles unless stated:
    * - ``APPLY`` request seen by the sample side
      - 1 to 12 cycles after the address phase
    * - commit seen by the sample side
-     - 19 to 22 cycles after the address phase, or 12 to 15 after the first
+     - 19 to 23 cycles after the address phase, or 12 to 15 after the first
        cycle of the top's sample logic after a sample reset
    * - write reaching a tile's port
      - 1 or 2 fabric cycles after the address phase
@@ -326,18 +326,18 @@ Runs
        wait state more than its own.
      - CR-1
    * - ``apply_window``
-     - Seven applies on an idle bus, written 0 to 6 cycles after a tick, so
-       that their address phases fall 3 to 8 cycles after it. Then both
+     - Six applies on an idle bus, written 0 to 5 cycles after a tick, so
+       that their address phases fall 3 to 7 cycles after it. Then both
        edges of the landing window at four phases of ``fabric_clk`` (100,
        200, 350 and 450 ps), each with the fabric edge in the first and in
        the second half of the address phase's cycle: exact commands with the
-       address phase 10 cycles after a tick, which must land with the second
+       address phase 9 cycles after a tick, which must land with the second
        tick after it, and 14 cycles after it, which must land with the third.
        Each apply moves the tick one cycle later, and the landing is checked
        as in ``apply_traffic``.
      - F1
    * - ``apply_bound``
-     - Six timed applies on an idle bus, written 6 cycles after a tick at
+     - Six timed applies on an idle bus, written 5 cycles after a tick at
        phases of ``fabric_clk`` of 350, 400 and 450 ps, which must land with
        the second tick after it. At these phases the testbench places the
        address phase 4 cycles after the command, the bound that the model
@@ -429,11 +429,11 @@ came 32 cycles after it in all 98. Each phase gives 20 where the rising edge
 of ``fabric_clk`` at the end of the address phase falls in the second half of
 its sample cycle, and 22 where it falls in the first half. The other outcomes
 of the bound need a synchronizer to resolve an edge that nearly meets its
-clock's: 19 when two of them resolve early, 21 when one does. The 19 applies
-of ``handshake`` that waited for the last acknowledge took 25 or 27 cycles.
-After a sample reset the commit was seen 15 cycles after the top's sample
-logic ran again in ``reset_sample``, and 13 or 15 in copies of it at four
-other phases (run record "apply-window").
+clock's: 19 when two of them resolve early, 21 when one does, and 23 when one
+resolves late. The 19 applies of ``handshake`` that waited for the last
+acknowledge took 25 or 27 cycles. After a sample reset the commit was seen 15
+cycles after the top's sample logic ran again in ``reset_sample``, and 13 or
+15 in copies of it at four other phases (run record "apply-window").
 
 The sign-off bench takes twelve runs at most, and the twelve sign-off runs
 fill it: ``workload``, ``reset_sample``, ``reset_fabric``, ``bank_switch``,
@@ -527,10 +527,11 @@ a move in chain-head mode, it failed on the marker frames (125 errors). The
 model's test of the intervals after every move failed on the model of release
 1.2 and on the first of these two.
 
-The landing checks of ``apply_window`` and ``apply_bound`` failed on the RTL
-of releases 1.0 and 1.1, which landed 10 of the 23 applies of
-``apply_window`` and all 6 of ``apply_bound`` a tick late. ``apply_bound``
-also failed on a testbench that waits one fabric cycle more before a command,
+The landing checks of ``apply_window`` and ``apply_bound`` fail on the RTL
+of releases 1.0 and 1.1, which lands 9 of the 22 applies of ``apply_window``
+and 3 of the 6 of ``apply_bound`` a tick late (run record
+"apply-window-phase"). With the cases of release 1.2, ``apply_bound`` also
+failed on a testbench that waits one fabric cycle more before a command,
 which landed its three applies with the address phase a cycle before the
 bound a tick late. The exact placement check failed on a testbench whose
 prediction of the address phase lost the fraction of the simulation time, by
@@ -691,8 +692,10 @@ After the tick moves to an earlier phase, the frames are judged only once the
 tick is back on its new grid. An overflow while a release is in progress is
 not exercised. The commit crossing's outcomes of 19 and 21 cycles need a
 synchronizer to resolve a near edge early, which zero-delay simulation never
-does, and no run judges a landing in the open band 11 to 13 cycles after a
-tick, which the model refuses. No run writes an ``APPLY`` that changes
+does. A late resolution gives 23, and a zero-delay simulation shows it at a
+fabric period a little off 2,500 ps, which no run takes. No run judges a
+landing in the open band 10 to 13 cycles after a tick, which the model
+refuses. No run writes an ``APPLY`` that changes
 anything in the first fabric cycles after ``busy`` clears. No run leaves
 chain-head mode once its tick is fixed; a model test checks that the tick that
 leaves it sends no frame. Whether the tick that enters the mode sends a frame

@@ -314,7 +314,7 @@ OPEN_APPLY_FRAMES = 6
 # side sees the request, and later the commit flag, within these bounds, and the first tick that
 # may serve the apply comes one frame after the flag is seen
 REQUEST_SEEN = (1, CROSSING_AFTER)
-COMMIT_SEEN = (19, 22)
+COMMIT_SEEN = (19, 23)
 # an apply written while the sample domain is in reset: the flag is seen after the cycle in which
 # the top's sample logic leaves reset
 RESET_COMMIT_SEEN = (12, 15)

@@ -1137,10 +1137,10 @@ def apply_window():
     steps = standard_stimulus(s)
     landing = bring_up(s, model.aligned_delays(2), steps)
 
-    # an idle bus, with the APPLY write 0 to 6 cycles after a tick, so that its address phase
-    # falls up to 10 cycles after it; each apply moves the tick by one cycle, which keeps the tick
+    # an idle bus, with the APPLY write 0 to 5 cycles after a tick, so that its address phase
+    # falls up to 9 cycles after it; each apply moves the tick by one cycle, which keeps the tick
     # phase of the last below 26
-    cycle = moving_applies(s, landing + 8 * FRAME, [(offset, "") for offset in range(7)], step=1)
+    cycle = moving_applies(s, landing + 8 * FRAME, [(offset, "") for offset in range(6)], step=1)
 
     # Both edges of the window at four phases of fabric_clk, each with the fabric edge early and
     # late in the cycle of the address phase, which gives the commit crossing's two outcomes.

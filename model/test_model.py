@@ -176,7 +176,7 @@ def apply_after_tick(after, exact):
 
 
 def test_landing_window_has_an_open_band():
-    assert (gen_cases.LAST_EARLY, gen_cases.FIRST_LATE) == (10, 14)
+    assert (gen_cases.LAST_EARLY, gen_cases.FIRST_LATE) == (9, 14)
     assert apply_after_tick(gen_cases.LAST_EARLY, exact=True) == 2 * model.FRAME
     assert apply_after_tick(gen_cases.FIRST_LATE, exact=True) == 3 * model.FRAME
     for after in range(gen_cases.LAST_EARLY + 1, gen_cases.FIRST_LATE):

@@ -306,6 +306,9 @@ record the mends of the status mirror and of the top's settings across
 resets, on the bench, ``top-23.rst`` the top of release 1.4, laid out again,
 with the shift constraints and flat timing's stricter rule, and
 ``release-1.4.rst`` ``make signoff`` in a fresh clone of release 1.4.
+``apply-window-phase.rst`` records the apply handshake's bound at every
+phase of ``fabric_clk`` and the landing window taken from it, on the model
+and the bench.
 
 .. list-table::
    :header-rows: 1

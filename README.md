@@ -49,10 +49,20 @@ clone of `f6cfb1b` rebuilt both levels bit-identical to the runs' layouts in
 47 min and ended with SIGNOFF PASS at both levels, every figure equal to
 `runs/signoff.csv`, and all of the project's own checks passing, the five
 expected misses among them (`runs/release-1.4.rst`). `make ci` passed in a
-fresh clone of `f6cfb1b` with an empty HOME (6 of 6 steps). Later commits
-change documents and records only.
-The figures below come from those runs, on the layouts that the flows of
-commit `f6cfb1b` build.
+fresh clone of `f6cfb1b` with an empty HOME (6 of 6 steps).
+
+Later commits change documents and records, and one corrects the apply
+handshake's bound. At any phase of `fabric_clk` the sample side sees the
+commit flag 19 to 23 sample cycles after the address phase of the `APPLY`
+write, so the second tick after a tick is promised up to 9 cycles after it.
+That commit changes the reference model, the handshake checker and the cases
+`apply_window`, `apply_bound` and `handshake`, which the sign-off bench
+reads, and leaves the RTL, the constraints and the layouts as they were. The
+sign-off command's lock, design, bench, coverage and mutant checks passed on
+the new cases at both levels with the figures of `tile-17` and `top-23`. The
+gate-level runs and the other checks were not repeated (run record
+"apply-window-phase"). The figures below come from the runs of `f6cfb1b`, on
+the layouts that the flows of that commit build.
 
 | Work | State |
 | --- | --- |
@@ -60,6 +70,7 @@ commit `f6cfb1b` build.
 | Status mirror across a sample reset | closed: the snapshot is held until acknowledged through a sample reset too, and `locked` and both counts read 0 once the mirror's lag has passed; run `mirror_reset` fails on release 1.3's RTL (20 of 64 resets show old values, 3 of 4 underflows lost) and passes (run record "mirror-reset") |
 | Shift constraints of both levels | closed: `scan_en` is held at 1 on the scan flops' select pins alone, so every register behind a clock gate is timed in shift mode, and `scan_en` is timed to each gate within one shift period; the tile's ECO stage found nothing to repair; hand-off shift constraints written again |
 | Flat timing | closed: the run fails on a negative worst slack anywhere in either mode and corner, and times the tiles' memories at 10% derate; `make flat-negative` (memories slowed sixfold) fails it at -409.8 ps inside tile 0 with every boundary row passing; on `top-23` every path meets and all 704 timed rows hold their budget |
+| Apply landing window | closed: the commit flag is seen 19 to 23 sample cycles after the address phase, so an `APPLY` whose address phase comes 0 to 9 cycles after a tick lands with the second tick, 14 to 31 with the third, and 10 to 13 with either (interface description, "Requests that meet"); the model, the checker and three cases follow; `apply_window` and `apply_bound` fail on the RTL of releases 1.0 and 1.1 and pass (run record "apply-window-phase") |
 | Four-state simulation | all 22 runs pass, with no unknown control output or read data after the power-up reset sequence |
 | CR-2 | in `rtl/`; `bus_error` is an ordinary register on chain 16 |
 
