@@ -306,9 +306,9 @@ registers behind the gates::
    flat timing, shift: 0 boundary paths fail, 0 loaded drivers lack parasitics, 96 rows have no path
 
 ``make flat-negative`` runs the functional mode on the routed top with the
-memories' late arcs slowed by 60% (``tests/cases/flat_bad_derate.sdc``, read
-after the derates), which fails paths inside the tiles while no boundary row
-need fail, and passes only if the run fails on its overall worst paths.
+memories' late arcs six times as slow (``tests/cases/flat_bad_derate.sdc``,
+read after the derates), which fails paths inside the tiles while no boundary
+row need fail, and passes only if the run fails on its overall worst paths.
 
 Functional ECO
 --------------

@@ -298,5 +298,5 @@ in the verification document.
      - The run also fails on a negative overall worst slack in either mode
        and corner, or on a corner with no path, and gives the memories' own
        arcs the 10% derate of the tile's constraints.
-     - ``make flat-negative`` (the memories slowed by 60%, which must fail
-       the run)
+     - ``make flat-negative`` (the memories six times as slow, which must
+       fail the run)
