@@ -109,7 +109,8 @@ ci-signoff-top`` run them (lock, design, bench, coverage, mutants):
      - 29 of 30, 19 of 20
 
 All five checks passed at both levels, with the same surviving mutants as
-before (23 and 27 at the tile, 23 and 100 at the top).
+before (23 and 27 at the tile, 23 and 100 at the top). ``make ci`` in a fresh
+clone of commit ``50b4064`` with an empty HOME passed 6 of 6 steps in 846 s.
 
 Not checked
 -----------
